@@ -32,7 +32,8 @@ Port                 Dir  Width Clock      Budget (func)
 ``est_detuning``     out  18    core_clk   output 3.75 ns
 ``est_beamload``     out  18    core_clk   output 3.75 ns
 ``fabric_clk``       in   1                north
-``fabric_rst_n``     in   1                north, asynchronous assertion
+``fabric_rst_n``     in   1     fabric_clk north, asynchronous assertion,
+                                           synchronous release (input 9 ns)
 ``hsel``             in   1     fabric_clk input 9 ns
 ``haddr``            in   16    fabric_clk input 9 ns
 ``htrans``           in   2     fabric_clk input 9 ns
@@ -72,7 +73,11 @@ high. The k-th word taken after a trigger (k = 0 to 15) belongs to cavity k.
 - while the compute domain is in reset and until the first trigger after it,
 - from the edge that takes the sixteenth word until the next trigger,
 - for the three cycles that follow a trigger (it is loaded low at the trigger
-  edge and at the next two edges, and can be high from edge 3).
+  edge and at the next two edges, and can be high from edge 3), so the first
+  word of a bunch can be taken at edge 4.
+
+A word taken at the trigger edge belongs to the previous bunch and is
+dropped. Words offered beyond the sixteenth are never taken.
 
 The sender sees the same bunch trigger. It must withdraw, by edge 2 after the
 trigger, any word of the previous bunch that has not been taken. The guard
@@ -111,18 +116,26 @@ high. Every transfer has at least one wait state. An ERROR response takes two
 cycles with ``hresp`` high, ``hreadyout`` low in the first and high in the
 second. ``hreadyout`` is high during reset.
 
-Access times: fabric-side registers end after one wait state; compute-side
-registers and memories take about eight fabric cycles, for the crossing.
+Fabric-side registers end at edge E+2 for an address phase taken at edge E.
+An ERROR response decided on the fabric side has ``hresp`` high from E+1 and
+ends at E+3. Compute-side registers end after five wait states, or six when a
+synchronizer resolves late. An access that follows another compute-side access
+first waits for the previous handshake to end, which gives about nine fabric
+cycles per access. Lane and history accesses add the observer's latency. An
+access in the first cycle after a fabric reset takes three wait states
+(fabric side) or eight (compute side).
 
 A transfer ends with ERROR, and changes nothing, when:
 
 - ``hsize`` is not a word or ``haddr[1:0]`` is not zero,
 - the address is not mapped,
 - it addresses the compute side while the compute domain is in reset,
-- it addresses a lane memory while the observer is active or a pass is busy,
+- it addresses a lane memory while the observer is requested or active
+  (ENABLE bit 1 or bit 9) or a pass is busy,
 - it writes a staged register while a commit is pending.
 
 A write to a read-only field is ignored. Reads of fields marked ``--`` return 0.
+A write to a history memory address is ignored and ends with OKAY.
 
 Register map
 ------------
@@ -149,12 +162,14 @@ Address Name         Type  Contents                                      Reset
 ======= ============ ===== ============================================= ===========
 0x0100  ENABLE       RW    bit 0 outer loop, bit 1 observer (requested); 0
                            bits 9:8 the same, as active (RO)
-0x0104  COMMIT       W/RO  write: request a commit; read: bit 0 pending  0
+0x0104  COMMIT       W/RO  write (any value): request a commit;          0
+                           read: bit 0 pending
 0x0108  STATUS       W1C   bit 0 compute reset seen (sticky),            0x1
                            bit 1 overrun (sticky), bit 2 pass busy (RO),
                            bit 3 bank that the next pass reads (RO)
 0x010C  RECIP_COUNT  RW    bits 15:0 bad variances, saturating; any      0
-                           write clears
+                           write clears, and a bad variance in the same
+                           cycle is counted after the clear
 0x0110  HISTORY      RW    bit 0 freeze request, bit 1 freeze active     0
                            (RO), bit 15 newest valid (RO), bits 29:16
                            newest bunch number (RO)
@@ -211,7 +226,11 @@ a trigger:
   starts with freeze active writes no history.
 
 A register write that reaches the compute side in the same cycle as a trigger
-is applied after it, that is at the next trigger. While a commit is pending,
+is applied after it, that is at the next trigger. A commit write in the same
+cycle as a trigger leaves the commit pending for the next trigger. A staged
+write in the same cycle as the trigger that applies a pending commit ends with
+ERROR. An overrun in the same cycle as a write of 1 to STATUS bit 1 leaves the
+bit set. While a commit is pending,
 writes to staged registers end with ERROR and leave the staging copy
 unchanged, so one bunch never mixes two sets. A commit request while one is
 pending changes nothing.
@@ -220,7 +239,11 @@ While a loop is inactive its valid output stays low. An inactive outer loop
 holds both integrators at zero.
 
 The newest bunch number is that of the last pass that completed with history
-writes on. The bunch number counts passes, from 0 after a compute reset.
+writes on. A pass takes its bunch number when it starts. The number counts
+every pass started since the compute reset, abandoned passes included.
+
+``limit(x, L)`` gives -L on the negative side, so with L = 131071 the output
+never reaches -131072.
 
 Requests that meet
 ------------------
@@ -234,8 +257,9 @@ commit write and trigger in one cycle       the commit applies at the next trigg
 enable write and trigger in one cycle       the enable applies at the next trigger
 stall and trigger                           the pass is abandoned, overrun set, new pass starts
 staged write while commit pending           ERROR, staging copy unchanged
-compute reset during a compute-side access  the access ends with ERROR; a write may or may not
-                                            have taken effect
+compute reset during a compute-side access  the access ends with ERROR, or with OKAY when the
+                                            compute side answered before the reset was seen; a
+                                            write may or may not have taken effect
 fabric reset during a compute-side access   the compute side completes the access with the
                                             payload it captured; the response is lost
 access in the first cycle after fabric      held with wait states and served once the slave's

@@ -197,6 +197,11 @@ output keeps the last word read, and the output register takes that word in
 the first free cycle. No read, result or estimate is lost or repeated, and
 ``est_valid`` is low in every frozen cycle.
 
+When a pass stalls in slot j, the reciprocals of slots 0 to j-1 have been
+requested and counted, and none of slot j or later. The new state and the
+history words of slots 0 to j-2 have been written. Those of slot j-1 may or
+may not have been written, and no estimate of slot j or later is sent.
+
 A pass that has not ended at the next trigger is abandoned. The bank does not
 flip, the sticky overrun status is set, and a new pass starts for the new
 bunch from the same bank. Estimates already sent stay sent.
@@ -306,8 +311,11 @@ are loaded only when a new request starts, so a fabric reset during a
 handshake leaves a stable payload. The compute side captures the access when
 it first sees the request and always completes it. Read data and the error
 flag are returned in registers that are likewise loaded only when an access
-completes. After a fabric reset the slave raises no new request until the
-synchronized acknowledge is low.
+completes. The slave raises a new request only when the synchronized acknowledge is low
+and the synchronized idle flag of the compute side is high, after every access
+and after a fabric reset. The request register is also cleared as
+``core_rst_n`` is asserted, so that the compute side never takes a stale
+request when its reset ends.
 
 The fabric side learns that the compute domain is in reset through a reset
 synchronizer of ``core_rst_n`` in the fabric domain.
