@@ -1,0 +1,16 @@
+ROOT := $(abspath ../../..)
+BUILD := $(ROOT)/build/unit/mac
+RTL := $(addprefix $(ROOT)/rtl/,bbf_mac.v bbf_booth_multiplier.v bbf_booth_encoder.v bbf_compressor_tree.v bbf_prefix_adder.v)
+SEED ?= 1
+
+.PHONY: test lint
+
+test: $(BUILD)/obj/Vbbf_mac_tb
+	python3 golden.py --out $(BUILD) --seed $(SEED)
+	$(BUILD)/obj/Vbbf_mac_tb +data=$(BUILD)
+
+$(BUILD)/obj/Vbbf_mac_tb: bbf_mac_tb.v $(RTL)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style bbf_mac_tb.v $(RTL) --top-module bbf_mac_tb --Mdir $(BUILD)/obj -j 8
+
+lint:
+	verilator --lint-only -Wall $(RTL) --top-module bbf_mac

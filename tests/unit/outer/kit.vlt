@@ -1,0 +1,3 @@
+`verilator_config
+lint_off -file "*/sg13g2_stdcell.v"
+lint_off -file "*/sg13g2_udp.v"
