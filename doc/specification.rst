@@ -85,7 +85,8 @@ M3    round half-up and saturate to 18 bits, registered
 
 M2 is the accumulator loop. It closes in one cycle with no multicycle path and
 no retiming across its register, because the products of one sum issue back to
-back. A subtraction inverts the sign of every Booth digit. The Booth encoder,
+back. A subtraction inverts the sign of every Booth digit. The result register
+loads only on the last product of a sum and holds otherwise. The Booth encoder,
 the compressor tree and the prefix adder are written out in the RTL. A result
 can be used as an operand four cycles after its last product issues.
 
@@ -282,23 +283,26 @@ Cycle by cycle, counted from the edge that samples the trigger (edge 0):
 ===== ======================================================================
 Edge  Registered at this edge
 ===== ======================================================================
-0     monitor words
+0     monitor words; enables and a pending commit applied
 1     ea, ec
 2     operands M11 and ea (M21 and ea on the phase axis)
 3     operands M12 and ec; M1 of the first product
-4     M1 of the second product; M2 loads zero plus the first product
-5     M2 adds the second product
+4     M2: zero plus the first product
+5     M2: plus the second product
 6     M3: ua, up
-7     operands KI and u, with the integrator as addend
-9     M2: integrator plus KI u
-10    clamped integrator; operands KP and u issued at edge 9 reach M2 at 11
+7     operands KI and u
+9     M2: integrator plus KI u; operands KP and u
+10    clamped integrator
 11    M2: clamped integrator plus KP u
 12    M3: the output window
 13    output limit: sp_amplitude, sp_phase, sp_valid
 ===== ======================================================================
 
-``sp_valid`` is therefore high at edge 14 when counted as the bench counts it
-(the first edge at which it is sampled high), against a limit of 17.
+``sp_valid`` is first sampled high at edge 14, against a limit of 17. The
+integrators are cleared at edge 1 after a trigger that finds the loop inactive,
+and by reset. The clamp and the output limit compare signed values, so a limit
+of 0 forces the value to 0. The outer loop's registers run on their own gated
+clock, enabled from the trigger until the output is registered.
 
 Configuration crossing
 ----------------------
