@@ -1,5 +1,5 @@
 module bbf #(
-  parameter LANES = 4
+  parameter LANES = 3
 ) (
   input         core_clk,
   input         core_rst_n,

@@ -118,22 +118,25 @@ module bbf_mac (
   end
 
   // rounding and saturation in M3
-  // (acc + 2^(s-1)) >> s equals (acc >> s) plus bit s-1 of acc.
+  // (acc + 2^(s-1)) >> s equals (acc >> s) plus bit s-1 of acc. The range is
+  // judged before the rounding bit is added, so only the 18-bit window needs
+  // an incrementer: a carry out of the window can only come from the largest
+  // positive value, which then saturates to itself.
   wire [47:0] shifted = $signed(accumulator_value) >>> m2_shift;
   wire [5:0]  round_index = {1'b0, m2_shift} - 6'd1;
   wire        round_bit = (m2_shift != 5'd0) && accumulator_value[round_index];
-  wire [47:0] rounded = shifted + {47'd0, round_bit};
-  wire        high_ones = &rounded[47:17];
-  wire        high_zeros = ~|rounded[47:17];
+  wire        in_range = (&shifted[47:17]) | ~(|shifted[47:17]);
+  wire        window_full = (shifted[17:0] == 18'h1ffff);
+  wire [17:0] rounded = shifted[17:0] + {17'd0, round_bit};
   reg  [17:0] saturated;
 
   always @(*) begin
-    if (!rounded[47] && !high_zeros)
+    if (!in_range)
+      saturated = shifted[47] ? 18'h20000 : 18'h1ffff;
+    else if (window_full)
       saturated = 18'h1ffff;
-    else if (rounded[47] && !high_ones)
-      saturated = 18'h20000;
     else
-      saturated = rounded[17:0];
+      saturated = rounded;
   end
 
   reg        result_value_valid;

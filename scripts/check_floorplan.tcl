@@ -1,0 +1,261 @@
+set failures 0
+set checked 0
+
+proc result {ok message} {
+  global failures checked
+  incr checked
+  if {$ok} {
+    puts "  ok    $message"
+  } else {
+    puts "  MISS  $message"
+    incr failures
+  }
+}
+
+proc um {value} {
+  return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# flow settings
+set settings {}
+set config [open $::env(BBF_CONFIG)]
+while {[gets $config line] >= 0} {
+  if {[regexp {^\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
+    dict set settings $name $value
+  }
+}
+close $config
+foreach name {BBF_LANES BBF_CORE_UTILIZATION BBF_ASPECT_RATIO MIN_ROUTING_LAYER MAX_ROUTING_LAYER IO_PLACER_H IO_PLACER_V} {
+  if {![dict exists $settings $name]} {
+    puts "  MISS  $name is not set in $::env(BBF_CONFIG)"
+    exit 1
+  }
+}
+
+read_db $::env(BBF_ODB)
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+set die_middle_x [um [expr {([$die xMin] + [$die xMax]) / 2}]]
+set die_middle_y [um [expr {([$die yMin] + [$die yMax]) / 2}]]
+
+puts "settings"
+result [expr {[dict get $settings BBF_CORE_UTILIZATION] == 56}] "starting utilization [dict get $settings BBF_CORE_UTILIZATION]% (56%)"
+result [expr {[dict get $settings BBF_ASPECT_RATIO] == 1.5}] "die aspect setting [dict get $settings BBF_ASPECT_RATIO] (3:2)"
+result [expr {[dict get $settings MIN_ROUTING_LAYER] eq "Metal2" && [dict get $settings MAX_ROUTING_LAYER] eq "Metal5"}] \
+  "signal layers [dict get $settings MIN_ROUTING_LAYER] to [dict get $settings MAX_ROUTING_LAYER] (Metal2 to Metal5 above the Metal1 pins)"
+result [expr {[dict get $settings IO_PLACER_V] eq "Metal2" && [dict get $settings IO_PLACER_H] eq "Metal3"}] \
+  "pin layers [dict get $settings IO_PLACER_V] and [dict get $settings IO_PLACER_H]"
+
+puts "outline"
+set ratio [expr {$die_width / $die_height}]
+result [expr {abs($ratio - 1.5) <= 0.005}] [format "die %.2f x %.2f um, ratio %.4f (1.5 within 0.005)" $die_width $die_height $ratio]
+
+# utilization: flow buffers are left out, since synthesis buffers were removed before sizing
+set macro_area 0.0
+set logic_area 0.0
+set buffer_area 0.0
+set plain_flops {}
+set scan_flops 0
+set core_insts {}
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$master getName]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    lappend macros $inst
+    continue
+  }
+  if {[$master isFiller]} {
+    continue
+  }
+  lappend core_insts $inst
+  if {[string match sg13g2_buf_* $name] || [string match sg13g2_dlygate* $name]} {
+    set buffer_area [expr {$buffer_area + $area}]
+  } else {
+    set logic_area [expr {$logic_area + $area}]
+  }
+  if {[string match sg13g2_sdf* $name]} {
+    incr scan_flops
+  } elseif {[string match sg13g2_df* $name]} {
+    lappend plain_flops [$inst getName]
+  }
+}
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set sized [expr {100.0 * ($logic_area + $macro_area) / $core_area}]
+set placed [expr {100.0 * ($logic_area + $buffer_area + $macro_area) / $core_area}]
+puts "utilization"
+result [expr {abs($sized - 56.0) <= 2.0}] [format "cells without flow buffers plus macros %.1f%% of the core (56 within 2)" $sized]
+result [expr {$placed <= 66.0}] [format "all placed cells plus macros %.1f%% of the core (at most 66)" $placed]
+
+# macros: inside the core, legal, mirrored but never rotated, pins facing the logic
+puts "macros"
+set lanes {}
+set histories {}
+foreach inst $macros {
+  set master [[$inst getMaster] getName]
+  if {$master eq "RM_IHPSG13_2P_256x32_c2_bm_bist"} {
+    lappend lanes $inst
+  } elseif {$master eq "RM_IHPSG13_1P_256x32_c2_bm_bist"} {
+    lappend histories $inst
+  }
+}
+set lane_count [dict get $settings BBF_LANES]
+result [expr {[llength $lanes] == $lane_count && [llength $histories] == 2}] "[llength $lanes] lane and [llength $histories] history macros ($lane_count and 2)"
+foreach inst $macros {
+  set name [$inst getName]
+  set box [$inst getBBox]
+  set orientation [$inst getOrient]
+  set inside [expr {[$box xMin] >= [$core xMin] && [$box yMin] >= [$core yMin] && [$box xMax] <= [$core xMax] && [$box yMax] <= [$core yMax]}]
+  set on_grid [expr {[$box xMin] % 5 == 0 && [$box yMin] % 5 == 0}]
+  result [expr {$inside && $on_grid && [$inst getPlacementStatus] in {FIRM LOCKED}}] "$name inside the core, on the 5 nm grid, fixed ([$inst getPlacementStatus])"
+  result [expr {$orientation in {R0 MX MY R180}}] "$name orientation $orientation keeps Metal4 supply pins vertical"
+  set centre_y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set centre_x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set faces_north [expr {$orientation in {MX R180}}]
+  if {$inst in $lanes} {
+    set south [expr {$centre_y < $die_middle_y}]
+    set flush [expr {$south ? [$box yMin] - [$core yMin] : [$core yMax] - [$box yMax]}]
+    result [expr {$faces_north == $south}] "$name pin edge faces the middle ([expr {$faces_north ? "north" : "south"}])"
+    result [expr {$flush >= 0 && [um $flush] <= 1.0}] [format "%s flush with the %s core edge (%.2f um)" $name [expr {$south ? "south" : "north"}] [um $flush]]
+    set used_east [expr {$orientation in {MY R180}}]
+    result [expr {$used_east == ($centre_x < $die_middle_x)}] "$name used pins toward the middle ([expr {$used_east ? "east" : "west"}] end)"
+  } else {
+    set south [expr {$centre_y < $die_middle_y}]
+    result [expr {$faces_north == $south}] "$name pin edge faces the other history macro ([expr {$faces_north ? "north" : "south"}])"
+    set flush [um [expr {[$core xMax] - [$box xMax]}]]
+    result [expr {$flush >= 0 && $flush <= 1.0}] [format "%s flush with the east core edge (%.2f um)" $name $flush]
+  }
+}
+foreach first $macros {
+  foreach second $macros {
+    if {[$first getId] >= [$second getId]} continue
+    set a [$first getBBox]
+    set b [$second getBBox]
+    if {[$a xMax] > [$b xMin] && [$b xMax] > [$a xMin] && [$a yMax] > [$b yMin] && [$b yMax] > [$a yMin]} {
+      result 0 "[$first getName] overlaps [$second getName]"
+    }
+  }
+}
+
+# keep-outs
+puts "keep-outs"
+set halo_boxes {}
+foreach inst $macros {
+  set halo [$inst getHalo]
+  if {$halo eq "NULL"} {
+    result 0 "[$inst getName] has no halo"
+    continue
+  }
+  set box [$inst getBBox]
+  lappend halo_boxes [list [expr {[$box xMin] - [$halo xMin]}] [expr {[$box yMin] - [$halo yMin]}] \
+    [expr {[$box xMax] + [$halo xMax]}] [expr {[$box yMax] + [$halo yMax]}]]
+  result [expr {[$halo xMin] > 0 && [$halo yMin] > 0 && [$halo xMax] > 0 && [$halo yMax] > 0}] \
+    [format "%s halo %.1f um" [$inst getName] [um [$halo xMin]]]
+}
+set soft 0
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} continue
+  set box [$blockage getBBox]
+  set between 0
+  foreach first $lanes {
+    foreach second $lanes {
+      set a [$first getBBox]
+      set b [$second getBBox]
+      if {[$a xMax] <= [$box xMin] && [$box xMax] <= [$b xMin] && [$box yMin] >= [$a yMin] && [$box yMax] <= [$a yMax]} {
+        set between 1
+      }
+    }
+  }
+  incr soft $between
+}
+set channels [expr {$lane_count / 2}]
+result [expr {$soft >= $channels}] "soft blockages in the channels between lane macros ($soft, at least $channels)"
+set intruders 0
+foreach inst $core_insts {
+  set box [$inst getBBox]
+  foreach halo $halo_boxes {
+    lassign $halo x1 y1 x2 y2
+    if {[$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMax] > $y1 && [$box yMin] < $y2} {
+      incr intruders
+      break
+    }
+  }
+}
+result [expr {$intruders == 0}] "cells inside macro halos: $intruders"
+
+# pins
+puts "pins"
+set north_pins {fabric_clk fabric_rst_n hsel haddr htrans hwrite hsize hready hwdata hrdata hreadyout hresp}
+set side_misses {}
+set layer_misses {}
+set pin_count 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  regsub {\[.*} $name {} base
+  if {$base in $north_pins} {
+    set side north
+  } elseif {[$bterm getIoType] eq "INPUT"} {
+    set side west
+  } else {
+    set side east
+  }
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      incr pin_count
+      set layer [[$box getTechLayer] getName]
+      switch $side {
+        west  { set ok [expr {[$box xMin] == [$die xMin]}] ; set expected [dict get $settings IO_PLACER_H] }
+        east  { set ok [expr {[$box xMax] == [$die xMax]}] ; set expected [dict get $settings IO_PLACER_H] }
+        north { set ok [expr {[$box yMax] == [$die yMax]}] ; set expected [dict get $settings IO_PLACER_V] }
+      }
+      if {!$ok} { lappend side_misses "$name ($side)" }
+      if {$layer ne $expected} { lappend layer_misses "$name on $layer" }
+    }
+  }
+}
+result [expr {$pin_count > 0 && [llength $side_misses] == 0}] "$pin_count pins on their edges: inputs west, outputs east, ahb-lite north [lrange $side_misses 0 4]"
+result [expr {[llength $layer_misses] == 0}] "pins on Metal3 (west, east) and Metal2 (north) [lrange $layer_misses 0 4]"
+
+# layers
+puts "layers"
+set topmetal2 0
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} { set via [$box getBlockVia] }
+        set layer [$via getTopLayer]
+      } else {
+        set layer [$box getTechLayer]
+      }
+      if {[$layer getName] eq "TopMetal2"} { incr topmetal2 }
+    }
+  }
+}
+foreach bterm [$block getBTerms] {
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      if {[[$box getTechLayer] getName] eq "TopMetal2"} { incr topmetal2 }
+    }
+  }
+}
+result [expr {$topmetal2 == 0}] "shapes on TopMetal2: $topmetal2"
+puts "  note  signal wires are judged after routing by the sign-off routing check (top layer Metal5)"
+
+# scan
+puts "scan"
+result [expr {$scan_flops > 0 && [llength $plain_flops] == 0}] "$scan_flops scan flops, [llength $plain_flops] plain flops [lrange $plain_flops 0 4]"
+puts "  note  chains are stitched after global placement and are not counted here"
+
+puts "\n$checked checked, $failures missed"
+if {$failures > 0} {
+  exit 1
+}
