@@ -1,0 +1,10 @@
+create_clock -name core_clk -period 40.0 [get_ports core_clk]
+create_clock -name fabric_clk -period 40.0 [get_ports fabric_clk]
+set_clock_uncertainty -setup 0.6 [get_clocks {core_clk fabric_clk}]
+set_clock_uncertainty -hold 0.05 [get_clocks {core_clk fabric_clk}]
+
+# shift mode: chains selected, clock gates open, resets straight from the ports
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+source constraints/bbf_ports.tcl
