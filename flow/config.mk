@@ -51,12 +51,25 @@ export PRE_IO_PLACEMENT_TCL = flow/scripts/pin_place.tcl
 
 # placement
 export PLACE_DENSITY = 0.62
+export POST_RESIZE_TCL = flow/scripts/place_repair.tcl
 export HOLD_SLACK_MARGIN = 0.03
 export SETUP_SLACK_MARGIN = 0.0
 
 # clock tree
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+# CTS_ARGS replaces the flow's own flags, so the cluster size and distance are repeated
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
+	-sink_clustering_size $(CTS_CLUSTER_SIZE) -distance_between_buffers $(CTS_BUF_DISTANCE)
+export PRE_CTS_TCL = flow/scripts/cts_prepare.tcl
+export POST_CTS_TCL = flow/scripts/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# routing
+export POST_GLOBAL_ROUTE_TCL = flow/scripts/route_antennas.tcl
+# the flow's own repair after global routing has no ratio margin
+export SKIP_ANTENNA_REPAIR = 1
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # finishing
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -93,6 +93,8 @@ module bbf_frontend (
   reg [3:0]  word_cavity;
   reg [17:0] word_i;
   reg [17:0] word_q;
+  reg [17:0] reference_i;
+  reg [17:0] reference_q;
 
   always @(posedge core_clk or negedge core_reset_n) begin
     if (!core_reset_n)
@@ -101,17 +103,19 @@ module bbf_frontend (
       word_valid <= accept & ~bm_trigger;
   end
 
+  // The cavity's references are selected by the word count and registered
+  // with the word, so that the subtraction starts from registers.
   always @(posedge core_clk) begin
     if (accept) begin
       word_cavity <= word_count[3:0];
       word_i      <= fe_data[35:18];
       word_q      <= fe_data[17:0];
+      reference_i <= ref_i[word_count[3:0]*18 +: 18];
+      reference_q <= ref_q[word_count[3:0]*18 +: 18];
     end
   end
 
   // reference subtraction
-  wire [17:0] reference_i = ref_i[word_cavity*18 +: 18];
-  wire [17:0] reference_q = ref_q[word_cavity*18 +: 18];
   wire [18:0] error_i     = {word_i[17], word_i} - {reference_i[17], reference_i};
   wire [18:0] error_q     = {word_q[17], word_q} - {reference_q[17], reference_q};
 

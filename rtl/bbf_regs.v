@@ -60,6 +60,7 @@ module bbf_regs (
   localparam [2:0] STATE_LANE    = 3'd2;
   localparam [2:0] STATE_HISTORY = 3'd3;
   localparam [2:0] STATE_RELEASE = 3'd4;
+  localparam [2:0] STATE_DECODE  = 3'd5;
 
   // request from the fabric side
   wire request_seen;
@@ -250,6 +251,15 @@ module bbf_regs (
     end
   end
 
+  // The read select over every staged register is registered in its own
+  // cycle, one core cycle ahead of the execute state.
+  reg [31:0] read_value;
+
+  always @(posedge core_clk) begin
+    if (state == STATE_DECODE)
+      read_value <= register_data;
+  end
+
   // access sequence
   // Lane memories are refused while the observer is requested or active, or a
   // pass is busy, so that a pass never starts under a host access.
@@ -271,8 +281,11 @@ module bbf_regs (
         STATE_IDLE: begin
           if (request_seen) begin
             access_idle <= 1'b0;
-            state       <= STATE_EXECUTE;
+            state       <= STATE_DECODE;
           end
+        end
+        STATE_DECODE: begin
+          state <= STATE_EXECUTE;
         end
         STATE_EXECUTE: begin
           if (execute_done) begin
@@ -311,7 +324,7 @@ module bbf_regs (
 
   always @(posedge core_clk) begin
     if (execute_done) begin
-      response_data  <= register_data;
+      response_data  <= read_value;
       response_error <= (lane_space & lane_refused) | staged_refused;
     end else if (state == STATE_LANE & lane_ack) begin
       response_data  <= {{14{lane_rdata[17]}}, lane_rdata};

@@ -85,7 +85,7 @@ module commit_tb;
   endtask
 
   // One access, with the trigger at the execute edge plus delta. The request
-  // is raised after edge N, so the access executes at edge N+4.
+  // is raised after edge N, so the access executes at edge N+5.
   reg     last_error;
   reg [31:0] last_data;
 
@@ -101,16 +101,16 @@ module commit_tb;
       request = 1'b1;
       done_edge = -1;
       for (edge_index = 1; edge_index <= 12; edge_index = edge_index + 1) begin
-        bm_trigger = (edge_index == 4 + delta);
+        bm_trigger = (edge_index == 5 + delta);
         @(posedge core_clk);
         #0.5;
         if (access_done && done_edge < 0)
           done_edge = edge_index;
       end
       bm_trigger = 1'b0;
-      if (done_edge != 4)
-        $display("FAIL: access executed at edge %0d, not 4", done_edge);
-      if (done_edge != 4)
+      if (done_edge != 5)
+        $display("FAIL: access executed at edge %0d, not 5", done_edge);
+      if (done_edge != 5)
         errors = errors + 1;
       last_error = response_error;
       last_data = response_data;
