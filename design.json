@@ -37,8 +37,21 @@
     "files": ["tb/bbf_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "timescale": "1ns/1ps",
+    "seconds": 6,
+    "plusargs": [
+      "+test=workload",
+      "+test=stall +seed=3",
+      "+test=framing +seed=5",
+      "+test=core_reset +seed=7",
+      "+test=fabric_reset +seed=2",
+      "+test=lane_access",
+      "+test=commit +seed=4",
+      "+test=history +seed=6",
+      "+test=variance",
+      "+test=integrator",
+      "+test=errors +seed=9"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/bbf_model.py",

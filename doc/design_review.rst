@@ -68,3 +68,33 @@ SR5   A stall repeats an estimate on the         medium   ``est_valid`` is low i
       valid-only estimate link                            pending estimate is sent once, in the first free
                                                           cycle.
 ===== ========================================== ======== ================================================ ============================
+
+Three-lane floorplan
+--------------------
+
+The first synthesis set ``LANES`` to 3 (runs/, r01), which changes the SRAM
+count and the floorplan. The same kind of reading was applied to the new
+arrangement: pass time, link margins, edge lengths and pin counts, and the
+distances that the estimate and lane paths cross.
+
+===== ========================================== ======== ================================================ ============================
+Item  Case worked                                Severity Outcome                                          Covered by
+===== ========================================== ======== ================================================ ============================
+LC1   Six slots: the last estimate leaves at     --       No fault: 245 cycles against 332.                ``test=workload``
+      edge 29 + 36 x 6 = 245
+LC2   Field word of cavity 15 (slot 5, lane 0)   --       No fault: a sender that starts at edge 4 with    ``test=stall``,
+      is needed by cycle 14 + 180 = 194                   one word per cycle delivers it at edge 19; a     ``test=workload``
+                                                          later word stalls the pass, within the
+                                                          87-cycle margin.
+LC3   Edge lengths: south row 2 x 702.83 + 20 um  --       No fault: fits the 1717 um core with about 290   floorplan check in CI
+      of channel; history pair 2 x 118.78 +               um to spare; 297.6 um of the 1130 um core
+      60 um on the east edge                              height, leaving about 415 um above and below
+                                                          for the 46 and 41 east pins.
+LC4   North edge without a fourth lane macro     low      The AHB-Lite pins take the north edge east of    floorplan check in CI
+                                                          lane 2 (about 990 um) instead of the short
+                                                          stretch beside two macros.
+LC5   Estimates cross from the lanes in the west medium   The history macros stay on the east edge beside  placed and routed timing at
+      half to the history macros at the east              the estimate pins, so the estimate registers     the slow corner, runs/
+      edge (about 1000 um)                                and the history inputs are close; the crossing
+                                                          falls on the lane-to-estimate register path.
+===== ========================================== ======== ================================================ ============================

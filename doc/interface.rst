@@ -92,8 +92,8 @@ Setpoint link
 While the outer loop is active, each trigger at edge 0 gives one pulse of
 ``sp_valid`` with the new ``sp_amplitude`` and ``sp_phase``. ``sp_valid`` is
 first sampled high at edge 14 (limit 17), for one cycle. The values hold until
-the next update. While the loop is inactive ``sp_valid`` stays low, the values
-hold, and both integrators are cleared.
+the next update, and reset to 0. While the loop is inactive ``sp_valid`` stays
+low, the values hold, and both integrators are cleared.
 
 Estimate link
 -------------
@@ -101,10 +101,12 @@ Estimate link
 While the observer is active, each trigger starts a pass that gives, for every
 cavity, one cycle of ``est_valid`` with ``est_cavity``, ``est_detuning`` (d')
 and ``est_beamload`` (b'). Cavities come in the order in which their updates
-finish, which is not cavity order. ``est_valid`` is low in every frozen cycle
+finish. The order is free (the built schedule sends them in cavity order). ``est_valid`` is low in every frozen cycle
 and in every cycle without a new estimate. The estimates of a bunch are all
 sent by edge 332 after its trigger when the field words arrive in time
 (measured figure ``pass_cycles``). The link has no ready signal.
+``est_cavity``, ``est_detuning`` and ``est_beamload`` have no reset value and
+are defined only while ``est_valid`` is high.
 
 AHB-Lite slave
 --------------
@@ -114,7 +116,8 @@ ignores ``hburst``, ``hprot`` and ``hmastlock``, which are not ports. An
 address phase is taken at an edge with ``hsel``, ``htrans[1]`` and ``hready``
 high. Every transfer has at least one wait state. An ERROR response takes two
 cycles with ``hresp`` high, ``hreadyout`` low in the first and high in the
-second. ``hreadyout`` is high during reset.
+second. ``hreadyout`` is high and ``hresp`` low during reset, and ``hrdata``
+resets to 0.
 
 Fabric-side registers end at edge E+2 for an address phase taken at edge E.
 An ERROR response decided on the fabric side has ``hresp`` high from E+1 and

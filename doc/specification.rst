@@ -162,7 +162,11 @@ Step Result   Accumulation                                   s          F
 22   p22'     m22 - k2 g2                                    16         40
 ==== ======== ============================================== ========== =====
 
-That is 35 products and one reciprocal for each cavity and bunch. The window of
+That is 35 products and one reciprocal for each cavity and bunch. The step
+numbers give the data flow, not the issue order: the schedule runs the
+covariance branch (steps 3 to 9, 12 to 14) first and lets steps 1, 2, 10 and 11
+fill the wait for the reciprocal, so that no value has to live longer than one
+slot. The window of
 the gain steps follows from the formats: g has F = 40, sv has F = 40, m has
 F = 16 with the exponent n, and k has F = 16, so the shift is 33 + 40 - 40 -
 16 - n. The estimate of the cavity is (d', b'). The new state (d', b', p11',
@@ -171,20 +175,33 @@ p12', p22') is written to the bank that the pass does not read.
 Lanes and schedule
 ~~~~~~~~~~~~~~~~~~
 
-The top parameter ``LANES`` (3, 4 or 6; 4 as built) sets the number of lanes.
+The top parameter ``LANES`` (3, 4 or 6) sets the number of lanes. It is 3 as
+built, because the first synthesis gave 42,630 logic cells at three lanes and
+48,869 at four, and three is the allowed count nearest the planned 32,000.
 Cavity c is served by lane ``c mod LANES`` in slot ``c div LANES``, and a pass
 has ``ceil(16 / LANES)`` slots. A lane with no cavity in the last slot is
 masked there and writes nothing.
 
 One sequencer drives every lane through a schedule of 36 issue cycles per slot,
-one product per cycle. The tail of one cavity (steps 16 to 22) issues while the
+one product per cycle. The schedule is generated, and checked for port and
+operand conflicts and result latency, by a script that writes the sequencer's
+ROM. The tail of one cavity (steps 16 to 22) issues while the
 head of the next one (steps 1 to 14) runs, so two cavities are in flight in
 each lane. Lane k runs the schedule k cycles behind lane 0, so the reciprocal,
 the history memories and the estimate link see at most one request per cycle.
 The control word reaches each lane through the lane's own delay registers.
 
-A pass starts at a trigger when the observer is active. It ends when the last
-cavity's state is written, and the bank select then flips.
+A pass starts at edge 1 after a trigger when the observer is active. Lane k
+acts on step t of slot s in cycle 3 + 36 s + t + k. A field word does not
+stall the pass if ``field_valid`` of cavity c is set by cycle
+14 + 36 (c div LANES) + (c mod LANES), because the stall is decided one cycle
+ahead. The pass ends when the last cavity's state is written, and the bank
+select then flips. With words offered from edge 3 the last estimate is sent at
+edge 29 + 36 x slots + (15 mod LANES), which is 245 at three lanes.
+
+A lane with no cavity in the last slot still runs the computation there, but
+writes no state, requests no reciprocal, sends no estimate and never stalls for
+it.
 
 Stall
 ~~~~~
@@ -195,7 +212,10 @@ ahead, registered, and copied to every lane. In a frozen cycle every lane, the
 lanes' delay registers, the reciprocal, the history writes and the estimate
 link hold, and no product issues. Each lane memory's ``A_MEN`` is low, so its
 output keeps the last word read, and the output register takes that word in
-the first free cycle. No read, result or estimate is lost or repeated, and
+the first free cycle. The port A output register is clocked by the lane's
+gated clock and has no enable, so the lane clock gate is part of the freeze as
+well as a power measure. Functional operation therefore needs ``scan_en`` and
+``test_mode`` low. No read, result or estimate is lost or repeated, and
 ``est_valid`` is low in every frozen cycle.
 
 When a pass stalls in slot j, the reciprocals of slots 0 to j-1 have been
@@ -203,7 +223,14 @@ requested and counted, and none of slot j or later. The new state and the
 history words of slots 0 to j-2 have been written. Those of slot j-1 may or
 may not have been written, and no estimate of slot j or later is sent.
 
-A pass that has not ended at the next trigger is abandoned. The bank does not
+The bad-variance counter counts only reciprocal requests that were made, in
+cycles in which the reciprocal advances.
+
+A pass that has not ended at the next trigger is abandoned. A trigger while a
+pass runs abandons it and sets overrun even if the observer becomes inactive
+at that trigger, and no new pass then starts. A pass that completes at the
+trigger edge is not abandoned. No estimate goes out in the trigger cycle or the
+one after it. The bank does not
 flip, the sticky overrun status is set, and a new pass starts for the new
 bunch from the same bank. Estimates already sent stay sent.
 
@@ -344,3 +371,56 @@ Clock gates
 Each lane, the reciprocal, each outer-loop axis and the staged registers have a
 clock gate (``sg13g2_slgcp_1`` behind ``bbf_clock_gate``). A gate is enabled
 while its unit works. ``test_mode`` and ``scan_en`` open every gate.
+
+Floorplan
+---------
+
+The die is a 3:2 landscape rectangle. The core inside it is sized so that the
+synthesized standard cells, counted at the area of their scan twins and
+without the synthesis buffers, and the SRAM macros fill 56% of it:
+
+.. code-block:: none
+
+   core area = (cell area + scan increase + macro area) / 0.56
+   die width = 1.5 x die height,  core = die less a margin of about 17.8 um (x) and 18.9 um (y)
+
+The margin is rounded up to the placement grid (0.48 um) and to whole rows
+(3.78 um), and the die to the same grids. At the last placement (see runs/)
+this gives a core of about 1.94 mm2 and a die of about 1752 x 1168 um. The
+outline is fixed at RTL freeze.
+
+=========================== ======== =========== ==========================================
+Macro                       Count    Size (um)   Place
+=========================== ======== =========== ==========================================
+``RM_IHPSG13_2P_256x32``    3        702.83 x    lane 0 south-west (R180), lane 1 south,
+                                     136.97      east of lane 0 after a 20 um channel (MX),
+                                                 lane 2 north-west (MY)
+``RM_IHPSG13_1P_256x32``    2        416.64 x    east edge, one above the other with a 60 um
+                                     118.78      channel, pins facing each other (MX below,
+                                                 R0 above)
+=========================== ======== =========== ==========================================
+
+Every macro keeps its pins on its long edge facing into the core, without
+rotation, so that its Metal4 supply pins stay vertical and Metal5 can cross
+them. The used data and control pins of each lane macro lie in the part of its
+pin edge that faces the middle of the die, where the sequencer and the
+reciprocal are placed. The front end sits at the west edge beside its inputs,
+and the outer loop runs from the west inputs to the setpoint registers at the
+east edge. The estimate logic sits in the channel between the history macros.
+Each macro has a 10 um halo, and the channel between the two south lane macros
+has a soft placement blockage.
+
+Inputs are on the west edge and outputs on the east edge. The setpoint,
+``fe_ready`` and scan outputs leave below the history macros and the estimates
+above them. The AHB-Lite port with its clock and reset takes the north edge
+east of lane 2.
+
+Power grid
+----------
+
+The grid has Metal1 rails and TopMetal1 straps (2.2 um wide at a 75.6 um
+pitch) over the whole core, which are the block's supply pins. Metal5 straps
+(2.2 um at a 20 um pitch) cross each SRAM and join its ``VDD!``,
+``VDDARRAY!`` and ``VSS!`` pins on Metal4. Signals use Metal1 to Metal5 and no
+layer above. TopMetal2 belongs to the chip. The static drop must stay within
+3% on each rail.

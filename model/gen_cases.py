@@ -142,7 +142,7 @@ class Case:
         os.makedirs(folder, exist_ok=True)
         model = self.model
 
-        meta = [len(self.bunches), len(self.config), LANES, model.bank, self.seed]
+        meta = [len(self.bunches), len(self.config), LANES, model.bank, self.seed, model.recip_count]
         emit(folder, "meta.hex", ["%08x" % word for word in meta])
 
         emit(folder, "config.hex",
