@@ -116,8 +116,29 @@ module bbf_frontend (
   end
 
   // reference subtraction
-  wire [18:0] error_i     = {word_i[17], word_i} - {reference_i[17], reference_i};
-  wire [18:0] error_q     = {word_q[17], word_q} - {reference_q[17], reference_q};
+  // a - b is formed as ~(~a + b) on the prefix adder, because the mapped
+  // subtractor was a ripple chain on the slowest path of the front end.
+  wire [18:0] inverse_sum_i;
+  wire [18:0] inverse_sum_q;
+
+  bbf_prefix_adder #(
+    .WIDTH (19)
+  ) u_subtract_i (
+    .x   (~{word_i[17], word_i}),
+    .y   ({reference_i[17], reference_i}),
+    .sum (inverse_sum_i)
+  );
+
+  bbf_prefix_adder #(
+    .WIDTH (19)
+  ) u_subtract_q (
+    .x   (~{word_q[17], word_q}),
+    .y   ({reference_q[17], reference_q}),
+    .sum (inverse_sum_q)
+  );
+
+  wire [18:0] error_i = ~inverse_sum_i;
+  wire [18:0] error_q = ~inverse_sum_q;
 
   always @(posedge core_clk or negedge core_reset_n) begin
     if (!core_reset_n)
@@ -125,13 +146,18 @@ module bbf_frontend (
     else if (bm_trigger)
       field_valid <= 16'd0;
     else if (word_valid)
-      field_valid[word_cavity] <= 1'b1;
+      field_valid <= field_valid | (16'd1 << word_cavity);
   end
 
+  // each entry decoded with a constant index
+  integer cavity;
+
   always @(posedge core_clk) begin
-    if (word_valid) begin
-      field_i[word_cavity*18 +: 18] <= saturate(error_i);
-      field_q[word_cavity*18 +: 18] <= saturate(error_q);
+    for (cavity = 0; cavity < 16; cavity = cavity + 1) begin
+      if (word_valid & (word_cavity == cavity)) begin
+        field_i[cavity*18 +: 18] <= saturate(error_i);
+        field_q[cavity*18 +: 18] <= saturate(error_q);
+      end
     end
   end
 

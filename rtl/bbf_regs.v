@@ -181,6 +181,10 @@ module bbf_regs (
   reg [16*18-1:0] ref_q_staging;
   reg [16*18-1:0] ref_q_active;
 
+  // Writes decode each field with a constant index. A variable part-select on
+  // the left-hand side was simulated wrongly once flattened by Yosys.
+  integer field;
+
   always @(posedge staged_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
       signed_staging <= {10*18{1'b0}};
@@ -197,14 +201,18 @@ module bbf_regs (
       ref_i_active  <= ref_i_staging;
       ref_q_active  <= ref_q_staging;
     end else if (staged_write) begin
-      if (outer_space & (outer_index < 4'd10))
-        signed_staging[outer_index*18 +: 18] <= command_wdata;
-      if (outer_space & (outer_index >= 4'd10))
-        limit_staging[(outer_index-4'd10)*17 +: 17] <= command_wdata[16:0];
-      if (ref_space & ~ref_is_q)
-        ref_i_staging[ref_cavity*18 +: 18] <= command_wdata;
-      if (ref_space & ref_is_q)
-        ref_q_staging[ref_cavity*18 +: 18] <= command_wdata;
+      for (field = 0; field < 10; field = field + 1)
+        if (outer_space & (outer_index == field))
+          signed_staging[field*18 +: 18] <= command_wdata;
+      for (field = 0; field < 4; field = field + 1)
+        if (outer_space & (outer_index == field + 10))
+          limit_staging[field*17 +: 17] <= command_wdata[16:0];
+      for (field = 0; field < 16; field = field + 1) begin
+        if (ref_space & ~ref_is_q & (ref_cavity == field))
+          ref_i_staging[field*18 +: 18] <= command_wdata;
+        if (ref_space & ref_is_q & (ref_cavity == field))
+          ref_q_staging[field*18 +: 18] <= command_wdata;
+      end
     end
   end
 

@@ -12,7 +12,7 @@ if [ ! -f "$cells/sg13g2_stdcell.v" ]; then
   exit 1
 fi
 
-iverilog -g2012 -o "$out/frontend_tb" tests/unit/control/frontend_tb.sv rtl/bbf_frontend.v
+iverilog -g2012 -o "$out/frontend_tb" tests/unit/control/frontend_tb.sv rtl/bbf_frontend.v rtl/bbf_prefix_adder.v
 
 iverilog -g2012 -o "$out/commit_tb" tests/unit/control/commit_tb.sv \
   rtl/bbf_regs.v rtl/bbf_sync.v rtl/bbf_clock_gate.v \
