@@ -19,7 +19,7 @@ hash = $(shell sha256sum $(1) /dev/null | sha256sum | cut -c1-16)
 SYNTH_KEY := $(call hash,$(VERILOG_FILES) $(wildcard constraints/*) flow/config.mk)
 FLOW_KEY := $(shell echo $(SYNTH_KEY) $(call hash,$(wildcard flow/scripts/*.tcl)) | sha256sum | cut -c1-16)
 
-.PHONY: synth floorplan place early check-floorplan cts route final clean
+.PHONY: synth floorplan place early check-floorplan cts route final gds clean
 
 synth: $(STAMPS)/synth-$(SYNTH_KEY)
 floorplan: $(STAMPS)/floorplan-$(FLOW_KEY)
@@ -51,16 +51,60 @@ check-floorplan: place
 	BBF_ODB=$(RESULTS)/3_place.odb BBF_CONFIG=flow/config.mk \
 		openroad -no_init -exit -threads $(NUM_CORES) scripts/check_floorplan.tcl
 
-# later stages run the stock steps for now
-cts: place
-	$(ORFS) cts
+cts: $(STAMPS)/cts-$(FLOW_KEY)
+route: $(STAMPS)/route-$(FLOW_KEY)
+final: $(STAMPS)/final-$(FLOW_KEY)
+gds: $(STAMPS)/gds-$(FLOW_KEY)
 
-route: cts
-	$(ORFS) route
+$(STAMPS)/cts-$(FLOW_KEY): $(STAMPS)/place-$(FLOW_KEY)
+	rm -f $(STAMPS)/cts-*
+	$(ORFS) clean_cts
+	$(ORFS) do-cts
+	touch $@
 
-final: route
-	$(ORFS) finish
+$(STAMPS)/route-$(FLOW_KEY): $(STAMPS)/cts-$(FLOW_KEY)
+	rm -f $(STAMPS)/route-*
+	$(ORFS) clean_route
+	$(ORFS) do-route
+	touch $@
+
+$(STAMPS)/final-$(FLOW_KEY): $(STAMPS)/route-$(FLOW_KEY)
+	rm -f $(STAMPS)/final-* $(STAMPS)/gds-*
+	$(ORFS) clean_finish
+	$(ORFS) do-finish
+	touch $@
+
+$(STAMPS)/gds-$(FLOW_KEY): $(STAMPS)/final-$(FLOW_KEY)
+	rm -f $(STAMPS)/gds-*
+	$(ORFS) do-gds
+	touch $@
 
 clean:
 	rm -rf $(WORK)/results/ihp-sg13g2/bbf/$(VARIANT) $(WORK)/logs/ihp-sg13g2/bbf/$(VARIANT) \
 		$(WORK)/reports/ihp-sg13g2/bbf/$(VARIANT) $(WORK)/objects/ihp-sg13g2/bbf/$(VARIANT) $(STAMPS)
+
+# function: model, unit benches, reset check, and the sign-off function group
+PYTHON ?= python3
+SIGNOFF_OUT = build/signoff
+
+.PHONY: ci model unit xcheck function layout-picture
+
+model:
+	$(PYTHON) -m unittest discover -s tests/model
+
+unit:
+	$(MAKE) -C tests/unit/mac test
+	$(MAKE) -C tests/unit/recip test
+	$(MAKE) -C tests/unit/outer test
+	$(MAKE) -C tests/unit/observer test
+	bash tests/unit/control/run.sh
+
+xcheck:
+	bash tests/xcheck/run.sh
+	bash tests/xcheck/run.sh --mutant
+
+function:
+	signoff run signoff/bbf.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/bbf.function
+
+# the pull-request gate: function checks, then the flow through placement with its own checks
+ci: model unit xcheck function place early check-floorplan

@@ -250,6 +250,54 @@ foreach bterm [$block getBTerms] {
 result [expr {$topmetal2 == 0}] "shapes on TopMetal2: $topmetal2"
 puts "  note  signal wires are judged after routing by the sign-off routing check (top layer Metal5)"
 
+# supplies
+puts "supplies"
+set unconnected {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ni {POWER GROUND}} continue
+    set net [$iterm getNet]
+    set wanted [expr {$type eq "POWER" ? "VDD" : "VSS"}]
+    if {$net eq "NULL" || [$net getName] ne $wanted} {
+      lappend unconnected "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+result [expr {[llength $unconnected] == 0}] "supply pins of every cell and macro on VDD or VSS: [llength $unconnected] unconnected [lrange $unconnected 0 4]"
+foreach name {VDD VSS} {
+  set net [$block findNet $name]
+  set pins 0
+  if {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+          if {[[$box getTechLayer] getName] eq "TopMetal1"} { incr pins }
+        }
+      }
+    }
+  }
+  result [expr {$pins > 0}] "$name block pins on TopMetal1: $pins"
+}
+foreach inst $macros {
+  set box [$inst getBBox]
+  set straps 0
+  foreach name {VDD VSS} {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    foreach swire [$net getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire isVia]} continue
+        if {[[$wire getTechLayer] getName] ne "Metal5"} continue
+        if {[$wire xMax] > [$box xMin] && [$wire xMin] < [$box xMax] && [$wire yMax] > [$box yMin] && [$wire yMin] < [$box yMax]} {
+          incr straps
+        }
+      }
+    }
+  }
+  result [expr {$straps >= 6}] "[$inst getName] crossed by $straps Metal5 supply straps"
+}
+
 # scan
 puts "scan"
 result [expr {$scan_flops > 0 && [llength $plain_flops] == 0}] "$scan_flops scan flops, [llength $plain_flops] plain flops [lrange $plain_flops 0 4]"

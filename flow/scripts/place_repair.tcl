@@ -4,3 +4,6 @@
 estimate_parasitics -placement
 repair_timing_helper -setup -skip_last_gasp
 report_worst_slack -max -digits 3
+
+# buffers from the resizer join the supply nets only through the global rules
+global_connect
