@@ -104,7 +104,7 @@ xcheck:
 	bash tests/xcheck/run.sh --mutant
 
 function:
-	signoff run signoff/bbf.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/bbf.function
+	signoff run signoff/bbf.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/bbf.function
 
 # the pull-request gate: function checks, then the flow through placement with its own checks
 ci: model unit xcheck function place early check-floorplan

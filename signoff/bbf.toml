@@ -84,3 +84,9 @@ input_ns = [0.0, 9.0]
 output_ns = [0.0, 9.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement; the RTL declares the scan ports with scan_out tied low, and scan_en and test_mode are 0 in functional mode"
