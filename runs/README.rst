@@ -1,0 +1,20 @@
+Runs
+====
+
+One row per run that decided something. Slack is setup at the slow corner in
+ns, from the project's path report on the stage's database. Hold is not
+repaired before the clock tree, so it is not listed for placement.
+
+===== ================ ======= ========= ========= ======== ========= ===== ================
+Run   Stage reached    LANES   WNS (ns)  TNS (ns)  Overflow DRC       Util  Cells (no buf)
+===== ================ ======= ========= ========= ======== ========= ===== ================
+r01   synthesis        4 and 3 --        --        --       --        --    48,869 / 42,630
+r02   detailed place   4       -0.394    -50.72    0.100    not run   60%   48,885
+r03   detailed place   3       -0.85     -245.54   --       not run   --    42,175
+r04   detailed place   3       -0.21     -1.16     --       not run   --    42,691
+r05   detailed place   3       +0.05     0.00      0.0998   not run   60%   40,084
+===== ================ ======= ========= ========= ======== ========= ===== ================
+
+Utilization counts cells and macros over the core after placement. r02's
+figures come from the flow's own report, the others from the project's path
+report on ``3_place.odb``.
