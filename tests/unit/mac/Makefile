@@ -10,6 +10,7 @@ test: $(BUILD)/obj/Vbbf_mac_tb
 	$(BUILD)/obj/Vbbf_mac_tb +data=$(BUILD)
 
 $(BUILD)/obj/Vbbf_mac_tb: bbf_mac_tb.v $(RTL)
+	mkdir -p $(BUILD)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style bbf_mac_tb.v $(RTL) --top-module bbf_mac_tb --Mdir $(BUILD)/obj -j 8
 
 lint:

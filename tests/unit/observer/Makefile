@@ -22,6 +22,7 @@ run-%: $(BUILD)/obj%/Vbbf_observer_tb
 	grep -q "^TEST PASS" $(BUILD)/run$*.log
 
 $(BUILD)/obj%/Vbbf_observer_tb: bbf_observer_tb.sv $(RTL)
+	mkdir -p $(BUILD)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps +define+FUNCTIONAL \
 		-GLANES=$(*) \
 		bbf_observer_tb.sv $(RTL) $(MODELS) --top-module bbf_observer_tb --Mdir $(BUILD)/obj$* -j 8

@@ -13,6 +13,7 @@ test: $(BUILD)/obj/Vbbf_outer_tb
 
 # the clock gate is simulated with the kit's cell model
 $(BUILD)/obj/Vbbf_outer_tb: bbf_outer_tb.v $(RTL)
+	mkdir -p $(BUILD)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps bbf_outer_tb.v $(RTL) $(MODELS) --top-module bbf_outer_tb --Mdir $(BUILD)/obj -j 8
 
 lint:

@@ -10,6 +10,7 @@ test: $(BUILD)/obj/Vbbf_recip_tb
 	$(BUILD)/obj/Vbbf_recip_tb +data=$(BUILD)
 
 $(BUILD)/obj/Vbbf_recip_tb: bbf_recip_tb.v $(RTL)
+	mkdir -p $(BUILD)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style bbf_recip_tb.v $(RTL) --top-module bbf_recip_tb --Mdir $(BUILD)/obj -j 8
 
 lint:
