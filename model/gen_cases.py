@@ -438,12 +438,12 @@ def case_variance():
 
     # (r, q11, q22, p11, p12, p22, mixed) in variance LSB
     table = [
-        (0, 0, 0, 0, 0, 0, False),
+        (1, 1, 1, 1, 0, 100, False),
         (1, 0, 0, 0, 0, 0, False),
         (-3, 0, 0, 0, 0, 0, False),
         (-2, 1, 0, 1, 0, 0, False),
-        (2, 0, 0, 0, 0, 0, False),
-        (3, 1, 1, 2, 0, 2, False),
+        (1, 1, 0, 0, 0, 0, False),
+        (1, 1, 1, 4, 0, 60, False),
         (8, 4, 1, 40, 0, 20, False),
         (20, 64, 4, 200, 10, 100, True),
         (60, 16, 2, 1000, 0, 500, False),
@@ -455,11 +455,17 @@ def case_variance():
         (120000, 400, 40, 9000, 0, 4000, False),
         (1000, 30, 3, 100000, 0, 60000, False),
     ]
+
+    # Cavities 0, 4 and 5 (one in each lane) keep S at 2 or 3, where the gain window is a shift of 2 and
+    # its lowest bits reach K. Their plants are far noisier than r claims, so that the innovation is large
+    # and a one-LSB change of K shows in the estimate.
+    loud = {0: 12000.0, 4: 12000.0, 5: 12000.0}
+
     cavities = []
     for cavity, (r, q11, q22, p11, p12, p22, mixed) in enumerate(table):
         model = cavity_model(source, mixed)
         angle = source.uniform(-math.pi, math.pi)
-        noise = math.sqrt(max(r, 0) / 64.0)
+        noise = loud.get(cavity, math.sqrt(max(r, 0) / 64.0))
         process = (math.sqrt(q11 / 64.0), math.sqrt(q22 / 64.0))
         reference = (math.floor(source.uniform(-0.2, 0.2) * 131072), math.floor(source.uniform(-0.2, 0.2) * 131072))
         plant = Cavity(source, model, process, noise, drift=(20.0, 40.0), period=300.0,

@@ -764,7 +764,9 @@ module bbf_tb;
   logic [31:0] bus_rdata [0:15];
   integer      bus_resp [0:15];
   integer      bus_waits [0:15];
+  bit          bus_read_ones [0:15];
   bit          bus_start_now = 1'b0;
+  bit          bus_ones = 1'b0;
   integer      bus_idle_max = 2;
 
   task automatic bus_drive_idle();
@@ -818,7 +820,13 @@ module bbf_tb;
         return;
       end
 
-      hwdata = active >= 0 ? bus_wdata[active] : bus_bits();
+      // AHB-Lite leaves hwdata undefined in a read data phase, so it carries ones or fresh random bits there
+      if (active >= 0 && bus_write[active])
+        hwdata = bus_wdata[active];
+      else if (active >= 0 && bus_read_ones[active])
+        hwdata = '1;
+      else
+        hwdata = bus_bits();
       driving = present < count && idle_left == 0;
       if (driving) begin
         hsel = 1'b1;
@@ -902,6 +910,7 @@ module bbf_tb;
     bus_wdata[index] = data;
     bus_size[index] = size;
     bus_idle[index] = bus_start_now ? 0 : bus_random(bus_idle_max + 1);
+    bus_read_ones[index] = !write && (bus_ones || bus_random(2) == 1);
     bus_expect_resp[index] = expect_resp;
     bus_check[index] = check;
     bus_expect[index] = expected;
@@ -937,6 +946,14 @@ module bbf_tb;
 
   task automatic check_read(input [15:0] address, input [31:0] expected, input string what);
     check_read_masked(address, '1, expected, what);
+  endtask
+
+  // a read of STATUS whose hwdata has bit 0 high must not clear the sticky bit
+  task automatic check_reset_seen_kept(input string what);
+    bus_ones = 1'b1;
+    repeat (3)
+      check_read_masked(REG_STATUS, 32'h1, 32'h1, what);
+    bus_ones = 1'b0;
   endtask
 
   task automatic expect_error(input bit write, input [15:0] address, input [31:0] data, input [2:0] size, input string what);
@@ -1321,6 +1338,7 @@ module bbf_tb;
     check_read(REG_REF_ARRIVAL, resp == OKAY ? 32'h155 : 32'h0, $sformatf("REF_ARRIVAL after a first write with %s", resp_text(resp)));
     $display("first write after compute reset: %s", resp_text(resp));
     check_read_masked(REG_STATUS, 32'h1, 32'h1, "STATUS compute reset seen");
+    check_reset_seen_kept("STATUS compute reset seen after reads with hwdata high");
     ahb_write(REG_STATUS, 32'h1);
     check_read_masked(REG_STATUS, 32'h1, 32'h0, "STATUS compute reset after a write of one");
 
@@ -1379,6 +1397,7 @@ module bbf_tb;
     #1 core_rst_n = 1'b1;
     wait_link_up();
     check_read_masked(REG_STATUS, 32'hF, 32'h1, "STATUS after a compute reset in mid-traffic");
+    check_reset_seen_kept("STATUS after a compute reset in mid-traffic and reads with hwdata high");
     check_read(REG_ENABLE, 32'h0, "ENABLE after a compute reset in mid-traffic");
     play_case();
     check_final_state();
@@ -1393,6 +1412,7 @@ module bbf_tb;
     logic [31:0] first_data;
     integer resp;
     integer first_resp;
+    integer trial;
 
     check_read(REG_COMMIT, 32'h0, "COMMIT before the fabric reset test");
     ahb_read(REG_KP_PHASE, staged_kp);
@@ -1452,6 +1472,18 @@ module bbf_tb;
       fail($sformatf("first fabric-side access after the fabric reset took %0d wait states, expected 3", bus_waits[0]));
     check_read(REG_SCRATCH, 32'h1234_5678, "SCRATCH written in the first cycle after the fabric reset");
     check_read(REG_ID, ID_VALUE, "ID after the fabric reset");
+
+    // reset with the compute side idle, then a compute-side read in the first cycle, at three clock phases
+    for (trial = 0; trial < 3; trial++) begin
+      repeat (1 + trial) @(negedge fabric_clk);
+      #1 fabric_rst_n = 1'b0;
+      repeat (3) @(negedge fabric_clk);
+      fabric_rst_n = 1'b1;
+      bus_start_now = 1'b1;
+      check_read(REG_REF_ARRIVAL, staged_ref, "REF_ARRIVAL read in the first cycle after the fabric reset");
+      if (bus_waits[0] != 8)
+        fail($sformatf("first compute-side access after the fabric reset took %0d wait states, expected 8", bus_waits[0]));
+    end
   endtask
 
   task automatic run_fabric_reset();
@@ -1861,6 +1893,7 @@ module bbf_tb;
     check_read(REG_ENABLE, 32'h0, "ENABLE reset value");
     check_read(REG_COMMIT, 32'h0, "COMMIT reset value");
     check_read(REG_STATUS, 32'h1, "STATUS reset value");
+    check_reset_seen_kept("STATUS reset value after reads with hwdata high");
     ahb_write(REG_STATUS, 32'hFFFF_FFFE);
     check_read(REG_STATUS, 32'h1, "STATUS after writing zero to bit 0");
     ahb_write(REG_STATUS, 32'h1);

@@ -1,0 +1,256 @@
+Siguniang-BBF verification
+==========================
+
+The block is verified against a bit-exact reference model written in Python.
+The model gives every result that can be seen at the ports and registers of
+``bbf``, and a generator turns its output into case files for the self-checking
+top-level testbench ``tb/bbf_tb.sv``. Cycle timing is not part of the model.
+The testbench judges it against the numbers in the interface specification.
+Unit benches check the arithmetic and control units on their own, and a
+four-state simulation checks the reset values of the outputs.
+
+Reference model
+---------------
+
+``model/bbf_model.py`` holds the register map and access rules, the front end,
+the outer loop with its 48-bit integrators, the 22-step observer program, the
+reciprocal with its seed table and Newton step, the bad-variance counter, the
+banks, the history, freeze, commit and the enables applied at a trigger.
+Abandoned passes are modelled with the writes that the specification leaves
+open (state and history of the slot before the stall) marked as unknown.
+
+The model tests (``python3 -m unittest discover -s tests/model``, 27 tests) hold
+reciprocal results worked by hand, the error of the reciprocal below 2^-15 for
+every normalized input, the rounding and saturation of the result window, and
+one test each for the front end, the outer loop, commit, lane memory locking,
+banks, freeze, abandoned passes and the counter. One test compares the
+committed case files with a fresh run of the generator.
+
+``model/check_double.py`` runs the observer gains of the ``variance`` and
+``workload`` cases against a double-precision Kalman filter, both one step
+from the fixed-point covariance and as an independent filter from the same
+start. Every gain must lie within the bound that the formats give. The bound
+is wide where S is small. For cavities 0, 4 and 5 of the ``variance`` case
+(S of 2 or 3) it is about 2.8 for one step and unbounded for the independent
+filter, so these gains are held only by the testbench, bit for bit against the
+model.
+
+Case files
+----------
+
+``model/gen_cases.py`` writes seven cases into ``tests/cases/`` from fixed
+seeds. Their format and contents are given in Bench cases. The cases must be
+regenerated after any change of the model or the generator, because the model
+tests fail otherwise.
+
+The ``variance`` case sets cavities 0, 4 and 5, one in each lane, to r = 1 and
+q11 = 1 with a small P. Their S stays at 2 or 3, so the gain window is a shift
+of 2 and the lowest accumulator bits reach K. The simulated plants of these
+cavities are given a measurement noise of 12,000 sample LSB, far above what r
+states, so that the innovation is large and a change of K by one LSB changes
+the estimate in about one bunch in five. Cavities 1, 2 and 3 keep S below 2
+(S of 1, -3, and 0 or -1 with a nonzero g), so the bad-variance counter ends
+at 144.
+
+Testbench
+---------
+
+The testbench drives the block through an AHB-Lite master, a field-error
+sender and a trigger source, and checks every output in every cycle. A case
+is played bunch by bunch: the configuration entries of the bunch are written,
+the trigger is issued at least 333 cycles after the previous one, and the
+setpoints and estimates are compared with the case. After the last bunch the
+bank, the overrun bit, BUNCH and the state of every cavity are read back.
+Beyond the case values it checks the link rules of the interface
+specification: ``fe_ready`` low for three edges after a trigger and after the
+sixteenth word, one ``sp_valid`` per bunch with a latency of at most 17, no
+repeated or missing estimate, setpoints that hold without ``sp_valid``, no
+unknown output bits, and the AHB-Lite response rules (at least one wait state,
+two-cycle ERROR, ``hreadyout`` high outside a data phase).
+
+The master drives random bits or all ones on ``hwdata`` in the data phase of
+every read, because AHB-Lite leaves the bus undefined there and a register
+that takes it must be caught. The seed sets the phase of ``fabric_clk``
+against ``core_clk`` and the random streams of the bus, the sender and the
+test.
+
+============================= ===================================================== ============== =========
+Run                           Checks                                                Review items   Wall time
+============================= ===================================================== ============== =========
+``test=workload``             case ``workload``, closed outer loop and observer on  LC1, LC2       0.38 s
+                              100 bunches, the figures below
+``test=stall,seed=3``         case ``workload`` with late and gapped field words,   DR2, DR14,     0.38 s
+                              a stall at every cavity, 1 to 60 cycles long          SR5, LC2
+``test=framing,seed=5``       case ``framing`` (15, 9, 3 and 17 words), a           DR3, SR1       0.23 s
+                              seventeenth word after every full bunch, a compute
+                              reset with a word on the link
+``test=core_reset,seed=7``    access rules in compute reset, first accesses after   DR4            0.19 s
+                              release, reset during a write and in mid-traffic,
+                              STATUS bit 0 kept through reads with ``hwdata`` high
+``test=fabric_reset,seed=2``  fabric resets with a compute-side write or read       DR8, SR2, SR4  0.09 s
+                              pending and with the bus idle, wait states of the
+                              first access after the reset
+``test=lane_access``          lane memories refused while the observer is           DR5            0.11 s
+                              requested or active, idle lane words, lanes beyond
+                              LANES
+``test=commit,seed=4``        case ``commit``, staged writes refused while a        DR6, SR3       0.21 s
+                              commit is pending, commit against the trigger
+``test=history,seed=6``       case ``history`` (two wraps), freeze, newest bunch    DR7            0.33 s
+                              number, history words against the estimates sent
+``test=variance``             case ``variance``, RECIP_COUNT at the end and after   DR1, DR15      0.22 s
+                              a write
+``test=integrator``           case ``integrator``, 2^-8 integral gain, integrator   DR13           0.28 s
+                              clamp and output limit on both sides
+``test=errors,seed=9``        size, alignment, unmapped addresses, read-only and    none           0.06 s
+                              W1C fields, reset values, overlapping transfers,
+                              transfers for another slave
+============================= ===================================================== ============== =========
+
+Wall times are for the simulation alone, on the build of the run below. The
+build takes about 30 s. The runs that take a seed also pass with seeds 11 to
+16.
+
+The wait states of the first access after a fabric reset are checked against
+the interface specification (three on the fabric side, eight on the compute
+side). The compute-side case is repeated at the three phases that the clock
+ratio allows.
+
+Results
+-------
+
+The figures come from ``signoff run signoff/bbf.toml --only
+lock,design,bench,coverage,mutants`` on commit 432f601 with the testbench,
+generator and cases described here. The verdict was SIGNOFF PARTIAL (all five
+checks passed, the others not run).
+
+======================== ====== ======= =========================================
+Figure                   Value  Limit   Meaning
+======================== ====== ======= =========================================
+``outer_latency_cycles`` 14     17      trigger edge to the first edge that
+                                        samples ``sp_valid`` high, worst bunch
+``pass_cycles``          245    332     trigger edge to the last estimate of a
+                                        pass, worst complete pass
+``bench_cycles``         43518  none    core cycles of the workload run
+======================== ====== ======= =========================================
+
+============ ==================== ======= =================================
+Coverage     Result               Bar     Not reached
+============ ==================== ======= =================================
+Lines        99.83 % (1181/1183)  90 %    ``bbf_lane.v`` 287,
+                                          ``bbf_schedule.v`` 522
+Branches     96.75 % (387/400)    90 %    13 arms, see below
+============ ==================== ======= =================================
+
+The branches not reached are the hold arms of the ``advance`` and ``enable``
+conditions in ``bbf_lane``, ``bbf_mac`` and ``bbf_recip``, two case defaults,
+one staged-write arm in ``bbf_regs`` and the ``test_mode`` arm of the reset
+synchronizer.
+
+Mutants
+~~~~~~~
+
+=========== ===== ====== ========== ========= ======== ====
+Draw        Drawn Caught Equivalent Set aside Survived Bar
+=========== ===== ====== ========== ========= ======== ====
+all         30    29     3          2         1        85 %
+control     20    20     2          0         0        70 %
+=========== ===== ====== ========== ========= ======== ====
+
+The previous bench and cases gave 27 of 30 and 19 of 20 on the same draw. Its
+three survivors are now caught.
+
+* Mutant 0 inverts bit 2 of the merged sum in the MAC of lane 1. Every
+  window except the gain steps is a shift of 16, where a change of 4 in the
+  accumulator almost never moves the rounded result. The ``variance`` case now
+  holds S at 2 or 3 in every lane, and the mutant is caught by
+  ``test=variance``.
+* Mutant 100 lets a STATUS read clear bit 0 when the held write data has bit
+  0 set. The previous master drove zero on ``hwdata`` during reads. With ones
+  or random bits there and three STATUS reads after every compute reset, it is
+  caught by ``test=errors,seed=9`` and ``test=core_reset,seed=7``.
+* Mutant 15 removes the reset of the first stage of the synchronizer that
+  carries the compute side's done and idle flags into the fabric domain. The
+  stage then keeps sampling through the reset. It only matters when its
+  sampled value differs from the reset value, which is the case with the
+  compute side idle. The slave then sees idle one cycle early, and the first
+  compute-side access after the reset takes seven wait states instead of
+  eight. A fabric reset with a compute-side access in flight shows nothing,
+  because the flags then hold their busy values. The new wait-state check in
+  ``test=fabric_reset,seed=2`` catches it.
+
+Mutant 20 still survives. It ties ``scan_en`` to 0 in ``scan_en | test_mode``
+at the clock gate of lane 0. It can only show with ``scan_en`` high, which
+functional operation forbids and which the sign-off configuration holds at 0.
+The rule that sets such mutants aside did not reach a decision for it within
+its time limit, so it is counted as a survivor. A bench run with ``scan_en``
+high would only show that a stalled pass is corrupted, which is not a function
+of the block. The bars are met with it.
+
+Unit benches
+------------
+
+``make unit`` builds and runs these benches. The first four use Verilator
+with a Python script that writes the stimulus and the expected outputs cycle
+by cycle. The control benches use Icarus Verilog with the kit's standard-cell
+models.
+
+======================= ======================================================================
+Bench                   Checks
+======================= ======================================================================
+``tests/unit/mac``      ``bbf_mac`` with random and extreme operands, addends, subtraction and
+                        every shift from 0 to 31 (165,435 cycles, about 10,900 results
+                        saturating each way)
+``tests/unit/recip``    ``bbf_recip`` for every 18-bit input (262,144) with stalls and gaps:
+                        mantissa, exponent and bad flag after eight cycles
+``tests/unit/outer``    ``bbf_outer`` over 20,000 random bunches against the outer-loop
+                        formulas, ``sp_valid`` first sampled high at edge 14
+``tests/unit/observer`` ``bbf_observer`` at 3, 4 and 6 lanes with nominal, late, gapped and
+                        short bunches, freeze, and a cavity with zero variance
+``tests/unit/control``  ``bbf_frontend`` on the field-error link edge by edge, ``bbf_regs``
+                        with commit, enable and staged writes against the trigger, and
+                        ``bbf_ahb`` with ``bbf_regs`` on register values, status, the counter
+                        and wait states
+======================= ======================================================================
+
+Four-state reset check
+----------------------
+
+``tests/xcheck/run.sh`` runs ``bbf`` in Icarus Verilog with every input
+unknown for the first 100 ns, then both resets asserted and released, a
+bunch on the outer loop and a few register reads. It fails when an output
+that has a reset value is X or Z at an edge of its clock. It ends with
+``XCHECK PASS`` on the present RTL.
+
+Checks seen to fail
+-------------------
+
+Each check of the project was run once on a bad input and failed.
+
+======================== ==============================================================
+Check                    Bad input
+======================== ==============================================================
+model tests              12 deliberate changes of the model, each failing a test
+testbench                corrupted case files, a tightened ``fe_ready`` guard and a
+                         tightened latency limit
+testbench, new checks    mutants 0, 15 and 100 above, each caught by the run named
+four-state check         ``run.sh --mutant`` removes the reset of ``hresp`` and of the
+                         amplitude setpoint register and expects ``XCHECK FAIL``
+unit benches             a dropped rounding bit in the MAC and a wrong seed divisor in
+                         the reciprocal
+floorplan check          a rotated macro, a flipped history macro, a wrong pin layer,
+                         and unconnected supply pins of resizer buffers
+======================== ==============================================================
+
+Not verified
+------------
+
+* Gate-level simulation of the synthesized or final netlist was not run.
+* Scan shift was not simulated. The scan chains are stitched after placement
+  and the RTL ties ``scan_out`` low.
+* Metastability is not modelled. The synchronizers resolve at the clock edge in
+  simulation, and the phase of the two clocks is varied by the seed only.
+* LANES of 4 and 6 are run only in the observer unit bench. The top-level
+  testbench runs the built value of 3.
+* The double-precision comparison covers the ``variance`` and ``workload``
+  cases, and it does not bound the gains of cavities with S of 2 or 3.
+* Power, IR drop and timing are judged by the flow and its own checks, not here.
