@@ -121,12 +121,13 @@ resets to 0.
 
 Fabric-side registers end at edge E+2 for an address phase taken at edge E.
 An ERROR response decided on the fabric side has ``hresp`` high from E+1 and
-ends at E+3. Compute-side registers end after five wait states, or six when a
-synchronizer resolves late. An access that follows another compute-side access
+ends at E+3. Compute-side registers end after five to seven wait states,
+depending on the phase of the two clocks. An access that follows another compute-side access
 first waits for the previous handshake to end, which gives about nine fabric
 cycles per access. Lane and history accesses add the observer's latency. An
 access in the first cycle after a fabric reset takes three wait states
-(fabric side) or eight (compute side).
+(fabric side) or exactly eight (compute side). Every register ignores
+``hwdata`` during a read data phase.
 
 A transfer ends with ERROR, and changes nothing, when:
 
