@@ -87,7 +87,7 @@ clean:
 PYTHON ?= python3
 SIGNOFF_OUT = build/signoff
 
-.PHONY: ci model unit xcheck function layout-picture
+.PHONY: ci model unit xcheck function signoff
 
 model:
 	$(PYTHON) -m unittest discover -s tests/model
@@ -108,3 +108,15 @@ function:
 
 # the pull-request gate: function checks, then the flow through placement with its own checks
 ci: model unit xcheck function place early check-floorplan
+
+# sign-off of a finished variant: signoff's own run, then the project's own checks
+# Every check runs even when an earlier one fails, and the target fails if any did.
+signoff: gds
+	status=0; \
+	signoff run signoff/bbf.toml -D variant=$(VARIANT) --out $(SIGNOFF_OUT)/bbf.$(VARIANT) || status=1; \
+	bash tests/xcheck/run.sh || status=1; \
+	bash tests/scan/run.sh $(RESULTS)/6_final.odb || status=1; \
+	BBF_ODB=$(RESULTS)/6_final.odb openroad -no_init -exit -threads $(NUM_CORES) scripts/sram_clock.tcl || status=1; \
+	BBF_ODB=$(RESULTS)/6_final.odb BBF_CONFIG=flow/config.mk \
+		openroad -no_init -exit -threads $(NUM_CORES) scripts/check_floorplan.tcl || status=1; \
+	exit $$status
