@@ -87,7 +87,7 @@ clean:
 PYTHON ?= python3
 SIGNOFF_OUT = build/signoff
 
-.PHONY: ci model unit xcheck function signoff
+.PHONY: ci model unit xcheck function signoff views
 
 model:
 	$(PYTHON) -m unittest discover -s tests/model
@@ -120,3 +120,15 @@ signoff: gds
 	BBF_ODB=$(RESULTS)/6_final.odb BBF_CONFIG=flow/config.mk \
 		openroad -no_init -exit -threads $(NUM_CORES) scripts/check_floorplan.tcl || status=1; \
 	exit $$status
+
+# hand-off views: GDS, LEF, Liberty for each corner, netlist, SPEF, SDC
+VIEWS = build/views/$(VARIANT)
+
+views: gds
+	mkdir -p $(VIEWS)
+	for corner in slow typ fast; do \
+		BBF_VIEWS=1 BBF_CORNER=$$corner BBF_VIEWS_DIR=$(VIEWS) BBF_ODB=$(RESULTS)/6_final.odb BBF_SPEF=$(RESULTS)/6_final.spef \
+			openroad -no_init -exit -threads $(NUM_CORES) scripts/views.tcl || exit 1; \
+	done
+	cp $(RESULTS)/6_final.gds $(VIEWS)/bbf.gds
+	cp $(RESULTS)/6_final.spef $(VIEWS)/bbf.spef

@@ -1,5 +1,9 @@
 # drivers and loads
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# The timing views for the chip are written without the driving cell, because
+# write_timing_model would count its delay into every arc of the view.
+if {![info exists ::env(BBF_VIEWS)]} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.010 [all_outputs]
 
 # derates for on-chip variation, every macro has slow and fast views
