@@ -37,7 +37,8 @@ runs/.
 
 Closed: the specification and interface, the reference model and its cases,
 the RTL at full size, the self-checking testbench (11 runs), signoff's lock,
-design, bench, coverage (99.8% of lines, 96.8% of branches) and mutants groups,
+design, bench, coverage (99.8% of lines, 96.8% of branches) and mutants groups
+(29 of 30 caught, 20 of 20 in control logic; the survivor needs `scan_en` high),
 the constraints in both modes, and the flow through placement with
 `signoff run --early` passing its groups.
 
