@@ -34,7 +34,7 @@ export BBF_ASPECT_RATIO = 1.5
 export BBF_CORE_MARGIN = 17.5
 export BBF_MACRO_HALO = 10
 export BBF_LANE_CHANNEL = 20
-export BBF_HISTORY_CHANNEL = 60
+export BBF_HISTORY_CHANNEL = 90
 export PRE_FLOORPLAN_TCL = flow/scripts/floorplan_size.tcl
 export POST_FLOORPLAN_TCL = flow/scripts/scan_replace.tcl
 export MAKE_TRACKS = flow/scripts/make_tracks.tcl
@@ -58,9 +58,6 @@ export SETUP_SLACK_MARGIN = 0.0
 # clock tree
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
-# CTS_ARGS replaces the flow's own flags, so the cluster size and distance are repeated
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
-	-sink_clustering_size $(CTS_CLUSTER_SIZE) -distance_between_buffers $(CTS_BUF_DISTANCE)
 export PRE_CTS_TCL = flow/scripts/cts_prepare.tcl
 export POST_CTS_TCL = flow/scripts/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -1,0 +1,37 @@
+# klayout -zz -r scripts/layout_picture.py -rd def=DEF -rd out=PNG [-rd width=900]
+import os
+import pya
+
+kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
+lefs = [
+    os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_tech.lef"),
+    os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef"),
+    os.path.join(kit, "sg13g2_sram", "lef", "RM_IHPSG13_2P_256x32_c2_bm_bist.lef"),
+    os.path.join(kit, "sg13g2_sram", "lef", "RM_IHPSG13_1P_256x32_c2_bm_bist.lef"),
+]
+
+options = pya.LoadLayoutOptions()
+lefdef = options.lefdef_config
+lefdef.macro_resolution_mode = 1
+lefdef.lef_files = lefs
+lefdef.read_lef_with_def = False
+lefdef.produce_cell_outlines = True
+lefdef.produce_placement_blockages = False
+options.lefdef_config = lefdef
+
+view = pya.LayoutView()
+view.load_layout(def_file, options, True)
+view.max_hier()
+view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
+view.set_config("text-visible", "false")
+
+# outlines and the upper metals only, so that macros, rows of cells and straps read at a small size
+for layer in view.each_layer():
+    name = layer.source
+    keep = "OUTLINE" in name.upper() or "Metal5" in name or "TopMetal1" in name or "Metal4" in name
+    layer.visible = keep
+
+view.zoom_fit()
+width = int(width) if "width" in globals() else 900
+view.save_image(out, width, int(width * 2 / 3))
