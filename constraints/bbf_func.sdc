@@ -9,3 +9,9 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
 source constraints/bbf_ports.tcl
+
+# scan inputs carry no function data
+# Function mode holds scan_en at 0, so a scan input never reaches a register's
+# state: the equivalence check proves the netlist in this mode equal to the one
+# before scan insertion. The 10 ns tester budget is timed in shift mode.
+set_false_path -setup -from [get_ports {scan_in[*]}]

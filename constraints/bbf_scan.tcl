@@ -15,3 +15,10 @@ set_multicycle_path 1 -hold -from [get_ports $core_scan_ports]
 set core_scan_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}
 set_multicycle_path 2 -setup -to [get_ports $core_scan_ports]
 set_multicycle_path 1 -hold -to [get_ports $core_scan_ports]
+
+# hold margin at the SRAM inputs
+# The SRAM clock pins hang on long wires from their own leaf buffers, and routing moved
+# their hold slack by up to 0.24 ns against the clock tree's estimate, so the flow
+# repairs hold at those inputs with 0.3 ns to spare.
+set sram_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "name =~ *_CLK"]
+set_clock_uncertainty -hold 0.3 $sram_clock_pins
