@@ -86,9 +86,10 @@ LC2   Field word of cavity 15 (slot 5, lane 0)   --       No fault: a sender tha
       is needed by cycle 14 + 180 = 194                   one word per cycle delivers it at edge 19; a     ``test=workload``
                                                           later word stalls the pass, within the
                                                           87-cycle margin.
-LC3   Edge lengths: south row 2 x 702.83 + 20 um  --       No fault: fits the 1717 um core with about 290   floorplan check in CI
-      of channel; history pair 2 x 118.78 +               um to spare; 297.6 um of the 1130 um core
-      60 um on the east edge                              height, leaving about 415 um above and below
+LC3   Edge lengths: the south row of two         --       No fault: 1425.7 um of the 1705 um core, with    floorplan check in CI
+      lane macros and a 20 um channel; the                about 280 um to spare; the history pair and its
+      history pair with its 90 um channel on              channel take 327.6 um of the 1123 um core
+      the east edge                                       height, leaving about 400 um above and below
                                                           for the 46 and 41 east pins.
 LC4   North edge without a fourth lane macro     low      The AHB-Lite pins take the north edge east of    floorplan check in CI
                                                           lane 2 (about 990 um) instead of the short

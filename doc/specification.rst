@@ -385,9 +385,29 @@ without the synthesis buffers, and the SRAM macros fill 56% of it:
    die width = 1.5 x die height,  core = die less a margin of about 17.8 um (x) and 18.9 um (y)
 
 The margin is rounded up to the placement grid (0.48 um) and to whole rows
-(3.78 um), and the die to the same grids. At the last placement (see runs/)
-this gives a core of about 1.94 mm2 and a die of about 1752 x 1168 um. The
-outline is fixed at RTL freeze.
+(3.78 um), and the die to the same grids.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at the state of the runs r05 and r07. From here on an RTL
+change needs a reason from a report, a review or a failing test, written in its
+commit message. The outline is fixed from the frozen RTL's synthesis:
+
+========================================= ===========================
+Item                                      Value
+========================================= ===========================
+standard cells without synthesis buffers  40,084 (5,768 flip-flops)
+their area                                600,051 um2
+scan twins' extra area                    83,724 um2
+SRAM macros (3 two-port, 2 single-port)   387,777 um2
+core area at 56%                          1,913,485 um2 wanted,
+                                          1,914,629 um2 drawn
+core                                      1705.44 x 1122.66 um at
+                                          (17.76, 18.90)
+die                                       1740.96 x 1160.46 um
+                                          (ratio 1.5002)
+========================================= ===========================
 
 =========================== ======== =========== ==========================================
 Macro                       Count    Size (um)   Place
