@@ -132,3 +132,8 @@ scheme = "other"
 from = ["core_rst_n", "fabric_rst_n"]
 modes = ["shift"]
 reason = "in shift mode test_mode drives every reset net from its port, which the tester holds inactive while the chains shift"
+
+# The block has over 10,000 cells, so the kit's extra DRC rules are left out here as
+# at a release, where they take over an hour on one core each.
+[decks]
+extra_rules = false
