@@ -87,7 +87,7 @@ clean:
 PYTHON ?= python3
 SIGNOFF_OUT = build/signoff
 
-.PHONY: ci model unit xcheck function signoff views
+.PHONY: ci model unit xcheck function signoff views eco
 
 model:
 	$(PYTHON) -m unittest discover -s tests/model
@@ -132,3 +132,19 @@ views: gds
 	done
 	cp $(RESULTS)/6_final.gds $(VIEWS)/bbf.gds
 	cp $(RESULTS)/6_final.spef $(VIEWS)/bbf.spef
+
+# repair round on the routed base: sign-off's parasitics of the base run, the repair
+# and reroute of the touched nets, then the flow's final report and GDS as variant eco
+ECO_FROM = $(WORK)/results/ihp-sg13g2/bbf/base
+ECO_RESULTS = $(WORK)/results/ihp-sg13g2/bbf/eco
+
+eco:
+	mkdir -p $(ECO_RESULTS) $(WORK)/reports/ihp-sg13g2/bbf/eco $(WORK)/logs/ihp-sg13g2/bbf/eco
+	cp $(ECO_FROM)/1_2_yosys.v $(ECO_FROM)/6_1_fill.sdc $(ECO_FROM)/6_final.sdc $(ECO_RESULTS)/
+	MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 BBF_ECO_SPEF=$(SIGNOFF_OUT)/bbf.base/parasitics \
+		BBF_ECO_IN=$(ECO_FROM)/6_1_fill.odb BBF_ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb \
+		BBF_ECO_REPORTS=$(WORK)/reports/ihp-sg13g2/bbf/eco \
+		openroad -no_init -exit -threads $(NUM_CORES) scripts/eco.tcl
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+		WORK_HOME=$(WORK) FLOW_VARIANT=eco NUM_CORES=$(NUM_CORES) VERILOG_FILES="$(VERILOG_FILES)" \
+		do-6_report do-gds

@@ -26,10 +26,15 @@ view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 
-# outlines and the upper metals only, so that macros, rows of cells and straps read at a small size
+# outlines and the upper metals only, so that macros, rows of cells and straps read at a small size;
+# a routed layout shows its signal metals instead of the cell outlines, which fill hides
+routed = "routed" in globals() and routed == "1"
 for layer in view.each_layer():
     name = layer.source
-    keep = "OUTLINE" in name.upper() or "Metal5" in name or "TopMetal1" in name or "Metal4" in name
+    if routed:
+        keep = any(metal in name for metal in ("Metal2", "Metal3", "Metal4", "Metal5")) and "TopMetal" not in name
+    else:
+        keep = "OUTLINE" in name.upper() or "Metal5" in name or "TopMetal1" in name or "Metal4" in name
     layer.visible = keep
 
 view.zoom_fit()
