@@ -13,8 +13,11 @@ r02   detailed place   4       -0.394    -50.72    0.100    not run   60%   48,8
 r03   detailed place   3       -0.85     -245.54   --       not run   --    42,175
 r04   detailed place   3       -0.21     -1.16     --       not run   --    42,691
 r05   detailed place   3       +0.05     0.00      0.0998   not run   60%   40,084
+r06   GDS (old RTL)    3       -1.45     -8.27     0        0         64%   --
+r07   GDS, sign-off    3       -0.86     -2.08     0        0         64%   40,067
 ===== ================ ======= ========= ========= ======== ========= ===== ================
 
-Utilization counts cells and macros over the core after placement. r02's
-figures come from the flow's own report, the others from the project's path
-report on ``3_place.odb``.
+Utilization counts cells and macros over the core. r02's figures come from
+the flow's own report, r03 to r05 from the project's path report on
+``3_place.odb``, r06 from the flow's final report with extracted parasitics,
+and r07 from ``signoff run`` (DRC is the kit's deck without its extra rules).

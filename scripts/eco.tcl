@@ -72,7 +72,5 @@ check_antennas
 filler_placement {sg13g2_fill_1 sg13g2_fill_2}
 global_connect
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-puts "after, flow extraction: setup [sta::worst_slack -max] hold [sta::worst_slack -min]"
+# The database is written before any extraction, which drops the router's patches.
 write_db $::env(BBF_ECO_OUT)

@@ -9,44 +9,53 @@ reciprocal. Configuration and readout use a 32-bit AHB-Lite slave on a second,
 asynchronous clock. The block is hardened flat on IHP SG13G2 as the level
 `bbf`, with five SRAM macros and about 40,000 standard cells.
 
-![Placed layout (run r05)](runs/r05_placed.png)
+![Routed layout (run r07)](runs/r07_routed.png)
 
-The design is **not signed off**. The trial netlist is placed and meets setup
-at the slow corner; clock tree, routing and the full sign-off run are the next
-work.
+The design is **not signed off**. The full sign-off run on the routed block
+(run r07) passes 26 checks, DRC and LVS among them, and fails `slack`,
+`electrical`, `rtl` and `record`. The RTL is frozen.
 
 ## Targets and results
 
-Figures come from commit `ff340fa` (RTL of `a958f71`). The run names refer to
-runs/.
+Figures come from commit `73d49ad` and its successors up to the commit that
+adds run r07 (RTL of `a958f71`, unchanged since), read from `signoff run` on
+the routed database of run r07 unless the source says otherwise.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| `core_clk` setup, slow corner, OCV 5%, 0.22 ns uncertainty | 7.5 ns | WNS +0.05 ns, TNS 0 after placement, ideal clocks | r05 | open until routed and extracted |
-| `fabric_clk` setup | 20 ns | WNS +8.11 ns after placement | r05 | open until routed |
-| hold at the fast corner, 50 ps uncertainty | 0 ns | not repaired before the clock tree | -- | open |
+| `core_clk` setup, slow corner, 5% OCV, 0.22 ns uncertainty | 7.5 ns | WNS -0.86 ns, 5 of 11,783 endpoints | r07 | open |
+| `core_clk` setup, typical and fast corners | 7.5 ns | +1.71 ns, +2.42 ns | r07 | met |
+| `fabric_clk` setup | 20 ns | met at every corner | r07 | met |
+| hold, every corner and mode, 50 ps uncertainty | 0 ns | +0.029 ns (fast corner) | r07 | met |
+| shift mode at 25 MHz | 40 ns | setup +3.39 ns at slow, hold met | r07 | met |
 | outer-loop latency, trigger to `sp_valid` | 17 cycles | 14 cycles | bench `test=workload` | met |
 | observer pass, trigger to last estimate | 332 cycles | 245 cycles | bench `test=workload` | met |
-| outline 3:2 at 56% starting utilization | 1.5 | 1740.96 x 1160.46 um (1.5002), 55.97% | r05 | met, fixed at RTL freeze |
-| signal layers Metal1 to Metal5, grid on Metal5 and TopMetal1 | -- | floorplan check 50 of 50 | r05 | met before routing |
-| static IR drop per rail | 3% | not analysed | -- | open |
-| scan: full scan, eight chains | -- | every flop a scan flop; chains not stitched | r05 | open |
-| DRC and LVS | clean | not run | -- | open |
+| outline 3:2 at 56% starting utilization | 1.5 | 1740.96 x 1160.46 um (1.5002), 55.97% | r07 | met, fixed at RTL freeze |
+| signal layers Metal1 to Metal5, grid on Metal5 and TopMetal1 | -- | routing check and floorplan check pass | r07 | met |
+| static IR drop per rail | 3% | 0.09% on VDD and VSS, fed at the TopMetal1 pins | r07 | met |
+| slew, capacitance, fanout | Liberty, SDC | 9 slew pins on one net, 1 capacitance pin | r07 | open |
+| full scan, eight chains | -- | 5,768 scan flops; chains of 806, 805 and 130 flops shift through | r07, `tests/scan` | met |
+| DRC (kit deck without its extra rules) and LVS | clean | 0 markers, LVS clean | r07 | met |
+| RTL against the final netlist | equal | `rtl` fails, `equiv` passes | r07 | open |
+
+Power on the workload is 41.0 mW at the typical corner.
 
 ## What is closed and what is open
 
 Closed: the specification and interface, the reference model and its cases,
-the RTL at full size, the self-checking testbench (11 runs), signoff's lock,
-design, bench, coverage (99.8% of lines, 96.8% of branches) and mutants groups
-(29 of 30 caught, 20 of 20 in control logic; the survivor needs `scan_en` high),
-the constraints in both modes, and the flow through placement with
-`signoff run --early` passing its groups.
+the RTL at full size, the self-checking testbench (11 runs), coverage (99.8%
+of lines, 96.8% of branches), mutants (29 of 30, 20 of 20 in control logic),
+gate-level simulation, equivalence of the final and synthesized netlists,
+clock-domain crossings, structure, placement, grid, antennas, routing, power,
+IR drop, DRC, LVS, hold at every corner, the timing constraints and their
+exceptions, and the project's own checks (four-state reset simulation, scan
+shift through every chain, floorplan and scan check, SRAM clock arrival).
 
-Open: clock tree, scan stitching, routing, GDS, the hand-off views, and every
-sign-off check that needs a routed database (timing with parasitics, hold,
-layout, grid, IR drop, DRC, LVS, equivalence, crossings, gate-level
-simulation). A full sign-off run has not been made yet, so these items have no
-figures and no rows in `signoff/pending` yet.
+Open, each with its figure and cause in `signoff/pending`: setup at the slow
+corner (-0.86 ns on 5 endpoints of the register read select), slew and
+capacitance on two nets, and the `rtl` comparison. `record` has no row yet in
+`runs/signoff.csv`. A repair round on the routed database (`make eco`, run
+r08) is the next step for the first two.
 
 ## Building and testing
 
@@ -57,9 +66,11 @@ The test command is
 It runs the model's tests, the unit benches, the four-state reset check,
 `signoff run signoff/bbf.toml --only lock,design,bench,coverage,mutants`, the
 flow through placement, `signoff run --early` on the placed database and the
-floorplan check. `make place`, `make cts`, `make route`, `make final` run the
-flow stages; each saves its database under `build/flow/` and reruns only when
-the content of its inputs changes.
+floorplan check. `make gds` takes the flow to GDS, `make signoff` runs the full
+sign-off and the project's own checks on it, `make eco` the repair round, and
+`make views` writes the hand-off views (GDS, LEF, Liberty for each corner,
+netlist, SPEF, SDC). Each stage saves its database under `build/flow/` and
+reruns only when the content of its inputs changes.
 
 Tools the project needs: `signoff` (the project's sign-off command; only
 SIGNOFF PASS is signed off), OpenROAD and OpenROAD-flow-scripts, Yosys with
@@ -68,7 +79,9 @@ IHP SG13G2 kit in `$PDK_ROOT`.
 
 ## Documents
 
-- doc/specification.rst: the design, arithmetic, pipelines, floorplan
+- doc/specification.rst: the design, arithmetic, pipelines, floorplan, RTL freeze
 - doc/interface.rst: ports, register map, ordering rules
+- doc/integration.rst: views, connection, timing and test at the chip
+- doc/verification.rst: model, testbench, coverage, mutants, own checks
 - doc/design_review.rst: review findings and what covers each
 - runs/: the run table and records
