@@ -15,6 +15,7 @@ r04   detailed place   3       -0.21     -1.16     --       not run   --    42,6
 r05   detailed place   3       +0.05     0.00      0.0998   not run   60%   40,084
 r06   GDS (old RTL)    3       -1.45     -8.27     0        0         64%   --
 r07   GDS, sign-off    3       -0.86     -2.08     0        0         64%   40,067
+r08   repair round     3       met       0.00      --       0         64%   40,067
 ===== ================ ======= ========= ========= ======== ========= ===== ================
 
 Utilization counts cells and macros over the core. r02's figures come from

@@ -9,31 +9,31 @@ reciprocal. Configuration and readout use a 32-bit AHB-Lite slave on a second,
 asynchronous clock. The block is hardened flat on IHP SG13G2 as the level
 `bbf`, with five SRAM macros and about 40,000 standard cells.
 
-![Routed layout (run r07)](runs/r07_routed.png)
+![Routed layout (run r08)](runs/r08_routed.png)
 
 The design is **not signed off**. The full sign-off run on the routed block
-(run r07) passes 26 checks, DRC and LVS among them, and fails `slack`,
-`electrical`, `rtl` and `record`. The RTL is frozen.
+after its repair round (run r08) meets setup and hold at every corner and fails
+`electrical` (two nets) and `rtl`. The RTL is frozen.
 
 ## Targets and results
 
-Figures come from commit `73d49ad` and its successors up to the commit that
-adds run r07 (RTL of `a958f71`, unchanged since), read from `signoff run` on
-the routed database of run r07 unless the source says otherwise.
+Figures come from `signoff run` on the routed database of run r08 (the
+repair round of r07) at the commit that adds run r08, with the RTL of
+`a958f71`, unchanged since, unless the source says otherwise.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| `core_clk` setup, slow corner, 5% OCV, 0.22 ns uncertainty | 7.5 ns | WNS -0.86 ns, 5 of 11,783 endpoints | r07 | open |
-| `core_clk` setup, typical and fast corners | 7.5 ns | +1.71 ns, +2.42 ns | r07 | met |
-| `fabric_clk` setup | 20 ns | met at every corner | r07 | met |
-| hold, every corner and mode, 50 ps uncertainty | 0 ns | +0.029 ns (fast corner) | r07 | met |
-| shift mode at 25 MHz | 40 ns | setup +3.39 ns at slow, hold met | r07 | met |
+| `core_clk` setup, slow corner, 5% OCV, 0.22 ns uncertainty | 7.5 ns | met (r07 before the repair round: -0.86 ns) | r08 | met |
+| `core_clk` setup, typical and fast corners | 7.5 ns | met | r08 | met |
+| `fabric_clk` setup | 20 ns | met at every corner | r08 | met |
+| hold, every corner and mode, 50 ps uncertainty | 0 ns | met | r08 | met |
+| shift mode at 25 MHz | 40 ns | setup and hold met | r08 | met |
 | outer-loop latency, trigger to `sp_valid` | 17 cycles | 14 cycles | bench `test=workload` | met |
 | observer pass, trigger to last estimate | 332 cycles | 245 cycles | bench `test=workload` | met |
 | outline 3:2 at 56% starting utilization | 1.5 | 1740.96 x 1160.46 um (1.5002), 55.97% | r07 | met, fixed at RTL freeze |
 | signal layers Metal1 to Metal5, grid on Metal5 and TopMetal1 | -- | routing check and floorplan check pass | r07 | met |
 | static IR drop per rail | 3% | 0.09% on VDD and VSS, fed at the TopMetal1 pins | r07 | met |
-| slew, capacitance, fanout | Liberty, SDC | 9 slew pins on one net, 1 capacitance pin | r07 | open |
+| slew, capacitance, fanout | Liberty, SDC | 6 slew pins on one net (4.41 ns), 1 capacitance pin (311.5 fF) | r08 | open |
 | full scan, eight chains | -- | 5,768 scan flops; chains of 806, 805 and 130 flops shift through | r07, `tests/scan` | met |
 | DRC (kit deck without its extra rules) and LVS | clean | 0 markers, LVS clean | r07 | met |
 | RTL against the final netlist | equal | `rtl` fails, `equiv` passes | r07 | open |
@@ -51,11 +51,10 @@ IR drop, DRC, LVS, hold at every corner, the timing constraints and their
 exceptions, and the project's own checks (four-state reset simulation, scan
 shift through every chain, floorplan and scan check, SRAM clock arrival).
 
-Open, each with its figure and cause in `signoff/pending`: setup at the slow
-corner (-0.86 ns on 5 endpoints of the register read select), slew and
-capacitance on two nets, and the `rtl` comparison. `record` has no row yet in
-`runs/signoff.csv`. A repair round on the routed database (`make eco`, run
-r08) is the next step for the first two.
+Open, each with its figure and cause in `signoff/pending`: slew and
+capacitance on two nets that the repair round left, and the `rtl` comparison.
+Static IR drop, DRC, LVS, power and the figures of the IR and power rows were
+read on r07; r08 changed only the repaired nets and their fill.
 
 ## Building and testing
 
