@@ -32,7 +32,7 @@ repair round of r07) at the commit that adds run r08, with the RTL of
 | observer pass, trigger to last estimate | 332 cycles | 245 cycles | bench `test=workload` | met |
 | outline 3:2 at 56% starting utilization | 1.5 | 1740.96 x 1160.46 um (1.5002), 55.97% | r07 | met, fixed at RTL freeze |
 | signal layers Metal1 to Metal5, grid on Metal5 and TopMetal1 | -- | routing check and floorplan check pass | r07 | met |
-| static IR drop per rail | 3% | 0.09% on VDD and VSS, fed at the TopMetal1 pins | r07 | met |
+| static IR drop per rail | 3% | 0.09% on VDD and VSS, fed at the TopMetal1 pins (r07), passes on r08 | r07, r08 | met |
 | slew, capacitance, fanout | Liberty, SDC | 6 slew pins on one net (4.41 ns), 1 capacitance pin (311.5 fF) | r08 | open |
 | full scan, eight chains | -- | 5,768 scan flops; chains of 806, 805 and 130 flops shift through | r07, `tests/scan` | met |
 | DRC (kit deck without its extra rules) and LVS | clean | 0 markers, LVS clean | r07 | met |
@@ -53,8 +53,10 @@ shift through every chain, floorplan and scan check, SRAM clock arrival).
 
 Open, each with its figure and cause in `signoff/pending`: slew and
 capacitance on two nets that the repair round left, and the `rtl` comparison.
-Static IR drop, DRC, LVS, power and the figures of the IR and power rows were
-read on r07; r08 changed only the repaired nets and their fill.
+DRC, LVS, IR drop and power pass on r08 as on r07. The run's main figures are
+recorded in `runs/signoff.csv`; its only failures besides the two open rows
+were the pending rows of setup and record, which it closed and which are
+removed.
 
 ## Building and testing
 
