@@ -1,3 +1,4 @@
+SHELL := /bin/bash
 # thread count is pinned so that placement and repair repeat exactly
 NUM_CORES = 8
 VARIANT ?= base
@@ -16,7 +17,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
 
 # Stages rerun when the content of their inputs changes, never on file dates alone.
 hash = $(shell sha256sum $(1) /dev/null | sha256sum | cut -c1-16)
-SYNTH_KEY := $(call hash,$(VERILOG_FILES) $(wildcard constraints/*) flow/config.mk)
+SYNTH_KEY := $(call hash,$(VERILOG_FILES) $(wildcard constraints/*) flow/config.mk $(wildcard flow/scripts/synth_*.tcl))
 FLOW_KEY := $(shell echo $(SYNTH_KEY) $(call hash,$(wildcard flow/scripts/*.tcl)) | sha256sum | cut -c1-16)
 
 .PHONY: synth floorplan place early check-floorplan cts route final gds clean
@@ -109,42 +110,62 @@ function:
 # the pull-request gate: function checks, then the flow through placement with its own checks
 ci: model unit xcheck function place early check-floorplan
 
-# sign-off of a finished variant: signoff's own run, then the project's own checks
-# Every check runs even when an earlier one fails, and the target fails if any did.
-signoff: gds
+# repair round on the routed flow result, a scripted stage: the flow's own extraction at
+# the sign-off's corners, repair and reroute of the touched nets (scripts/eco.tcl), then
+# the flow's final report and GDS as variant $(ECO_VARIANT). Its key adds the round's
+# scripts to the flow's.
+ECO_VARIANT = eco
+ECO_RESULTS = $(WORK)/results/ihp-sg13g2/bbf/$(ECO_VARIANT)
+ECO_REPORTS = $(WORK)/reports/ihp-sg13g2/bbf/$(ECO_VARIANT)
+ECO_STAMPS = $(WORK)/stamps/$(ECO_VARIANT)
+ECO_KEY := $(shell echo $(FLOW_KEY) $(VARIANT) $(call hash,scripts/eco.tcl) | sha256sum | cut -c1-16)
+
+.PHONY: eco eco-gds
+eco: $(ECO_STAMPS)/eco-$(ECO_KEY)
+eco-gds: $(ECO_STAMPS)/gds-$(ECO_KEY)
+
+$(ECO_STAMPS)/eco-$(ECO_KEY): $(STAMPS)/gds-$(FLOW_KEY)
+	rm -rf $(ECO_STAMPS) $(ECO_RESULTS) $(ECO_REPORTS) $(WORK)/logs/ihp-sg13g2/bbf/$(ECO_VARIANT)
+	mkdir -p $(ECO_STAMPS) $(ECO_RESULTS) $(ECO_REPORTS) $(WORK)/logs/ihp-sg13g2/bbf/$(ECO_VARIANT)
+	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/
+	MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
+		BBF_ECO_IN=$(RESULTS)/6_1_fill.odb BBF_ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb \
+		BBF_ECO_REPORTS=$(ECO_REPORTS) \
+		openroad -no_init -exit -threads $(NUM_CORES) scripts/eco.tcl \
+		2>&1 | tee $(WORK)/logs/ihp-sg13g2/bbf/$(ECO_VARIANT)/6_0_eco.log; \
+		test $${PIPESTATUS[0]} -eq 0
+	touch $@
+
+$(ECO_STAMPS)/gds-$(ECO_KEY): $(ECO_STAMPS)/eco-$(ECO_KEY)
+	rm -f $(ECO_STAMPS)/gds-*
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+		WORK_HOME=$(WORK) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(NUM_CORES) VERILOG_FILES="$(VERILOG_FILES)" \
+		do-6_report do-gds
+	touch $@
+
+# sign-off: synthesis to GDS, the repair round, signoff's own run on its result, then the
+# project's own checks. Every check runs even when an earlier one fails, and the target
+# fails if any did.
+SIGNOFF_RUN_ARGS ?=
+signoff: eco-gds
 	status=0; \
-	signoff run signoff/bbf.toml -D variant=$(VARIANT) --out $(SIGNOFF_OUT)/bbf.$(VARIANT) || status=1; \
+	signoff run signoff/bbf.toml -D variant=$(ECO_VARIANT) $(SIGNOFF_RUN_ARGS) --out $(SIGNOFF_OUT)/bbf.$(ECO_VARIANT) || status=1; \
 	bash tests/xcheck/run.sh || status=1; \
-	bash tests/scan/run.sh $(RESULTS)/6_final.odb || status=1; \
-	BBF_ODB=$(RESULTS)/6_final.odb openroad -no_init -exit -threads $(NUM_CORES) scripts/sram_clock.tcl || status=1; \
-	BBF_ODB=$(RESULTS)/6_final.odb BBF_CONFIG=flow/config.mk \
+	bash tests/scan/run.sh $(ECO_RESULTS)/6_final.odb $(WORK)/reports/ihp-sg13g2/bbf/$(VARIANT)/scan_chains.txt || status=1; \
+	BBF_ODB=$(ECO_RESULTS)/6_final.odb openroad -no_init -exit -threads $(NUM_CORES) scripts/sram_clock.tcl || status=1; \
+	BBF_ODB=$(ECO_RESULTS)/6_final.odb BBF_CONFIG=flow/config.mk \
 		openroad -no_init -exit -threads $(NUM_CORES) scripts/check_floorplan.tcl || status=1; \
 	exit $$status
 
-# hand-off views: GDS, LEF, Liberty for each corner, netlist, SPEF, SDC
-VIEWS = build/views/$(VARIANT)
+# hand-off views of the signed-off database: GDS, LEF, Liberty for each corner, netlist,
+# SPEF, SDC
+VIEWS = build/views/$(ECO_VARIANT)
 
-views: gds
+views: eco-gds
 	mkdir -p $(VIEWS)
 	for corner in slow typ fast; do \
-		BBF_VIEWS=1 BBF_CORNER=$$corner BBF_VIEWS_DIR=$(VIEWS) BBF_ODB=$(RESULTS)/6_final.odb BBF_SPEF=$(RESULTS)/6_final.spef \
+		BBF_VIEWS=1 BBF_CORNER=$$corner BBF_VIEWS_DIR=$(VIEWS) BBF_ODB=$(ECO_RESULTS)/6_final.odb BBF_SPEF=$(ECO_RESULTS)/6_final.spef \
 			openroad -no_init -exit -threads $(NUM_CORES) scripts/views.tcl || exit 1; \
 	done
-	cp $(RESULTS)/6_final.gds $(VIEWS)/bbf.gds
-	cp $(RESULTS)/6_final.spef $(VIEWS)/bbf.spef
-
-# repair round on the routed base: sign-off's parasitics of the base run, the repair
-# and reroute of the touched nets, then the flow's final report and GDS as variant eco
-ECO_FROM = $(WORK)/results/ihp-sg13g2/bbf/base
-ECO_RESULTS = $(WORK)/results/ihp-sg13g2/bbf/eco
-
-eco:
-	mkdir -p $(ECO_RESULTS) $(WORK)/reports/ihp-sg13g2/bbf/eco $(WORK)/logs/ihp-sg13g2/bbf/eco
-	cp $(ECO_FROM)/1_2_yosys.v $(ECO_FROM)/6_1_fill.sdc $(ECO_FROM)/6_final.sdc $(ECO_RESULTS)/
-	MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 BBF_ECO_SPEF=$(SIGNOFF_OUT)/bbf.base/parasitics \
-		BBF_ECO_IN=$(ECO_FROM)/6_1_fill.odb BBF_ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb \
-		BBF_ECO_REPORTS=$(WORK)/reports/ihp-sg13g2/bbf/eco \
-		openroad -no_init -exit -threads $(NUM_CORES) scripts/eco.tcl
-	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
-		WORK_HOME=$(WORK) FLOW_VARIANT=eco NUM_CORES=$(NUM_CORES) VERILOG_FILES="$(VERILOG_FILES)" \
-		do-6_report do-gds
+	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/bbf.gds
+	cp $(ECO_RESULTS)/6_final.spef $(VIEWS)/bbf.spef

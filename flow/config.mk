@@ -25,6 +25,8 @@ export ABC_AREA = 1
 export REMOVE_ABC_BUFFERS = 1
 export SYNTH_HIERARCHICAL = 0
 export SYNTH_HDL_FRONTEND = slang
+# keep marked registers apart and map register arrays word by word (see the script)
+export SYNTH_CANONICALIZE_TCL = flow/scripts/synth_canonicalize.tcl
 
 # floorplan
 # lane count of the rtl top, which the floorplan and its check expect
@@ -41,6 +43,10 @@ export MAKE_TRACKS = flow/scripts/make_tracks.tcl
 export FASTROUTE_TCL = flow/scripts/fastroute.tcl
 export MACRO_PLACEMENT_TCL = flow/scripts/macro_place.tcl
 export PDN_TCL = flow/scripts/pdn.tcl
+# parasitics at the sign-off's corners: estimates (flow/scripts/bbf_rc.tcl) and the
+# extraction rules that the sign-off uses
+export LAYER_PARASITICS_FILE = flow/scripts/layer_rc.tcl
+export RCX_RULES = $(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
@@ -52,8 +58,12 @@ export PRE_IO_PLACEMENT_TCL = flow/scripts/pin_place.tcl
 # placement
 export PLACE_DENSITY = 0.62
 export POST_RESIZE_TCL = flow/scripts/place_repair.tcl
-export HOLD_SLACK_MARGIN = 0.03
-export SETUP_SLACK_MARGIN = 0.0
+export HOLD_SLACK_MARGIN = 0.05
+export SETUP_SLACK_MARGIN = 0.05
+# Slew and capacitance are repaired 20% under their limits: detailed routing made one
+# read-select net 1,016 um long where global routing had about 600 (run r08).
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # clock tree
 export CTS_CLUSTER_SIZE = 8
@@ -69,4 +79,6 @@ export SKIP_ANTENNA_REPAIR = 1
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # finishing
+# the final report reads the extraction again at each corner's capacitance
+export POST_FINAL_REPORT_TCL = flow/scripts/final_corners.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

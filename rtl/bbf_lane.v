@@ -65,10 +65,11 @@ module bbf_lane #(
   localparam A_ENTRIES = 3;
   localparam B_ENTRIES = 13;
 
-  // local copies of the sequencer's stall, run and flush
-  reg stall;
-  reg run;
-  reg flush;
+  // local copies of the sequencer's stall, run and flush, one set beside each
+  // lane: keep stops synthesis merging the lanes' equal copies into one flop
+  (* keep *) reg stall;
+  (* keep *) reg run;
+  (* keep *) reg flush;
 
   always @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -1,13 +1,20 @@
-# repair round on the routed, filled block
-# Repairs the last slew, capacitance and setup misses with extracted parasitics,
-# reroutes only the nets whose pins moved or changed, and writes a filled database
-# for the flow's final report and GDS.
+# Repair round on the routed, filled block (a scripted stage of make signoff).
+# Reads the flow's routed database, extracts it as the sign-off does (flow/scripts/bbf_rc.tcl:
+# the kit's rules, capacitance x 1.12 at the slow corner and x 0.88 at the fast one),
+# repairs the slew, capacitance, setup and hold misses that remain, reroutes only the
+# nets whose pins moved or changed, and writes a filled database for the flow's final
+# report and GDS.
+#   BBF_ECO_IN       routed and filled database (6_1_fill.odb of the base flow)
+#   BBF_ECO_OUT      database written by this round
+#   BBF_ECO_REPORTS  folder for this round's reports and SPEF
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set reports $::env(BBF_ECO_REPORTS)
+file mkdir $reports
 
 define_corners slow fast
-read_liberty -corner slow $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty -corner fast $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 foreach macro {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} {
   read_liberty -corner slow $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
   read_liberty -corner fast $kit/sg13g2_sram/lib/${macro}_fast_1p32V_m55C.lib
@@ -18,16 +25,17 @@ set ::clock_tree_built 1
 read_sdc constraints/bbf_func.sdc
 source constraints/bbf_scan.tcl
 set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
+source flow/scripts/bbf_rc.tcl
+::bbf_rc::set_corners
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
-# sign-off's own extraction of the routed block, one file a corner
-read_spef -corner slow $::env(BBF_ECO_SPEF)/slow_1p08V_125C.spef
-read_spef -corner fast $::env(BBF_ECO_SPEF)/fast_1p32V_m40C.spef
-puts "before: setup [sta::worst_slack -max] hold [sta::worst_slack -min]"
+# the flow's own extraction of the routed block, at the sign-off's corners
+::bbf_rc::extract_corners $reports/eco_before
+tee -file $reports/eco_before.rpt {::bbf_rc::report_corners "before the repair round"}
 
 # placement before the round
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
@@ -36,9 +44,43 @@ foreach inst [$block getInsts] {
 remove_fillers
 source flow/scripts/fastroute.tcl
 global_route -start_incremental
-repair_design -verbose
+repair_design -slew_margin 20 -cap_margin 20 -verbose
+
+# Drivers that repair_design left over their slew or capacitance limit (a single-drive
+# gate with no larger size in the library, whose net it failed to rebuffer) get a
+# buffer beside them that takes the whole net.
+proc eco_pin {name} {
+  return [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+}
+set drivers [dict create]
+tee -variable listing -quiet {report_check_types -max_slew -max_capacitance -violators}
+foreach line [split $listing "\n"] {
+  if {![regexp {^(\S+/\S+)\s.*\(VIOLATED\)} $line -> name]} continue
+  set pin [eco_pin $name]
+  if {$pin eq ""} {
+    error "eco: pin $name of the violator report not found"
+  }
+  set net [get_nets -of_objects $pin]
+  foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+    dict set drivers [get_full_name $driver] $net
+  }
+}
+set count 0
+dict for {driver net} $drivers {
+  set inst [sta::sta_to_db_inst [[eco_pin $driver] instance]]
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set x [expr {[$box xMax] / double($dbu)}]
+  set y [expr {[$box yMin] / double($dbu)}]
+  insert_buffer -net $net -buffer_cell sg13g2_buf_4 -buffer_name eco_drive_$count \
+    -net_name eco_drive_net_$count -location [list $x $y]
+  puts "eco: buffer eco_drive_$count after $driver on [get_full_name $net]"
+  incr count
+}
+puts "eco: drive buffers inserted: $count"
+
 repair_timing -setup -setup_margin 0.05 -verbose
-repair_timing -hold -hold_margin 0.03 -verbose
+repair_timing -hold -hold_margin 0.05 -verbose
 detailed_placement
 check_placement -verbose
 
@@ -63,9 +105,9 @@ dict for {name net} $touched {
 puts "nets rerouted: [dict size $touched]"
 
 global_route -end_incremental
-detailed_route -verbose 1 -output_drc $::env(BBF_ECO_REPORTS)/eco_route_drc.rpt
+detailed_route -verbose 1 -output_drc $reports/eco_route_drc.rpt
 if {[repair_antennas]} {
-  detailed_route -verbose 1 -output_drc $::env(BBF_ECO_REPORTS)/eco_route_drc.rpt
+  detailed_route -verbose 1 -output_drc $reports/eco_route_drc.rpt
 }
 check_antennas
 
@@ -74,3 +116,6 @@ global_connect
 
 # The database is written before any extraction, which drops the router's patches.
 write_db $::env(BBF_ECO_OUT)
+
+::bbf_rc::extract_corners $reports/eco_after
+tee -file $reports/eco_after.rpt {::bbf_rc::report_corners "after the repair round"}

@@ -72,3 +72,7 @@ max = 17
 [[goal]]
 figure = "bench_pass_cycles"
 max = 332
+
+[[goal]]
+figure = "die_area_um2"
+max = 2020315

@@ -101,11 +101,12 @@ source $::env(BBF_SDC_FILE)
 source constraints/bbf_scan.tcl
 set_propagated_clock [all_clocks]
 
-# setup and hold at both corners
+# slew and capacitance, then setup and hold, at both corners
 # Global routing runs no repair, because its incremental reroute stopped on a single
 # overflow (GRT-0232) while setup repair made no progress there. Setup is repaired here
 # with 0.1 ns to spare for the routed wires instead.
 estimate_parasitics -placement
+repair_design_helper
 repair_timing_helper -setup_margin 0.1
 detailed_placement
 check_placement -verbose

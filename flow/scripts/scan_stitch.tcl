@@ -207,15 +207,18 @@ dict for {chain order} [lsort -stride 2 -integer -index 0 $chains] {
     set previous [scan_output_net $inst Q]
   }
 
-  lassign [scan_centre [lindex $order end]] x y
+  # The gate stands beside the pin with the port buffer, so that the long wire from
+  # the chain's last flop is an ordinary data net, repaired with the flop's other
+  # loads. A gate beside the flop drove that wire alone: 311.5 fF on an and2_1 rated
+  # for 300 in sign-off's shift mode (run r08), under the limit in the flow's estimate.
+  set pin [$out_port getBBox]
+  set x [expr {min([$pin xMax], [$core xMax] - 4 * $dbu)}]
+  set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - 4 * $dbu)}]
   set gate [scan_cell sg13g2_and2_1 "scan_output_gate_$chain" $x $y]
   [$gate findITerm A] connect $previous
   [$gate findITerm B] connect $scan_en
   set gated [scan_net "scan_output_$chain"]
   [$gate findITerm X] connect $gated
-  set pin [$out_port getBBox]
-  set x [expr {min([$pin xMax], [$core xMax] - 4 * $dbu)}]
-  set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - 4 * $dbu)}]
   set out_buffer [scan_cell sg13g2_buf_2 "scan_output_buffer_$chain" $x $y]
   [$out_buffer findITerm A] connect $gated
   [$out_buffer findITerm X] connect $out_net
