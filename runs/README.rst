@@ -16,9 +16,12 @@ r05   detailed place   3       +0.05     0.00      0.0998   not run   60%   40,0
 r06   GDS (old RTL)    3       -1.45     -8.27     0        0         64%   --
 r07   GDS, sign-off    3       -0.86     -2.08     0        0         64%   40,067
 r08   repair round     3       met       0.00      --       0         64%   40,067
+r09   correlation      3       +0.159    0.00      --       --        --    40,565
 ===== ================ ======= ========= ========= ======== ========= ===== ================
 
 Utilization counts cells and macros over the core. r02's figures come from
 the flow's own report, r03 to r05 from the project's path report on
 ``3_place.odb``, r06 from the flow's final report with extracted parasitics,
 and r07 from ``signoff run`` (DRC is the kit's deck without its extra rules).
+r09 times r08's layout with the sign-off's parasitics from the flow's own
+scripts, and counts the synthesized netlist with the lanes' copies kept.
