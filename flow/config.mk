@@ -34,6 +34,8 @@ export BBF_LANES = 3
 export BBF_CORE_UTILIZATION = 56
 export BBF_ASPECT_RATIO = 1.5
 export BBF_CORE_MARGIN = 17.5
+# die fixed at RTL freeze (run r07), 2,020,314 um2
+export BBF_FROZEN_DIE = 1740.96 1160.46
 export BBF_MACRO_HALO = 10
 export BBF_LANE_CHANNEL = 20
 export BBF_HISTORY_CHANNEL = 90

@@ -61,6 +61,15 @@ set core_height [expr {ceil(($die_height_exact - 2.0 * $margin_y) / $row_height)
 set die_height [expr {$core_height + 2.0 * $margin_y}]
 set core_width [expr {ceil(($ratio * $die_height - 2.0 * $margin_x) / $x_grid) * $x_grid}]
 set die_width [expr {$core_width + 2.0 * $margin_x}]
+
+# The outline was fixed at RTL freeze. Later netlists keep it, and the sizing above is
+# only reported against it.
+set sized_outline [format "%.2f x %.2f um" $die_width $die_height]
+if {[info exists ::env(BBF_FROZEN_DIE)]} {
+  lassign $::env(BBF_FROZEN_DIE) die_width die_height
+  set core_width [expr {$die_width - 2.0 * $margin_x}]
+  set core_height [expr {$die_height - 2.0 * $margin_y}]
+}
 set core_area [expr {$core_width * $core_height}]
 
 # the lane macros go two to an edge, so the core must hold two and their channel
@@ -85,7 +94,7 @@ set report [list \
   [format "core margin            %8.2f x %.2f um" $margin_x $margin_y] \
   [format "die height exact       %10.3f um for a %.2f:1 die" $die_height_exact $ratio] \
   [format "core                   %10.2f x %.2f um = %.1f um2 (%d rows)" $core_width $core_height $core_area [expr {round($core_height / $row_height)}]] \
-  [format "die                    %10.2f x %.2f um, ratio %.4f" $die_width $die_height [expr {$die_width / $die_height}]] \
+  [format "die                    %10.2f x %.2f um, ratio %.4f (sizing alone: %s)" $die_width $die_height [expr {$die_width / $die_height}] $sized_outline] \
   [format "utilization at sizing  %10.2f %%" [expr {100.0 * ($sized_area + $macro_area) / $core_area}]]]
 puts "\nFloorplan sizing\n[join $report \n]\n"
 file mkdir $::env(REPORTS_DIR)
