@@ -129,7 +129,8 @@ $(ECO_STAMPS)/eco-$(ECO_KEY): $(STAMPS)/gds-$(FLOW_KEY)
 	mkdir -p $(ECO_STAMPS) $(ECO_RESULTS) $(ECO_REPORTS) $(WORK)/logs/ihp-sg13g2/bbf/$(ECO_VARIANT)
 	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/
 	MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
-		BBF_ECO_IN=$(RESULTS)/6_1_fill.odb BBF_ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb \
+		BBF_ECO_IN=$(RESULTS)/6_1_fill.odb BBF_ECO_SPEF=$(RESULTS)/6_final.spef \
+		BBF_ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb \
 		BBF_ECO_REPORTS=$(ECO_REPORTS) \
 		openroad -no_init -exit -threads $(NUM_CORES) scripts/eco.tcl \
 		2>&1 | tee $(WORK)/logs/ihp-sg13g2/bbf/$(ECO_VARIANT)/6_0_eco.log; \

@@ -1,10 +1,11 @@
 # Repair round on the routed, filled block (a scripted stage of make signoff).
-# Reads the flow's routed database, extracts it as the sign-off does (flow/scripts/bbf_rc.tcl:
-# the kit's rules, capacitance x 1.12 at the slow corner and x 0.88 at the fast one),
+# Reads the flow's routed database with the flow's extraction at the sign-off's corners
+# (flow/scripts/bbf_rc.tcl: capacitance x 1.12 at the slow corner, x 0.88 at the fast one),
 # repairs the slew, capacitance, setup and hold misses that remain, reroutes only the
 # nets whose pins moved or changed, and writes a filled database for the flow's final
 # report and GDS.
 #   BBF_ECO_IN       routed and filled database (6_1_fill.odb of the base flow)
+#   BBF_ECO_SPEF     the flow's extraction of it (6_final.spef), at nominal capacitance
 #   BBF_ECO_OUT      database written by this round
 #   BBF_ECO_REPORTS  folder for this round's reports and SPEF
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -29,8 +30,11 @@ source flow/scripts/bbf_rc.tcl
 ::bbf_rc::set_corners
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
-# the flow's own extraction of the routed block, at the sign-off's corners
-::bbf_rc::extract_corners $reports/eco_before
+# the flow's own extraction of the routed block (its final report's SPEF), at the
+# sign-off's corners
+# Extracting in this session would alter the routed wires that the detailed router
+# reads again below (DRT-1010, non-orthogonal wires).
+::bbf_rc::read_corners $::env(BBF_ECO_SPEF) $reports/eco_before
 tee -file $reports/eco_before.rpt {::bbf_rc::report_corners "before the repair round"}
 
 # placement before the round
