@@ -153,6 +153,8 @@ signoff: eco-gds
 	signoff run signoff/bbf.toml -D variant=$(ECO_VARIANT) $(SIGNOFF_RUN_ARGS) --out $(SIGNOFF_OUT)/bbf.$(ECO_VARIANT) || status=1; \
 	bash tests/xcheck/run.sh || status=1; \
 	bash tests/scan/run.sh $(ECO_RESULTS)/6_final.odb $(WORK)/reports/ihp-sg13g2/bbf/$(VARIANT)/scan_chains.txt || status=1; \
+	BBF_ODB=$(ECO_RESULTS)/6_final.odb BBF_CHAINS=$(WORK)/reports/ihp-sg13g2/bbf/$(VARIANT)/scan_chains.txt \
+		openroad -no_init -exit -threads $(NUM_CORES) flow/scripts/scan_check.tcl || status=1; \
 	BBF_ODB=$(ECO_RESULTS)/6_final.odb openroad -no_init -exit -threads $(NUM_CORES) scripts/sram_clock.tcl || status=1; \
 	BBF_ODB=$(ECO_RESULTS)/6_final.odb BBF_CONFIG=flow/config.mk \
 		openroad -no_init -exit -threads $(NUM_CORES) scripts/check_floorplan.tcl || status=1; \

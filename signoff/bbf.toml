@@ -137,3 +137,43 @@ reason = "in shift mode test_mode drives every reset net from its port, which th
 # at a release, where they take over an hour on one core each.
 [decks]
 extra_rules = false
+
+# faults for the project's own checks
+[[fault]]
+name = "crossed_scan_chains"
+build = "openroad -no_init -exit -threads 4 tests/faults/crossed_scan_chains.tcl"
+command = "bash tests/scan/run.sh build/flow/results/ihp-sg13g2/bbf/eco/6_final.odb build/flow/reports/ihp-sg13g2/bbf/base/scan_chains.txt"
+says = "not returned, bit"
+needs = ["build/flow/results/ihp-sg13g2/bbf/eco/6_final.odb", "build/flow/reports/ihp-sg13g2/bbf/base/scan_chains.txt"]
+
+[[fault]]
+patch = "tests/faults/unreset_ready_pin.patch"
+command = "bash tests/xcheck/run.sh"
+says = "fe_ready       UNKNOWN"
+
+[[fault]]
+name = "sram_clock_on_root"
+build = "openroad -no_init -exit -threads 4 tests/faults/sram_clock_on_root.tcl"
+command = "BBF_ODB=build/flow/results/ihp-sg13g2/bbf/eco/6_final.odb openroad -no_init -exit -threads 4 scripts/sram_clock.tcl"
+says = "A_CLK hangs on the clock port"
+needs = ["build/flow/results/ihp-sg13g2/bbf/eco/6_final.odb"]
+
+[[fault]]
+patch = "tests/faults/signal_layers_to_topmetal1.patch"
+command = "BBF_ODB=build/flow/results/ihp-sg13g2/bbf/eco/6_final.odb BBF_CONFIG=flow/config.mk openroad -no_init -exit -threads 4 scripts/check_floorplan.tcl"
+says = "MISS  signal layers Metal2 to TopMetal1"
+needs = ["build/flow/results/ihp-sg13g2/bbf/eco/6_final.odb"]
+
+[[fault]]
+name = "flipped_lane_macro"
+build = "openroad -no_init -exit -threads 4 tests/faults/flipped_lane_macro.tcl"
+command = "BBF_ODB=build/flow/results/ihp-sg13g2/bbf/eco/6_final.odb BBF_CONFIG=flow/config.mk openroad -no_init -exit -threads 4 scripts/check_floorplan.tcl"
+says = 'MISS  u_observer.lanes\[2\].observer_lane.memory.macro pin edge faces the middle'
+needs = ["build/flow/results/ihp-sg13g2/bbf/eco/6_final.odb"]
+
+[[fault]]
+name = "crossed_scan_chains_traced"
+build = "openroad -no_init -exit -threads 4 tests/faults/crossed_scan_chains.tcl"
+command = "BBF_ODB=build/flow/results/ihp-sg13g2/bbf/eco/6_final.odb BBF_CHAINS=build/flow/reports/ihp-sg13g2/bbf/base/scan_chains.txt openroad -no_init -exit -threads 4 flow/scripts/scan_check.tcl"
+says = "MISS  chain 4"
+needs = ["build/flow/results/ihp-sg13g2/bbf/eco/6_final.odb", "build/flow/reports/ihp-sg13g2/bbf/base/scan_chains.txt"]
