@@ -1,67 +1,206 @@
 Siguniang-BBF integration notes
 ===============================
 
-``bbf`` is delivered as a hard macro for the chip's top level. This document
-lists what the chip needs to place, connect, time and test it. The ports and
-their behaviour are specified in the interface specification.
+``bbf`` is delivered to the chip's top level as a hard macro on IHP SG13G2. Its
+signal pins are on Metal2 and Metal3 at three edges of the die, its supply pins
+are TopMetal1 straps over the whole block, and TopMetal2 is left to the chip.
+It runs on two asynchronous clocks, ``core_clk`` (7.5 ns) and ``fabric_clk``
+(20 ns), each with an active-low reset. The ports and their behaviour are
+specified in the interface specification, and the outline, the pin stretches
+and the grid are derived in the specification (Floorplan, Power grid).
 
 Views
 -----
 
-``make views VARIANT=base`` builds the hand-off views from the routed
-database into ``build/views/base/``:
+``make views`` builds the hand-off views from the database of the repair round
+(variant ``eco``) into ``build/views/eco/``:
 
-================= ==========================================================
+================= ==============================================================
 File              Contents
-================= ==========================================================
-``bbf.gds``       layout, with the kit's SRAM macros as references
-``bbf.lef``       abstract, supply pins on TopMetal1
+================= ==============================================================
+``bbf.gds``       layout, with the kit's SRAM layouts merged in
+``bbf.lef``       abstract: outline, signal pins, supply pins on TopMetal1,
+                  obstructions over the layers that the block uses, TopMetal2
+                  free
 ``bbf_slow.lib``  timing model at 1.08 V, 125 C
 ``bbf_typ.lib``   timing model at 1.20 V, 25 C
-``bbf_fast.lib``  timing model at 1.32 V, -40 C (SRAMs at -55 C)
+``bbf_fast.lib``  timing model at 1.32 V, -40 C (SRAMs at -55 C, the kit's
+                  fast SRAM corner)
 ``bbf.v``         netlist without fill cells
-``bbf.spef``      parasitics extracted by the flow
+``bbf_slow.spef`` parasitics at maximum RC (extracted capacitance x 1.12)
+``bbf_fast.spef`` parasitics at minimum RC (extracted capacitance x 0.88)
 ``bbf_func.sdc``  the function-mode constraints as read
-================= ==========================================================
+``bbf_shift.sdc`` the shift-mode constraints as read
+================= ==============================================================
 
-Each timing model is written in a session of its own with one corner loaded,
-and from constraints without the ports' driving cell, so that the chip's own
-drivers are counted once.
+Each timing model is written in a session with only its corner loaded, because
+with several corners loaded the fast model would take the slow clock-to-output
+and hide hold misses at the chip level. Each is timed with the extraction at
+its corner's capacitance scale (nominal for the typical model) and with the
+clocks propagated, so that the insertion delay inside the block is part of each
+arc. The models are written from constraints without the ports' driving cell,
+so that the chip's drivers are counted once. The kit's extraction rules are
+nominal, and the two SPEF files scale their capacitance as the sign-off does,
+with the resistance unchanged.
 
-Placement and connection
+Outline, pins and layers
 ------------------------
 
-The outline is a 3:2 rectangle fixed at RTL freeze (see the specification,
-Floorplan). Inputs are on the west edge, outputs on the east edge, and the
-AHB-Lite port with ``fabric_clk`` and ``fabric_rst_n`` on the north edge, on
-Metal2 and Metal3. Signals use Metal1 to Metal5 only. TopMetal2 is free for the
-chip over the whole block. ``VDD`` and ``VSS`` are TopMetal1 straps over the
-whole core (2.2 um wide, 75.6 um pitch), and the chip feeds them from its
-TopMetal2 grid. The static drop limit of 3% is the block's own share.
+Inputs are on the west edge and outputs on the east edge, on Metal3. The
+AHB-Lite port with ``fabric_clk`` and ``fabric_rst_n`` is on the north edge, on
+Metal2. The south edge has no pins. The stretch of edge that each group of
+ports takes is given in the specification (Floorplan), and the LEF gives each
+pin's place.
 
-Timing
+Inside the block the cells use Metal1 and signals are routed on Metal2 to
+Metal5. TopMetal1 carries the supply straps. The abstract covers Metal1 to
+TopMetal1 over the whole block apart from the pins, so the chip must not route
+across the block on these layers. TopMetal2 is free for the chip's signals and
+supply grid over the whole block. The block has no power ring.
+
+Supply
 ------
 
-Port budgets are given against the mean clock arrival at the block's
-registers (interface specification, Ports). The setpoint outputs are driven by
-registers at the east edge and leave 3.0 ns for the chip. The estimate outputs
-leave 3.75 ns, because the feed-forward block is far. The two clocks are
-asynchronous. Every crossing inside the block ends in a two-stage synchronizer
-or on data that a synchronized handshake holds. ``core_rst_n`` is asserted
-asynchronously and released through a synchronizer inside the block.
-``fabric_rst_n`` must be released synchronously to ``fabric_clk``, as the bus
-reset is.
+``VDD`` and ``VSS`` are vertical TopMetal1 straps 2.2 um wide over the full die
+height, and each strap is a pin of the abstract. Each net has a strap every
+75.6 um. The 23 VSS straps start at x = 31.36 um and the 22 VDD straps at
+x = 69.16 um (layout of run r08). The chip connects its TopMetal2 grid to the
+straps where it crosses them. The supply is 1.2 V, and the timing models cover
+1.08 V to 1.32 V.
+
+The specification's limit on static drop is 3% on each rail, from the chip's
+supply to the cells. The sign-off of run r08 measured the block's part with
+ideal supplies at the strap pins, at 41.1 mW on the workload (34.3 mA):
+
+==== ============ ================ =====================
+Rail Worst drop   Share of 1.2 V   Left to the chip
+==== ============ ================ =====================
+VDD  1.02 mV      0.09%            2.91% (34.9 mV)
+VSS  1.11 mV      0.09%            2.91% (34.9 mV)
+==== ============ ================ =====================
+
+The chip's grid, package and supply must hold their drop up to the straps
+within the remaining 2.91% on each rail. Fed only at their two ends, the straps
+alone would drop 0.18% (the specification, Power grid).
+
+Clocks and port timing
+----------------------
+
+``core_clk`` and ``fabric_clk`` are asynchronous to each other. Every crossing
+inside the block ends in a two-stage synchronizer or on data that a
+synchronized handshake holds stable, so the chip needs no phase relation
+between them. The block holds the delay of each crossing path within 7.5 ns.
+
+The insertion delay below is the mean latency from the block's clock pin to its
+registers' clock pins, taken midway between early and late arrival, with the
+earliest and the latest register in parentheses. The figures are those of run
+r08 and will change with the layout.
+
+.. table:: Clock insertion delay in ns, run r08 (sign-off, function mode)
+
+   ============== ========= ===================== ===================== =====================
+   Clock          Registers slow, 1.08 V, 125 C   typ, 1.20 V, 25 C     fast, 1.32 V, -40 C
+   ============== ========= ===================== ===================== =====================
+   ``core_clk``   5,638     2.14 (1.95 to 2.24)   1.36 (1.22 to 1.45)   0.93 (0.84 to 1.00)
+   ``fabric_clk`` 130       0.59 (0.58 to 0.59)   0.37 (0.36 to 0.38)   0.25 (0.25 to 0.26)
+   ============== ========= ===================== ===================== =====================
+
+The chip's clock tree should treat each clock pin of the block as a sink that
+reaches its registers this much later.
+
+Port budgets count from the mean clock arrival at the block's registers, that
+is from the clock edge at the block's pin plus the insertion delay above. An
+input must be at its pin no later than its budget after that arrival. An output
+is at its pin early enough to leave the chip its budget before the next
+arrival. Every port is held with 0 ns against the same arrival, so an input
+must not change before the clock reaches the registers, and an output does not
+change before it.
+
+============== ==== ========================================= ======================
+Clock          Dir  Ports                                     Budget
+============== ==== ========================================= ======================
+``core_clk``   in   ``bm_trigger``, ``bm_arrival``,           3.4 ns
+                    ``bm_compress``
+``core_clk``   in   ``fe_valid``, ``fe_data``                 3.0 ns
+``core_clk``   out  ``fe_ready``                              3.0 ns
+``core_clk``   out  ``sp_valid``, ``sp_amplitude``,           3.0 ns
+                    ``sp_phase``
+``core_clk``   out  ``est_valid``, ``est_cavity``,            3.75 ns
+                    ``est_detuning``, ``est_beamload``
+``fabric_clk`` in   ``hsel``, ``haddr``, ``htrans``,          9.0 ns
+                    ``hwrite``, ``hsize``, ``hready``,
+                    ``hwdata``
+``fabric_clk`` out  ``hrdata``, ``hreadyout``, ``hresp``      9.0 ns
+``core_clk``   both ``scan_in[6:0]``, ``scan_out[6:0]``       10.0 ns, shift mode
+``fabric_clk`` both ``scan_in[7]``, ``scan_out[7]``           10.0 ns, shift mode
+============== ==== ========================================= ======================
+
+At the slow corner, for example, ``bm_arrival`` must reach its pin within
+2.14 + 3.4 = 5.54 ns of the ``core_clk`` edge at the block's pin, and
+``sp_phase`` is at its pin within 2.14 + 7.5 - 3.0 = 6.64 ns of the edge that
+launched it. The setpoint outputs are driven by registers at the east edge. The
+estimate outputs leave the chip 3.75 ns, because the feed-forward block is far.
+In function mode the scan inputs have no setup check, because they carry no
+data.
+
+The block was closed with an ``sg13g2_buf_4`` driving each input and 10 fF on
+each output, with clock uncertainty of 0.22 ns (``core_clk``) and 0.6 ns
+(``fabric_clk``, and both clocks in shift mode) for setup and 0.05 ns for hold,
+and with derates of 0.95 and 1.05. The timing models leave the input drivers to
+the chip.
+
+Neither reset port has a budget. The block holds the path from each reset port
+to its reset pins within 7.5 ns. ``core_rst_n`` can be asserted and released at
+any time, because every register that it resets leaves reset through a
+synchronizer. ``fabric_rst_n`` can be asserted at any time but must be released
+synchronously to ``fabric_clk``, as an AHB reset is. It resets the slave's
+address-phase registers directly, so that a transfer in the first cycle after
+the reset is taken, and their release is timed as a recovery check.
+
+Resets
+------
+
+``core_rst_n`` alone resets the compute side at once and holds it while low.
+Its release passes a two-stage synchronizer on ``core_clk``, and a second one
+on ``fabric_clk`` tells the AHB slave. From the assertion until the first
+trigger after the release, ``fe_ready``, ``sp_valid`` and ``est_valid`` are
+low, and a trigger during the reset is ignored. The compute side comes back
+with both loops disabled, the integrators cleared, bank select 0 and STATUS bit
+0 set. The lane and history memories keep their contents, so the host reloads
+the observer's state before enabling it. The AHB slave keeps working. While it
+sees the compute domain in reset (LINK bit 0 low), compute-side accesses end
+with ERROR. An access in flight at the assertion ends with ERROR, or with OKAY
+when the compute side answered first, and a write in it may or may not have
+taken effect.
+
+``fabric_rst_n`` alone resets the AHB slave and the fabric-side registers.
+During the reset ``hreadyout`` is high, ``hresp`` low and ``hrdata`` 0. A
+transfer in flight loses its response, and the compute side completes an access
+that it had already captured. A transfer in the first cycle after the release
+is held with wait states and then served, with three wait states on the fabric
+side or eight on the compute side. The compute domain keeps running on its
+configuration, and its links are not disturbed.
+
+With ``test_mode`` high the reset ports drive the internal reset nets directly,
+without the synchronizers. The register-level detail is in the interface
+specification (Resets, Requests that meet).
 
 Test
 ----
 
 Every flip-flop is a scan flip-flop. ``scan_in[6:0]`` and ``scan_out[6:0]``
-carry the seven ``core_clk`` chains and ``scan_in[7]``, ``scan_out[7]`` the
-``fabric_clk`` chain. In shift mode ``scan_en`` and ``test_mode`` are 1 and both
-clocks run at 25 MHz. ``test_mode`` opens every clock gate and lets the reset
-ports drive the reset nets. ``scan_out`` is low while ``scan_en`` is low. The
-SRAMs' BIST ports are tied off, so the memories are tested through their
-functional ports.
+carry the seven ``core_clk`` chains of 806 or 805 flip-flops, and
+``scan_in[7]`` and ``scan_out[7]`` the ``fabric_clk`` chain of 130 (run r07).
+How the chains are ordered is described in the specification (Scan chains), and
+the flow writes the order of each chain into its reports (``scan_chains.txt``).
+In shift mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at
+25 MHz. A full load takes 806 shift cycles, 32.24 us. Only shifting is timed.
+Both reset ports must be held high while shifting, because ``test_mode``
+connects them to the reset nets. ``test_mode`` also opens every clock gate.
+``scan_out`` is low while ``scan_en`` is low.
+
+The SRAMs' BIST ports are tied off, so the memories are tested through their
+functional ports from the AHB-Lite slave.
 
 Functional operation needs ``scan_en`` and ``test_mode`` low, because the
 lanes' clock gates are part of the stall freeze.

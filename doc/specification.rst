@@ -8,8 +8,8 @@ runs a two-state Kalman observer (detuning and beam loading) for every cavity.
 The block is hardened flat on IHP SG13G2 as the level ``bbf``.
 
 What is seen at the ports and registers is given in the interface
-specification (doc/interface.rst). This document gives the arithmetic, the
-pipelines, the memories, the clocks and resets, and the floorplan.
+specification. This document gives the arithmetic, the pipelines, the
+memories, the clocks and resets, and the physical design.
 
 Clocks and modes
 ----------------
@@ -24,7 +24,12 @@ Clock          Period         Logic
 
 The two clocks are asynchronous. Each has an active-low reset (``core_rst_n``,
 ``fabric_rst_n``) that is asserted asynchronously and released through a
-two-stage reset synchronizer clocked by its own domain.
+two-stage reset synchronizer clocked by its own domain. The AHB slave's
+address-phase registers (``held``, ``hreadyout``) are the exception. They are
+reset by ``fabric_rst_n`` directly, so that a transfer in the first cycle after
+the reset is taken, and their release is timed as a recovery check. The chip
+must therefore release ``fabric_rst_n`` synchronously to ``fabric_clk``, as an
+AHB reset is.
 
 The timing modes are ``func`` and ``shift``. In ``shift`` both clocks run at
 25 MHz, ``scan_en`` and ``test_mode`` are 1 and only the scan chains are timed.
@@ -368,79 +373,293 @@ reset values. The compute domain keeps running on its configuration.
 Clock gates
 -----------
 
-Each lane, the reciprocal, each outer-loop axis and the staged registers have a
-clock gate (``sg13g2_slgcp_1`` behind ``bbf_clock_gate``). A gate is enabled
-while its unit works. ``test_mode`` and ``scan_en`` open every gate.
+Each lane, the reciprocal, the outer loop and the staged registers have a clock
+gate (``sg13g2_slgcp_1`` behind ``bbf_clock_gate``), six gates at three lanes.
+The two axes of the outer loop share one gate. A gate is enabled while its unit
+works. ``test_mode`` and ``scan_en`` open every gate through its ``SCE`` input.
 
 Floorplan
 ---------
 
-The die is a 3:2 landscape rectangle. The core inside it is sized so that the
-synthesized standard cells, counted at the area of their scan twins and
-without the synthesis buffers, and the SRAM macros fill 56% of it:
+The die is a 3:2 landscape rectangle (``BBF_ASPECT_RATIO`` 1.5). The core is
+sized so that the synthesized standard cells and the SRAM macros fill 56% of it
+(``BBF_CORE_UTILIZATION``). The cells are counted without the buffers that
+synthesis made, because the flow removes them, and each flip-flop is counted at
+the area of its scan twin, which replaces it after floorplanning. The remaining
+44% takes the clock tree, the buffers added by repair and the routing. The
+routed block of run r07 filled 64% of its core.
 
-.. code-block:: none
-
-   core area = (cell area + scan increase + macro area) / 0.56
-   die width = 1.5 x die height,  core = die less a margin of about 17.8 um (x) and 18.9 um (y)
-
-The margin is rounded up to the placement grid (0.48 um) and to whole rows
-(3.78 um), and the die to the same grids.
+The margin between die and core is at least 17.5 um (``BBF_CORE_MARGIN``),
+rounded up to the 0.48 um track grid in x and to whole 3.78 um rows in y. The
+die height H then follows from the core area, and the core height is rounded up
+to whole rows and the core width to whole tracks. ``floorplan_size.tcl`` does
+this from the synthesized netlist at the start of floorplanning and writes its
+figures to ``floorplan_size.rpt``. It stops with an error if the core is
+narrower than two lane macros and the lane channel.
 
 RTL freeze
 ~~~~~~~~~~
 
 The RTL is frozen at the state of the runs r05 and r07. From here on an RTL
 change needs a reason from a report, a review or a failing test, written in its
-commit message. The outline is fixed from the frozen RTL's synthesis:
+commit message. The outline was sized from the frozen RTL's synthesis (run
+r07):
 
-========================================= ===========================
-Item                                      Value
-========================================= ===========================
-standard cells without synthesis buffers  40,084 (5,768 flip-flops)
-their area                                600,051 um2
-scan twins' extra area                    83,724 um2
-SRAM macros (3 two-port, 2 single-port)   387,777 um2
-core area at 56%                          1,913,485 um2 wanted,
-                                          1,914,629 um2 drawn
-core                                      1705.44 x 1122.66 um at
-                                          (17.76, 18.90)
-die                                       1740.96 x 1160.46 um
-                                          (ratio 1.5002)
-========================================= ===========================
+.. code-block:: none
 
-=========================== ======== =========== ==========================================
-Macro                       Count    Size (um)   Place
-=========================== ======== =========== ==========================================
-``RM_IHPSG13_2P_256x32``    3        702.83 x    lane 0 south-west (R180), lane 1 south,
-                                     136.97      east of lane 0 after a 20 um channel (MX),
-                                                 lane 2 north-west (MY)
-``RM_IHPSG13_1P_256x32``    2        416.64 x    east edge, one above the other with a 60 um
-                                     118.78      channel, pins facing each other (MX below,
-                                                 R0 above)
-=========================== ======== =========== ==========================================
+   standard cells      40,084 without synthesis buffers and ties (5,768 flip-flops)
+   their area          600,051 um2
+   scan twins          83,724 um2 more
+   SRAM macros         3 x 702.83 x 136.97 + 2 x 416.64 x 118.78 = 387,777 um2
+   core area wanted    (600,051 + 83,724 + 387,777) / 0.56 = 1,913,485 um2
+   margin in x         ceil(17.5 / 0.48) x 0.48 = 17.76 um
+   margin in y         ceil(17.5 / 3.78) x 3.78 = 18.90 um
+   die height H        (1.5 H - 2 x 17.76) x (H - 2 x 18.90) = 1,913,485 um2
+                       H = 1160.21 um
+   core height         1160.21 - 37.80 = 1122.41 um, rounded up to 297 rows = 1122.66 um
+   die height          1122.66 + 37.80 = 1160.46 um
+   core width          1.5 x 1160.46 - 35.52 = 1705.17 um, rounded up to 3,553 tracks
+                       = 1705.44 um
+   die width           1705.44 + 35.52 = 1740.96 um
+   lane row            2 x 702.83 + 20 = 1425.66 um, within the core width
 
-Every macro keeps its pins on its long edge facing into the core, without
-rotation, so that its Metal4 supply pins stay vertical and Metal5 can cross
-them. The used data and control pins of each lane macro lie in the part of its
-pin edge that faces the middle of the die, where the sequencer and the
-reciprocal are placed. The front end sits at the west edge beside its inputs,
-and the outer loop runs from the west inputs to the setpoint registers at the
-east edge. The estimate logic sits in the channel between the history macros.
-Each macro has a 10 um halo, and the channel between the two south lane macros
-has a soft placement blockage.
+============ ===============================================
+Result       Value
+============ ===============================================
+die          1740.96 x 1160.46 um (ratio 1.5002)
+core         1705.44 x 1122.66 um at (17.76, 18.90)
+core area    1,914,629 um2, 55.97% filled at sizing
+============ ===============================================
 
-Inputs are on the west edge and outputs on the east edge. The setpoint,
-``fe_ready`` and scan outputs leave below the history macros and the estimates
-above them. The AHB-Lite port with its clock and reset takes the north edge
-east of lane 2.
+The sign-off holds the die area to at most 2,020,315 um2, the outline above,
+and the flow keeps that die (``BBF_FROZEN_DIE``) for every later netlist.
+Synthesis now keeps the lanes' local copies of their control registers apart
+and maps register arrays word by word, and its netlist holds 40,565 logic cells
+without buffers and 5,774 flip-flops (run r09). Sized alone at 56% it would
+need a die of 1746.72 x 1164.24 um. In the frozen core it fills 56.2% at
+sizing, which ``floorplan_size.tcl`` still reports beside the outline.
+
+Macros
+~~~~~~
+
+``macro_place.tcl`` places the macros at exact positions, flush with the core
+edges. They are not snapped to the track grid, because their pins sit on a
+0.51 um pitch that cannot all meet the 0.48 um tracks. A place is given as the
+lower-left corner of the macro's outline in die coordinates.
+
+==================== ===================================== ============ ================== ======
+Memory               Macro                                 Place        Lower-left (um)    Orient
+==================== ===================================== ============ ================== ======
+lane 0               ``RM_IHPSG13_2P_256x32_c2_bm_bist``,  south-west   (17.76, 18.90)     R180
+                     702.83 x 136.97 um
+lane 1               ``RM_IHPSG13_2P_256x32_c2_bm_bist``   south        (740.59, 18.90)    MX
+lane 2               ``RM_IHPSG13_2P_256x32_c2_bm_bist``   north-west   (17.76, 1004.59)   MY
+beam-loading history ``RM_IHPSG13_1P_256x32_c2_bm_bist``,  east, lower  (1306.56, 416.45)  MX
+                     416.64 x 118.78 um
+detuning history     ``RM_IHPSG13_1P_256x32_c2_bm_bist``   east, upper  (1306.56, 625.23)  R0
+==================== ===================================== ============ ================== ======
+
+The places follow from the core edges (17.76 and 1723.20 um in x, 18.90 and
+1141.56 um in y) and the channels:
+
+.. code-block:: none
+
+   lane 1 x            17.76 + 702.83 + 20 = 740.59 um       (lane channel BBF_LANE_CHANNEL)
+   north lanes y       1141.56 - 136.97 = 1004.59 um
+   history x           1723.20 - 416.64 = 1306.56 um
+   core middle y       (18.90 + 1141.56) / 2 = 580.23 um
+   lower history y     580.23 - 90 / 2 - 118.78 = 416.45 um  (history channel BBF_HISTORY_CHANNEL)
+   upper history y     580.23 + 90 / 2 = 625.23 um
+
+Each lane macro has its pins on one long edge, with the used data and control
+pins in 453 um of it. The south lanes are flipped to face north, and the west
+lanes are mirrored as well, so that the used pins of all three lanes meet near
+the middle of the die, where the sequencer and the reciprocal are placed. With
+three lanes the north-east place of a fourth lane stays empty, and the AHB-Lite
+slave takes that part of the north edge. The history macros face each other
+across their channel, in which the estimate logic sits. The front end sits at
+the west edge beside its inputs, and the outer loop runs from the west inputs
+to the setpoint registers at the east edge. No macro is turned by 90 degrees,
+so the Metal4 supply pins of every macro stay vertical and the horizontal
+Metal5 straps of the grid can cross them.
+
+Every macro is fixed in place before global placement and has a halo of 10 um
+on each side (``BBF_MACRO_HALO``). The 20 um channel between lanes 0 and 1 has
+no pins on either side, and a soft placement blockage keeps logic out of it so
+that global routing does not overflow at its mouth. The history channel is
+90 um wide. At 60 um it overflowed by 2 at its west mouth in global routing
+(run r06), and at 90 um global routing ended without overflow (run r07).
+
+Pins
+~~~~
+
+``pin_place.tcl`` gives each group of ports a stretch of one die edge. The pins
+on the west and east edges are on Metal3 and those on the north edge on Metal2.
+The south edge has no pins.
+
+============================ =========================== ================================
+Edge                         Stretch (um)                Ports
+============================ =========================== ================================
+west                         whole edge                  ``core_clk``, ``core_rst_n``,
+                                                         ``bm_*``, ``fe_valid``,
+                                                         ``fe_data``, ``scan_en``,
+                                                         ``test_mode``, ``scan_in`` (86)
+east, below the histories    y = 10.00 to 406.45         ``fe_ready``, ``sp_*``,
+                                                         ``scan_out`` (46)
+east, above the histories    y = 754.01 to 1150.46       ``est_*`` (41)
+north, east of lane 2        x = 730.59 to 1720.96       ``fabric_clk``,
+                                                         ``fabric_rst_n`` and the
+                                                         AHB-Lite port (92)
+============================ =========================== ================================
+
+The east stretches keep one halo (10 um) from the history macros and from the
+die corners. The lower one ends at 416.45 - 10 = 406.45 um, and the upper one
+runs from 625.23 + 118.78 + 10 = 754.01 um to 1160.46 - 10 = 1150.46 um. The
+north stretch starts one halo east of lane 2 (720.59 + 10 = 730.59 um) and ends
+two halos from the north-east corner (1740.96 - 20 = 1720.96 um).
 
 Power grid
 ----------
 
-The grid has Metal1 rails and TopMetal1 straps (2.2 um wide at a 75.6 um
-pitch) over the whole core, which are the block's supply pins. Metal5 straps
-(2.2 um at a 20 um pitch) cross each SRAM and join its ``VDD!``,
-``VDDARRAY!`` and ``VSS!`` pins on Metal4. Signals use Metal1 to Metal5 and no
-layer above. TopMetal2 belongs to the chip. The static drop must stay within
-3% on each rail.
+The block's supply pins are vertical TopMetal1 straps, 2.2 um wide, over the
+full die height (``pdn.tcl``). Each net has a strap every 75.6 um, with the
+first VSS strap 13.6 um inside the core edge and each VDD strap 37.8 um east of
+a VSS strap. The layout of run r08 has 23 VSS and 22 VDD straps. Metal1 rails
+0.44 um wide run along the cell rows and join the straps through a via stack at
+each crossing. Horizontal Metal5 straps, 2.2 um wide at a 20 um pitch, cross
+each SRAM, join its ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins on Metal4 and
+rise to the TopMetal1 straps. Their pitch keeps two VDD straps over the
+``VDD!`` pins, which end 47 um above the macro's pin edge. Signals are routed
+on Metal2 to Metal5 and on no layer above. The block has no ring, and TopMetal2
+is left to the chip, whose grid feeds the straps where it crosses them.
+
+The grid is checked against the workload current and the specification's limit
+on static drop, 3% of the 1.2 V supply (36 mV) on each rail. The sign-off takes
+the straps as ideal supplies, as if the chip's grid fed them along their
+length, so the drop that it measures inside the block lies in the rails between
+two straps of a net and in the via stacks. With the sheet and via resistances of the kit's
+technology LEF and the current spread evenly over the core:
+
+.. code-block:: none
+
+   workload current    41.1 mW / 1.2 V = 34.3 mA                         (run r08)
+   current density     34.3 mA / 1,914,629 um2 = 17.9 nA/um2
+   rail current        75.6 um x 7.56 um (two rows) x 17.9 nA/um2 = 10.2 uA between two straps
+   rail                0.135 ohm/sq x 75.6 um / 0.44 um = 23.2 ohm
+                       drop at mid-span 10.2 uA x 23.2 ohm / 8 = 0.03 mV
+   via stack           Via1 to Via4 as 1 x 5 cuts of 20 ohm, TopVia1 as 2 cuts of 4 ohm
+                       4 x 4 + 2 = 18 ohm, drop 10.2 uA x 18 ohm = 0.18 mV
+   mean drop           0.21 mV, 0.018% of 1.2 V
+   strap current       34.3 mA / 22 VDD straps = 1.56 mA
+   strap               0.021 ohm/sq x 1160.46 um / 2.2 um = 11.1 ohm
+                       fed at both ends only: 1.56 mA x 11.1 ohm / 8 = 2.2 mV (0.18%)
+                       fed at one end only: 1.56 mA x 11.1 ohm / 2 = 8.6 mV (0.72%)
+   strap current limit 15 mA/um x 2.2 um = 33 mA
+
+The sign-off of run r08 measured a mean drop of 0.23 mV, close to the estimate,
+and a worst drop of 0.09% on each rail (1.02 mV on VDD, 1.11 mV on VSS) where
+registers and clock buffers are dense. Both terms of the estimate grow with the
+pitch, the via term in proportion and the rail term with its square, but at
+about 1/170 of the limit a much sparser grid would still meet it inside the
+block. The straps are also where the chip's current enters, however, and even a
+chip grid that fed them only at their ends would stay far inside the 2.91% that
+the block leaves to it, with each strap carrying about a twentieth of its
+current limit. The width and pitch are therefore kept at the values of the kit
+platform's grid in the flow, 2.2 um at 75.6 um, and a wider or denser grid
+would gain little.
+
+Clock tree
+----------
+
+The flow's tree builder clusters the registers eight to a leaf buffer
+(``CTS_CLUSTER_SIZE``), because the library's default maximum fanout is 8, and
+places a buffer every 100 um on long clock wires (``CTS_BUF_DISTANCE``). In the
+layout of run r08 ``core_clk`` reaches 5,638 registers and ``fabric_clk`` 130,
+so the trees need at least 705 and 17 leaf buffers. That layout has 874 leaf
+nets, each driven by an ``sg13g2_buf_16`` and 550 of them with eight registers.
+The registers behind the six clock gates are leaves of the ``core_clk`` tree.
+The insertion delay and its spread at each corner are listed in the integration
+notes (Clocks and port timing).
+
+The flow's own repair after the tree is switched off
+(``SKIP_CTS_REPAIR_TIMING``) and ``cts_repair.tcl`` does it after the SRAM
+clock pins are attached: slew and capacitance first, then setup with 0.1 ns to
+spare and hold, at the slow and fast corners.
+
+SRAM clocks
+~~~~~~~~~~~
+
+The eight SRAM clock pins (``A_CLK`` and ``B_CLK`` of each lane macro,
+``A_CLK`` of each history macro) are on ``core_clk`` without a gate.
+``cts_prepare.tcl`` takes them off the clock net before the tree is built,
+because the tree builder would give them a tree of their own, balanced only
+coarsely against the registers. After the tree is built, ``cts_repair.tcl``
+hangs each pin on a buffer of its own. Among the tree nets that drive register
+leaf buffers and have fewer than eight loads, the one with a leaf buffer
+nearest to the pin feeds a copy of that leaf buffer, placed beside it, and the
+copy drives the pin. The pin is then clocked at the level of the registers, and
+its long wire loads only its buffer. In run r07 the SRAM clock pins arrived
+0.005 to 0.20 ns before the mean of their registers.
+
+Routing moved the hold slack of the SRAM inputs by up to 0.24 ns against the
+tree's estimate (run r06), so the flow's constraints give the SRAM clock pins
+0.3 ns of hold uncertainty.
+
+Scan chains
+-----------
+
+Every flip-flop is replaced by its scan twin after floorplanning
+(``scan_replace.tcl``), and the chains are stitched by placement before the
+clock tree (``scan_stitch.tcl``). The ``core_clk`` flip-flops are cut into
+seven chains of equal length in bands from south to north, which take the
+``scan_in`` pins in the same order. Within a band the chain runs in a
+serpentine of columns from west to east, each column about twice the mean
+spacing of the band's flip-flops wide. The 130 ``fabric_clk`` flip-flops form
+chain 7 over the whole slave. A synchronizer first stage is moved away from the
+end of its chain, so that it does not drive ``scan_out``.
+
+=========== ============== ====================== ===============================
+Chains      Clock          Flip-flops (run r07)   Ports
+=========== ============== ====================== ===============================
+0, 2, 4     ``core_clk``   806 each               ``scan_in[k]``, ``scan_out[k]``
+1, 3, 5, 6  ``core_clk``   805 each               ``scan_in[k]``, ``scan_out[k]``
+7           ``fabric_clk`` 130                    ``scan_in[7]``, ``scan_out[7]``
+=========== ============== ====================== ===============================
+
+The 5,638 ``core_clk`` flip-flops of run r07 give 5,638 / 7 = 805.4 per chain.
+The timing of the scan ports in shift mode is given in the integration notes
+(Clocks and port timing).
+
+Each ``scan_in`` drives an ``sg13g2_buf_2`` beside its pin. Each chain ends in
+an ``sg13g2_and2_1`` with ``scan_en`` and an ``sg13g2_buf_2``, both beside the
+``scan_out`` pin, so that ``scan_out`` is low while ``scan_en`` is low. The
+gate stands beside the pin so that the long wire from the chain's last
+flip-flop is an ordinary data net, which repair buffers with that flip-flop's
+other loads. Beside the flip-flop the gate drove that wire alone and loaded its
+output with 311.5 fF against the 300 fF allowed in the sign-off's shift mode
+(run r08). ``scan_en`` and ``test_mode`` each drive an ``sg13g2_buf_4`` beside
+their pins, and the design repair after stitching builds their trees, because
+the flow's port buffering skips inputs under case analysis.
+
+Parasitics and repair margins
+-----------------------------
+
+The sign-off extracts the routed block once with the kit's OpenRCX rules, which
+are nominal, and times the slow corner with that capacitance times 1.12 and the
+fast corner with it times 0.88. Resistance is not scaled, and the vias keep the
+resistance of the technology LEF (20 ohm for Via1 to Via4, 4 ohm for TopVia1,
+2.2 ohm for TopVia2). The flow takes the same values at each stage
+(``bbf_rc.tcl``). Its estimates before routing use the platform's wire values
+with each corner's capacitance scale and the technology's vias, where the
+platform alone would use one nominal set with 2 ohm vias. After routing, its
+extraction with the same rules is read again for each corner with the scaled
+capacitance (``final_corners.tcl``). Repair therefore sees what the sign-off
+measures.
+
+Slew and capacitance are repaired 20% under their limits (``SLEW_MARGIN``,
+``CAP_MARGIN``), because detailed routing makes some nets longer than their
+global route. In run r08 a read-select net was routed 1,016 um long where
+global routing had about 600 um, and its slew reached 4.41 ns against a limit
+of 2.507 ns. Antenna diodes are placed against ratios 20% under the limits for
+the same reason, and setup and hold are repaired with 0.05 ns to spare
+(``SETUP_SLACK_MARGIN``, ``HOLD_SLACK_MARGIN``).
