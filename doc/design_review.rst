@@ -33,12 +33,11 @@ DR7   History cannot be read as a consistent set medium   Freeze applied at a tr
 DR8   Fabric reset during a handshake: an old    medium   Compute side captures the payload when it first  ``test=fabric_reset``
       write completes a new read                          sees the request; the slave waits for the
                                                           acknowledge to be low after a reset.
-DR9   The lane-count rule could choose 5 lanes   medium   Only 3, 4 and 6 lanes.                           first synthesis, recorded
-                                                                                                           in runs/
+DR9   The lane-count rule could choose 5 lanes   medium   Only 3, 4 and 6 lanes.                           first synthesis, run r01
 DR10  Newton step in one cycle: slack about      high     Eight stages, each multiplier's tree and adder   placed timing at the slow
-      -2.4 ns                                             registered.                                      corner, runs/
-DR11  Early SRAM clock does not cover the SRAM   low      One delay cell budgeted per driven SRAM input.   hold at both corners after
-      input hold                                                                                           the clock tree (open)
+      -2.4 ns                                             registered.                                      corner, run r05
+DR11  Early SRAM clock does not cover the SRAM   low      One delay cell budgeted per driven SRAM input.   sign-off hold at every
+      input hold                                                                                           corner, runs r08 and r10
 DR12  The 3:2 rule applied to the core           low      The die is 3:2 and the core lies inside it.      floorplan check in CI
 DR13  Integrator rounded to 18 bits each bunch   lesser   48-bit integrator, clamped.                      ``test=integrator``
 DR14  Estimates repeat or go to the wrong cavity lesser   Estimate link frozen with the stall; empty       ``test=stall``
@@ -72,7 +71,7 @@ SR5   A stall repeats an estimate on the         medium   ``est_valid`` is low i
 Three-lane floorplan
 --------------------
 
-The first synthesis set ``LANES`` to 3 (runs/, r01), which changes the SRAM
+The first synthesis set ``LANES`` to 3 (run r01), which changes the SRAM
 count and the floorplan. The same kind of reading was applied to the new
 arrangement: pass time, link margins, edge lengths and pin counts, and the
 distances that the estimate and lane paths cross.
@@ -95,7 +94,35 @@ LC4   North edge without a fourth lane macro     low      The AHB-Lite pins take
                                                           lane 2 (about 990 um) instead of the short
                                                           stretch beside two macros.
 LC5   Estimates cross from the lanes in the west medium   The history macros stay on the east edge beside  placed and routed timing at
-      half to the history macros at the east              the estimate pins, so the estimate registers     the slow corner, runs/
+      half to the history macros at the east              the estimate pins, so the estimate registers     the slow corner, run r07
       edge (about 1000 um)                                and the history inputs are close; the crossing
                                                           falls on the lane-to-estimate register path.
 ===== ========================================== ======== ================================================ ============================
+
+Closure
+-------
+
+The first full sign-off runs (r07, r08) showed five more faults, each traced to
+its cause in run r09.
+
+===== ========================================== ======== ================================================ ============================
+Item  Failing case                               Severity Fix                                              Covered by
+===== ========================================== ======== ================================================ ============================
+CL1   Flat synthesis folds the lanes' stall,     high     The copies are marked keep in the RTL, and       sign-off ``rtl`` and
+      run and flush copies into one flop that             synthesis moves the mark onto their flops;       ``equiv``, run r10;
+      drives every lane across the die                    register arrays are mapped word by word, so      ``synth_kept_registers.txt``
+                                                          that flops keep their RTL names.
+CL2   The flow times at nominal capacitance with medium   Estimates and extraction at the sign-off's       run r09 (flow and sign-off
+      2 ohm vias, 0.3 ns more optimistic than             corners (x1.12 slow, x0.88 fast, vias from       on one layout)
+      the sign-off at the slow corner                     the technology LEF).
+CL3   A read-select net between two gates 284 um medium   Slew and capacitance repaired 20% under their    sign-off ``electrical``,
+      apart routes round the detuning SRAM                limits at every stage, and design repair after   run r10
+      (1,016 um) and misses the slew limit                the clock tree; the repair round buffers any
+                                                          driver still over a limit.
+CL4   The scan output gate beside the chain's    low      The gate stands beside its ``scan_out`` pin.     sign-off ``electrical``,
+      last flop drives the wire to the pin                                                                 shift mode, run r10
+      alone (311.5 fF on 300)
+CL5   A larger netlist would resize the outline  low      The die fixed at RTL freeze is a flow setting.   sign-off goal
+      after RTL freeze                                                                                     ``die_area_um2``, run r10
+===== ========================================== ======== ================================================ ============================
+

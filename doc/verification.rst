@@ -221,6 +221,35 @@ bunch on the outer loop and a few register reads. It fails when an output
 that has a reset value is X or Z at an edge of its clock. It ends with
 ``XCHECK PASS`` on the present RTL.
 
+Layout checks
+-------------
+
+``make signoff`` runs four checks of the project's own on the repair round's
+database after ``signoff run``. Each prints a line per item and ends in a
+verdict, and each fails on a missing tool, file or report line.
+
+=========================== ====================================================================
+Check                       What it holds
+=========================== ====================================================================
+scan shift simulation       ``tests/scan/run.sh`` writes the final netlist from the database,
+                            builds it in Verilator with the kit's cell models and shifts a
+                            random stream through every chain in shift mode, expecting it back
+                            after exactly the chain's length (``SCAN PASS``)
+scan chain trace            ``scan_check.tcl`` follows each chain in the database from its
+                            ``scan_in`` through buffers and delay cells to its ``scan_out`` gate
+                            and compares the order with the stitch report
+SRAM clock arrival          ``sram_clock.tcl`` times each SRAM clock pin against the registers
+                            that launch into it or capture from it, and fails on a pin that
+                            hangs on the clock port or is not clocked
+floorplan check             ``check_floorplan.tcl`` holds the layout and the flow's settings to
+                            the floorplan and scan targets: utilization, aspect ratio, macro
+                            places and orientation, halos, pin edges and layers, routing
+                            layers, and scan flops only
+=========================== ====================================================================
+
+The floorplan check also runs in ``make ci`` on the placed database, where the
+chains do not yet exist.
+
 Checks seen to fail
 -------------------
 
@@ -241,12 +270,30 @@ floorplan check          a rotated macro, a flipped history macro, a wrong pin l
                          and unconnected supply pins of resizer buffers
 ======================== ==============================================================
 
+The layout checks and the four-state check also have planted faults in the
+sign-off configuration (``[[fault]]``). The sign-off applies each to a copy of
+the project and its build and expects the named check to print the given
+line. Each was first run by hand on the database of run r08.
+
+=============================== ============================================== ===========================================
+Fault                           Damage                                         Expected line
+=============================== ============================================== ===========================================
+``crossed_scan_chains``         the scan inputs of the middle flops of chains  ``not returned, bit`` (scan shift) and
+                                4 and 5 swapped in the routed database         ``MISS  chain 4`` (chain trace)
+``unreset_ready_pin.patch``     the ``fe_ready`` register left out of the      ``fe_ready       UNKNOWN`` (four-state)
+                                compute reset
+``sram_clock_on_root``          lane 1's ``A_CLK`` moved onto the              ``A_CLK hangs on the clock port``
+                                ``core_clk`` port net
+``signal_layers_to_topmetal1``  ``MAX_ROUTING_LAYER`` set to TopMetal1         ``MISS  signal layers Metal2 to TopMetal1``
+``flipped_lane_macro``          lane 2's memory mirrored about its horizontal  ``pin edge faces the middle`` on lane 2
+                                axis in place
+=============================== ============================================== ===========================================
+
 Not verified
 ------------
 
-* Gate-level simulation of the synthesized or final netlist was not run.
-* Scan shift was not simulated. The scan chains are stitched after placement
-  and the RTL ties ``scan_out`` low.
+* The scan shift simulation moves data through the chains only. Capture
+  cycles, and the SRAMs (stubs with their outputs low), are not simulated.
 * Metastability is not modelled. The synchronizers resolve at the clock edge in
   simulation, and the phase of the two clocks is varied by the seed only.
 * LANES of 4 and 6 are run only in the observer unit bench. The top-level
