@@ -160,15 +160,23 @@ signoff: eco-gds
 		openroad -no_init -exit -threads $(NUM_CORES) scripts/check_floorplan.tcl || status=1; \
 	exit $$status
 
-# hand-off views of the signed-off database: GDS, LEF, Liberty for each corner, netlist,
-# SPEF, SDC
+# hand-off views of the signed-off database: GDS, abstract LEF, Liberty and SPEF for
+# each corner, netlist, SDC of each mode; views-check reads them as the chip would
 VIEWS = build/views/$(ECO_VARIANT)
 
+.PHONY: views-check
 views: eco-gds
 	mkdir -p $(VIEWS)
 	for corner in slow typ fast; do \
-		BBF_VIEWS=1 BBF_CORNER=$$corner BBF_VIEWS_DIR=$(VIEWS) BBF_ODB=$(ECO_RESULTS)/6_final.odb BBF_SPEF=$(ECO_RESULTS)/6_final.spef \
+		BBF_CORNER=$$corner BBF_VIEWS_DIR=$(VIEWS) BBF_ODB=$(ECO_RESULTS)/6_final.odb BBF_SPEF=$(ECO_RESULTS)/6_final.spef \
 			openroad -no_init -exit -threads $(NUM_CORES) scripts/views.tcl || exit 1; \
 	done
 	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/bbf.gds
-	cp $(ECO_RESULTS)/6_final.spef $(VIEWS)/bbf.spef
+
+views-check:
+	for corner in slow typ fast; do \
+		for side in flat view; do \
+			BBF_CHECK=$$side BBF_CORNER=$$corner BBF_VIEWS_DIR=$(VIEWS) BBF_ODB=$(ECO_RESULTS)/6_final.odb BBF_SPEF=$(ECO_RESULTS)/6_final.spef \
+				openroad -no_init -exit -threads $(NUM_CORES) scripts/views_check.tcl || exit 1; \
+		done; \
+	done
