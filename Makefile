@@ -148,7 +148,7 @@ $(ECO_STAMPS)/gds-$(ECO_KEY): $(ECO_STAMPS)/eco-$(ECO_KEY)
 # project's own checks. Every check runs even when an earlier one fails, and the target
 # fails if any did.
 SIGNOFF_RUN_ARGS ?=
-signoff: eco-gds
+signoff: eco-gds views
 	status=0; \
 	signoff run signoff/bbf.toml -D variant=$(ECO_VARIANT) $(SIGNOFF_RUN_ARGS) --out $(SIGNOFF_OUT)/bbf.$(ECO_VARIANT) || status=1; \
 	bash tests/xcheck/run.sh || status=1; \
@@ -164,14 +164,20 @@ signoff: eco-gds
 # each corner, netlist, SDC of each mode; views-check reads them as the chip would
 VIEWS = build/views/$(ECO_VARIANT)
 
+VIEWS_KEY := $(shell echo $(ECO_KEY) $(call hash,scripts/views.tcl flow/scripts/bbf_rc.tcl) | sha256sum | cut -c1-16)
+
 .PHONY: views-check
-views: eco-gds
+views: $(ECO_STAMPS)/views-$(VIEWS_KEY)
+
+$(ECO_STAMPS)/views-$(VIEWS_KEY): $(ECO_STAMPS)/gds-$(ECO_KEY)
+	rm -rf $(ECO_STAMPS)/views-* $(VIEWS)
 	mkdir -p $(VIEWS)
 	for corner in slow typ fast; do \
 		BBF_CORNER=$$corner BBF_VIEWS_DIR=$(VIEWS) BBF_ODB=$(ECO_RESULTS)/6_final.odb BBF_SPEF=$(ECO_RESULTS)/6_final.spef \
 			openroad -no_init -exit -threads $(NUM_CORES) scripts/views.tcl || exit 1; \
 	done
 	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/bbf.gds
+	touch $@
 
 views-check:
 	for corner in slow typ fast; do \

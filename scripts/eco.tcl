@@ -37,6 +37,11 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 ::bbf_rc::read_corners $::env(BBF_ECO_SPEF) $reports/eco_before
 tee -file $reports/eco_before.rpt {::bbf_rc::report_corners "before the repair round"}
 
+# report names to pins
+proc eco_pin {name} {
+  return [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+}
+
 # placement before the round
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -48,14 +53,64 @@ foreach inst [$block getInsts] {
 remove_fillers
 source flow/scripts/fastroute.tcl
 global_route -start_incremental
+
+# clock nets over the library's fanout limit of 8
+# On a flat region of sinks the tree builder can hang more buffers on one tree buffer
+# than the limit allows (16 on each first-level buffer of fabric_clk in run r10). The
+# loads are split by place into groups of at most eight, each behind a new buffer of
+# the driver's own size, so that every branch of that level gains the same delay.
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "" || [llength $loads] <= 8} continue
+  set master [[[$driver getInst] getMaster] getName]
+  set placed {}
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend placed [list $x $y "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  }
+  set placed [lsort -integer -index 0 $placed]
+  set groups [expr {([llength $placed] + 7) / 8}]
+  set size [expr {([llength $placed] + $groups - 1) / $groups}]
+  for {set first 0} {$first < [llength $placed]} {incr first $size} {
+    set group [lrange $placed $first [expr {$first + $size - 1}]]
+    set x 0
+    set y 0
+    set pins {}
+    foreach entry $group {
+      lassign $entry load_x load_y name
+      incr x $load_x
+      incr y $load_y
+      # database names keep their escapes, which get_pins reads as literal brackets
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} {
+        error "eco: clock load $name not found"
+      }
+      lappend pins $pin
+    }
+    set x [expr {$x / double([llength $group] * $dbu)}]
+    set y [expr {$y / double([llength $group] * $dbu)}]
+    insert_buffer -buffer_cell $master -load_pins $pins -buffer_name eco_clock_$split \
+      -net_name eco_clock_net_$split -location [list $x $y]
+    puts "eco: eco_clock_$split ($master) takes [llength $group] loads of [$net getName]"
+    incr split
+  }
+}
+puts "eco: clock buffers inserted: $split"
 repair_design -slew_margin 20 -cap_margin 20 -verbose
 
 # Drivers that repair_design left over their slew or capacitance limit (a single-drive
 # gate with no larger size in the library, whose net it failed to rebuffer) get a
 # buffer beside them that takes the whole net.
-proc eco_pin {name} {
-  return [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
-}
 set drivers [dict create]
 tee -variable listing -quiet {report_check_types -max_slew -max_capacitance -violators}
 foreach line [split $listing "\n"] {
