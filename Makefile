@@ -49,7 +49,7 @@ early: place
 	signoff run signoff/bbf.toml --early $(RESULTS)/3_place.odb --out build/signoff/bbf.early
 
 check-floorplan: place
-	BBF_ODB=$(RESULTS)/3_place.odb BBF_CONFIG=flow/config.mk \
+	BBF_ODB=$(RESULTS)/3_place.odb BBF_CONFIG=flow/config.mk BBF_SIZING_REPORT=$(WORK)/reports/ihp-sg13g2/bbf/$(VARIANT)/floorplan_size.rpt \
 		openroad -no_init -exit -threads $(NUM_CORES) scripts/check_floorplan.tcl
 
 cts: $(STAMPS)/cts-$(FLOW_KEY)
@@ -157,6 +157,7 @@ signoff: eco-gds views
 		openroad -no_init -exit -threads $(NUM_CORES) flow/scripts/scan_check.tcl || status=1; \
 	BBF_ODB=$(ECO_RESULTS)/6_final.odb openroad -no_init -exit -threads $(NUM_CORES) scripts/sram_clock.tcl || status=1; \
 	BBF_ODB=$(ECO_RESULTS)/6_final.odb BBF_CONFIG=flow/config.mk \
+		BBF_SIZING_REPORT=$(WORK)/reports/ihp-sg13g2/bbf/$(VARIANT)/floorplan_size.rpt \
 		openroad -no_init -exit -threads $(NUM_CORES) scripts/check_floorplan.tcl || status=1; \
 	exit $$status
 

@@ -42,6 +42,57 @@ proc eco_pin {name} {
   return [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
 }
 
+# drivers of nets over a slew or capacitance limit in the present parasitics
+proc eco_violating_drivers {} {
+  set drivers [dict create]
+  tee -variable listing -quiet {report_check_types -max_slew -max_capacitance -violators}
+  foreach line [split $listing "\n"] {
+    if {![regexp {^(\S+/\S+)\s.*\(VIOLATED\)} $line -> name]} continue
+    set pin [eco_pin $name]
+    if {$pin eq ""} {
+      error "eco: pin $name of the violator report not found"
+    }
+    set net [get_nets -of_objects $pin]
+    foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+      dict set drivers [get_full_name $driver] $net
+    }
+  }
+  return $drivers
+}
+
+# a buffer beside each driver that takes its whole net
+proc eco_drive_buffers {drivers prefix} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  dict for {driver net} $drivers {
+    set inst [sta::sta_to_db_inst [[eco_pin $driver] instance]]
+    if {[[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq "sg13g2_antennanp"} continue
+    if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} continue
+    set box [$inst getBBox]
+    set x [expr {[$box xMax] / double($dbu)}]
+    set y [expr {[$box yMin] / double($dbu)}]
+    insert_buffer -net $net -buffer_cell sg13g2_buf_4 -buffer_name ${prefix}_$count \
+      -net_name ${prefix}_net_$count -location [list $x $y]
+    puts "eco: ${prefix}_$count after $driver on [get_full_name $net]"
+    incr count
+  }
+  puts "eco: $prefix buffers inserted: $count"
+}
+
+# routed nets within 20% of their limits
+# Repair below judges new and changed wires by estimate, and the routed wires of the base
+# by it as well, which misses detours round the macros: a setpoint register's net routed
+# 1,353 um and reached 300.7 fF on a 300 fF flop in run r10. The routed nets are judged
+# here on their own extraction with the capacitance 25% up, and each driver found gets
+# a buffer.
+::bbf_rc::read_corners $::env(BBF_ECO_SPEF) $reports/eco_margin 1.25
+set margin_drivers [eco_violating_drivers]
+::bbf_rc::read_corners $::env(BBF_ECO_SPEF) $reports/eco_before
+foreach corner [sta::scenes] {
+  file delete $reports/eco_margin.$corner.spef
+}
+
 # placement before the round
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -53,6 +104,7 @@ foreach inst [$block getInsts] {
 remove_fillers
 source flow/scripts/fastroute.tcl
 global_route -start_incremental
+eco_drive_buffers $margin_drivers eco_margin
 
 # clock nets over the library's fanout limit of 8
 # On a flat region of sinks the tree builder can hang more buffers on one tree buffer
@@ -111,32 +163,7 @@ repair_design -slew_margin 20 -cap_margin 20 -verbose
 # Drivers that repair_design left over their slew or capacitance limit (a single-drive
 # gate with no larger size in the library, whose net it failed to rebuffer) get a
 # buffer beside them that takes the whole net.
-set drivers [dict create]
-tee -variable listing -quiet {report_check_types -max_slew -max_capacitance -violators}
-foreach line [split $listing "\n"] {
-  if {![regexp {^(\S+/\S+)\s.*\(VIOLATED\)} $line -> name]} continue
-  set pin [eco_pin $name]
-  if {$pin eq ""} {
-    error "eco: pin $name of the violator report not found"
-  }
-  set net [get_nets -of_objects $pin]
-  foreach driver [get_pins -of_objects $net -filter "direction == output"] {
-    dict set drivers [get_full_name $driver] $net
-  }
-}
-set count 0
-dict for {driver net} $drivers {
-  set inst [sta::sta_to_db_inst [[eco_pin $driver] instance]]
-  if {[[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  set x [expr {[$box xMax] / double($dbu)}]
-  set y [expr {[$box yMin] / double($dbu)}]
-  insert_buffer -net $net -buffer_cell sg13g2_buf_4 -buffer_name eco_drive_$count \
-    -net_name eco_drive_net_$count -location [list $x $y]
-  puts "eco: buffer eco_drive_$count after $driver on [get_full_name $net]"
-  incr count
-}
-puts "eco: drive buffers inserted: $count"
+eco_drive_buffers [eco_violating_drivers] eco_drive
 
 repair_timing -setup -setup_margin 0.05 -verbose
 repair_timing -hold -hold_margin 0.05 -verbose

@@ -160,16 +160,16 @@ needs = ["build/flow/results/ihp-sg13g2/bbf/eco/6_final.odb"]
 
 [[fault]]
 patch = "tests/faults/signal_layers_to_topmetal1.patch"
-command = "BBF_ODB=build/flow/results/ihp-sg13g2/bbf/eco/6_final.odb BBF_CONFIG=flow/config.mk openroad -no_init -exit -threads 4 scripts/check_floorplan.tcl"
+command = "BBF_ODB=build/flow/results/ihp-sg13g2/bbf/eco/6_final.odb BBF_CONFIG=flow/config.mk BBF_SIZING_REPORT=build/flow/reports/ihp-sg13g2/bbf/base/floorplan_size.rpt openroad -no_init -exit -threads 4 scripts/check_floorplan.tcl"
 says = "MISS  signal layers Metal2 to TopMetal1"
-needs = ["build/flow/results/ihp-sg13g2/bbf/eco/6_final.odb"]
+needs = ["build/flow/results/ihp-sg13g2/bbf/eco/6_final.odb", "build/flow/reports/ihp-sg13g2/bbf/base/floorplan_size.rpt"]
 
 [[fault]]
 name = "flipped_lane_macro"
 build = "openroad -no_init -exit -threads 4 tests/faults/flipped_lane_macro.tcl"
-command = "BBF_ODB=build/flow/results/ihp-sg13g2/bbf/eco/6_final.odb BBF_CONFIG=flow/config.mk openroad -no_init -exit -threads 4 scripts/check_floorplan.tcl"
+command = "BBF_ODB=build/flow/results/ihp-sg13g2/bbf/eco/6_final.odb BBF_CONFIG=flow/config.mk BBF_SIZING_REPORT=build/flow/reports/ihp-sg13g2/bbf/base/floorplan_size.rpt openroad -no_init -exit -threads 4 scripts/check_floorplan.tcl"
 says = 'MISS  u_observer.lanes\[2\].observer_lane.memory.macro pin edge faces the middle'
-needs = ["build/flow/results/ihp-sg13g2/bbf/eco/6_final.odb"]
+needs = ["build/flow/results/ihp-sg13g2/bbf/eco/6_final.odb", "build/flow/reports/ihp-sg13g2/bbf/base/floorplan_size.rpt"]
 
 [[fault]]
 name = "crossed_scan_chains_traced"

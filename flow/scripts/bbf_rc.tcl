@@ -107,10 +107,11 @@ proc ::bbf_rc::extract_corners {prefix} {
 }
 
 # A nominal SPEF, written again for each corner with its capacitance unit scaled
-# (PREFIX.CORNER.spef) and read for that corner.
-proc ::bbf_rc::read_corners {spef prefix} {
+# (PREFIX.CORNER.spef) and read for that corner. EXTRA scales it further, to find
+# the nets within a margin of their limits.
+proc ::bbf_rc::read_corners {spef prefix {extra 1.0}} {
   foreach corner [sta::scenes] {
-    set factor [corner_scale $corner]
+    set factor [expr {[corner_scale $corner] * $extra}]
     set in [open $spef r]
     set out [open $prefix.$corner.spef w]
     set found 0
