@@ -17,6 +17,8 @@ r06   GDS (old RTL)    3       -1.45     -8.27     0        0         64%   --
 r07   GDS, sign-off    3       -0.86     -2.08     0        0         64%   40,067
 r08   repair round     3       met       0.00      --       0         64%   40,067
 r09   correlation      3       +0.159    0.00      --       --        --    40,565
+r10   GDS, sign-off    3       +0.452    0.00      0        0         64%   40,525
+r11   clean checkout   3       +0.452    0.00      0        0         64%   40,525
 ===== ================ ======= ========= ========= ======== ========= ===== ================
 
 Utilization counts cells and macros over the core. r02's figures come from
