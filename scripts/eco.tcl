@@ -192,10 +192,21 @@ puts "nets rerouted: [dict size $touched]"
 
 global_route -end_incremental
 detailed_route -verbose 1 -output_drc $reports/eco_route_drc.rpt
-if {[repair_antennas]} {
+
+# Each reroute can leave a new antenna on a net that it moved: in run r12 a hold buffer
+# on scan_in[1], whose port brings no diffusion, kept 315.5 on Metal2 (limit 200) after
+# one round of diodes. Diodes and reroute repeat until the check is clean, at most
+# five times, and the stage fails if it is not.
+set antenna_rounds 0
+while {[check_antennas] > 0} {
+  if {$antenna_rounds == 5} {
+    error "eco: antenna violations remain after $antenna_rounds rounds of diodes and reroute"
+  }
+  repair_antennas
   detailed_route -verbose 1 -output_drc $reports/eco_route_drc.rpt
+  incr antenna_rounds
 }
-check_antennas
+puts "eco: antenna rounds after the reroute: $antenna_rounds"
 
 filler_placement {sg13g2_fill_1 sg13g2_fill_2}
 global_connect

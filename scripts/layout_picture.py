@@ -1,4 +1,5 @@
-# klayout -zz -r scripts/layout_picture.py -rd def=DEF -rd out=PNG [-rd width=900]
+# klayout -zz -r scripts/layout_picture.py -rd layout=DEF -rd out=PNG [-rd width=900] [-rd routed=1]
+# (the layout's name is passed as 'layout': 'def' is a Python keyword and can't be a -rd name)
 import os
 import pya
 
@@ -20,7 +21,7 @@ lefdef.produce_placement_blockages = False
 options.lefdef_config = lefdef
 
 view = pya.LayoutView()
-view.load_layout(def_file, options, True)
+view.load_layout(layout, options, True)
 view.max_hier()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
