@@ -42,6 +42,7 @@
     "plusargs": [
       "+test=workload",
       "+test=stall +seed=3",
+      "+test=scan_gates",
       "+test=framing +seed=5",
       "+test=core_reset +seed=7",
       "+test=fabric_reset +seed=2",

@@ -81,6 +81,9 @@ Run                           Checks                                            
                               100 bunches, the figures below
 ``test=stall,seed=3``         case ``workload`` with late and gapped field words,   DR2, DR14,     0.38 s
                               a stall at every cavity, 1 to 60 cycles long          SR5, LC2
+``test=scan_gates``           case ``short``, a stall of 10 cycles at every cavity  none           0.04 s
+                              with ``scan_en`` high for one cycle in each, the
+                              estimates of every lane off the reference
 ``test=framing,seed=5``       case ``framing`` (15, 9, 3 and 17 words), a           DR3, SR1       0.23 s
                               seventeenth word after every full bunch, a compute
                               reset with a word on the link
@@ -152,12 +155,14 @@ Mutants
 =========== ===== ====== ========== ========= ======== ====
 Draw        Drawn Caught Equivalent Set aside Survived Bar
 =========== ===== ====== ========== ========= ======== ====
-all         30    29     3          2         1        85 %
+all         30    30     3          2         0        85 %
 control     20    20     2          0         0        70 %
 =========== ===== ====== ========== ========= ======== ====
 
-The previous bench and cases gave 27 of 30 and 19 of 20 on the same draw. Its
-three survivors are now caught.
+These figures are from a later run of the mutants check alone, with
+``test=scan_gates`` in the bench. The previous bench and cases gave 27 of 30
+and 19 of 20 on the same draw. Its three survivors are now caught, and so is
+mutant 20, which survived the run on commit 432f601.
 
 * Mutant 0 inverts bit 2 of the merged sum in the MAC of lane 1. Every
   window except the gain steps is a shift of 16, where a change of 4 in the
@@ -178,13 +183,17 @@ three survivors are now caught.
   because the flags then hold their busy values. The new wait-state check in
   ``test=fabric_reset,seed=2`` catches it.
 
-Mutant 20 still survives. It ties ``scan_en`` to 0 in ``scan_en | test_mode``
-at the clock gate of lane 0. It can only show with ``scan_en`` high, which
-functional operation forbids and which the sign-off configuration holds at 0.
-The rule that sets such mutants aside did not reach a decision for it within
-its time limit, so it is counted as a survivor. A bench run with ``scan_en``
-high would only show that a stalled pass is corrupted, which is not a function
-of the block. The bars are met with it.
+* Mutant 20 ties ``scan_en`` to 0 in ``scan_en | test_mode``, the test input
+  of the clock gates. It shows only when ``scan_en`` rises with ``test_mode``
+  low. ``test=scan_gates`` plays two bunches of case ``short`` and then stalls
+  the third pass for 10 cycles at every cavity, with ``scan_en`` high for one
+  cycle in the middle of each freeze. A stall holds a read of the stalled
+  cavity's lane between the memory and the port A output register, so an open
+  lane gate changes that cavity's estimate. The run fails when any lane gives
+  the reference estimates for all of its cavities. Under the mutant every
+  lane does. A copy of the RTL in which only lane 0 loses ``scan_en`` fails
+  on lane 0 alone. The link checks of the run end at the first pulse, because
+  the stitched netlist takes ``scan_en`` as its shift enable.
 
 Unit benches
 ------------
@@ -261,7 +270,7 @@ Check                    Bad input
 model tests              12 deliberate changes of the model, each failing a test
 testbench                corrupted case files, a tightened ``fe_ready`` guard and a
                          tightened latency limit
-testbench, new checks    mutants 0, 15 and 100 above, each caught by the run named
+testbench, new checks    mutants 0, 15, 20 and 100 above, each caught by the run named
 four-state check         ``run.sh --mutant`` removes the reset of ``hresp`` and of the
                          amplitude setpoint register and expects ``XCHECK FAIL``
 unit benches             a dropped rounding bit in the MAC and a wrong seed divisor in

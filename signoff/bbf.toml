@@ -177,3 +177,20 @@ build = "openroad -no_init -exit -threads 4 tests/faults/crossed_scan_chains.tcl
 command = "BBF_ODB=build/flow/results/ihp-sg13g2/bbf/eco/6_final.odb BBF_CHAINS=build/flow/reports/ihp-sg13g2/bbf/base/scan_chains.txt openroad -no_init -exit -threads 4 flow/scripts/scan_check.tcl"
 says = "MISS  chain 4"
 needs = ["build/flow/results/ihp-sg13g2/bbf/eco/6_final.odb", "build/flow/reports/ihp-sg13g2/bbf/base/scan_chains.txt"]
+
+# committed hand-off views, held to the released layout
+[[rebuilt]]
+committed = "views/bbf.lef"
+built = "build/views/$variant/bbf.lef"
+
+[[rebuilt]]
+committed = "views/bbf_slow.lib"
+built = "build/views/$variant/bbf_slow.lib"
+
+[[rebuilt]]
+committed = "views/bbf_typ.lib"
+built = "build/views/$variant/bbf_typ.lib"
+
+[[rebuilt]]
+committed = "views/bbf_fast.lib"
+built = "build/views/$variant/bbf_fast.lib"

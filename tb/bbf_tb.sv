@@ -1275,6 +1275,86 @@ module bbf_tb;
       fail("stall run did not stall at every cavity with short and long stalls");
   endtask
 
+  // lane clock gates under scan_en
+  localparam integer SCAN_BUNCH = 2;
+  localparam integer SCAN_STALL = 10;
+
+  bit          scan_watch = 1'b0;
+  logic [15:0] scan_seen = '0;
+  logic [35:0] scan_estimate [0:15];
+
+  always @(negedge core_clk)
+    if (scan_watch && est_valid === 1'b1 && ^est_cavity !== 1'bx) begin
+      scan_seen[est_cavity] = 1'b1;
+      scan_estimate[est_cavity] = {est_detuning, est_beamload};
+    end
+
+  task automatic run_scan_gates();
+    integer planned [0:15];
+    integer index;
+    integer lane;
+    integer cavity;
+    integer differing;
+    integer missing;
+    logic [63:0] expected;
+
+    load_case("short");
+    power_on(1'b1);
+
+    // configuration, then one checked pass
+    apply_config(0);
+    request_case_bunch(0);
+    issue_trigger(next_trigger_edge());
+    apply_config(1);
+    request_case_bunch(1);
+    issue_trigger(next_trigger_edge());
+    wait_pass_end();
+
+    // every word late by SCAN_STALL cycles
+    request_case_bunch(SCAN_BUNCH);
+    request_est_mode = EST_FREE;
+    for (index = 0; index < 16; index++) begin
+      planned[index] = 14 + 36 * (index / lanes) + index % lanes + SCAN_STALL * (index + 1);
+      request_gap_before[index] = index == 0 ? 0 : planned[index] - planned[index - 1] - 1;
+    end
+    request_first_delay = planned[0];
+    scan_seen = '0;
+    scan_watch = 1'b1;
+    issue_trigger(next_trigger_edge());
+
+    // A stall at cavity c holds a read of c's lane in front of the port A output
+    // register, so an edge of the lane clock in the freeze changes c's estimate.
+    // The stitched netlist takes scan_en as its shift enable, where the pulse moves
+    // every chain by one bit. The link checks therefore end at the first pulse.
+    for (index = 0; index < 16; index++) begin
+      wait (core_edge >= trigger_edge + planned[index] - SCAN_STALL / 2 - 1);
+      @(negedge core_clk);
+      started = 1'b0;
+      scan_en = 1'b1;
+      @(negedge core_clk);
+      scan_en = 1'b0;
+    end
+    while (scan_seen != 16'hFFFF && core_edge < trigger_edge + PASS_CYCLES_LIMIT + 16 * SCAN_STALL)
+      @(posedge core_clk);
+    scan_watch = 1'b0;
+
+    // a lane that still gives the reference kept its gate closed
+    for (lane = 0; lane < lanes; lane++) begin
+      differing = 0;
+      missing = 0;
+      for (cavity = lane; cavity < 16; cavity = cavity + lanes) begin
+        expected = case_est[16 * SCAN_BUNCH + cavity];
+        if (!scan_seen[cavity])
+          missing = missing + 1;
+        else if (scan_estimate[cavity] !== expected[35:0])
+          differing = differing + 1;
+      end
+      $display("scan_gates lane %0d: %0d estimates off the reference, %0d missing", lane, differing, missing);
+      if (differing + missing == 0)
+        fail($sformatf("lane %0d gave the reference estimates with scan_en pulsed in frozen cycles", lane));
+    end
+  endtask
+
   // framing of the field-error link
   task automatic run_framing();
     load_case("framing");
@@ -2026,6 +2106,7 @@ module bbf_tb;
     case (test_name)
       "workload": run_workload();
       "stall": run_stall();
+      "scan_gates": run_scan_gates();
       "framing": run_framing();
       "core_reset": run_core_reset();
       "fabric_reset": run_fabric_reset();
