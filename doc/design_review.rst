@@ -103,7 +103,7 @@ Closure
 -------
 
 The first full sign-off runs (r07, r08) showed five more faults, each traced to
-its cause in run r09.
+its cause in run r09. The whole-chain runs r10 to r12 showed three more.
 
 ===== ========================================== ======== ================================================ ============================
 Item  Failing case                               Severity Fix                                              Covered by
@@ -124,5 +124,15 @@ CL4   The scan output gate beside the chain's    low      The gate stands beside
       alone (311.5 fF on 300)
 CL5   A larger netlist would resize the outline  low      The die fixed at RTL freeze is a flow setting.   sign-off goal
       after RTL freeze                                                                                     ``die_area_um2``, run r10
+CL6   A setpoint register's net routes 1,353 um  medium   The repair round also reads the routed           sign-off ``electrical``,
+      round the history macros and reaches                extraction with the capacitance 25% up and       runs r12 and r13
+      300.7 fF on a 300 fF limit, which the               buffers every driver that misses a limit there.
+      repair round's estimates did not see
+CL7   A hold buffer on a scan input port keeps   medium   Diodes and reroute repeat until the antenna      sign-off ``antenna``,
+      an antenna ratio of 315.5 (limit 200)               check is clean, and the round fails otherwise.   runs r12 and r13
+      after one round of diodes
+CL8   The tree builder hangs 16 first-level      low      The repair round splits every clock net over     sign-off ``electrical``
+      buffers on each ``fabric_clk`` root                 the limit into groups of eight by place, each    (fanout), runs r10 to r14
+      buffer (fanout limit 8)                             behind a buffer of the driver's size.
 ===== ========================================== ======== ================================================ ============================
 

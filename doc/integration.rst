@@ -43,6 +43,40 @@ so that the chip's drivers are counted once. The kit's extraction rules are
 nominal, and the two SPEF files scale their capacitance as the sign-off does,
 with the resistance unchanged.
 
+The LEF and the three timing models of the release are also kept in the
+repository under ``views/``. The sign-off compares each with the one that
+``make views`` builds from the released layout and fails on any difference.
+
+``make views-check`` reads the views as the chip would. For each corner it
+times the flat block (the final netlist with its SPEF) and then the abstract
+with its timing model alone, both with the same port budgets, and compares the
+worst slack of each group of boundary paths. On the released layout (run r13)
+they differ by at most 0.108 ns, at the slow corner on ``core_clk`` input hold,
+and the model is the more optimistic side in every group. The models carry no
+on-chip variation derate, and 5% of the slow ``core_clk`` insertion delay
+(0.107 ns) accounts for the largest difference. The reset ports' maximum
+delays are not represented in the models and are not compared.
+
+.. table:: Boundary slack in ns, flat block / views, run r13
+
+   ============================= ================= ================= =================
+   Group                         slow              typ               fast
+   ============================= ================= ================= =================
+   ``core_clk`` input setup      2.562 / 2.667     3.083 / 3.151     3.376 / 3.422
+   ``core_clk`` input hold       -1.698 / -1.590   -1.128 / -1.058   -0.828 / -0.780
+   ``core_clk`` output setup     -1.571 / -1.567   0.342 / 0.346     1.399 / 1.402
+   ``core_clk`` output hold      2.392 / 2.449     1.516 / 1.561     1.027 / 1.064
+   ``fabric_clk`` input setup    8.949 / 9.046     9.526 / 9.587     9.830 / 9.872
+   ``fabric_clk`` input hold     -0.132 / -0.098   -0.120 / -0.097   -0.107 / -0.091
+   ``fabric_clk`` output setup   8.941 / 8.942     9.516 / 9.516     9.828 / 9.828
+   ``fabric_clk`` output hold    0.862 / 0.886     0.525 / 0.542     0.338 / 0.351
+   ============================= ================= ================= =================
+
+In this comparison the port budgets count from the clock edge at the block's
+pin, without the insertion delay that the budgets below add, so the negative
+figures show that delay and not a miss. The sign-off, which counts the budgets
+from the mean register arrival, meets every port at every corner.
+
 Outline, pins and layers
 ------------------------
 
@@ -64,23 +98,23 @@ Supply
 ``VDD`` and ``VSS`` are vertical TopMetal1 straps 2.2 um wide over the full die
 height, and each strap is a pin of the abstract. Each net has a strap every
 75.6 um. The 23 VSS straps start at x = 31.36 um and the 22 VDD straps at
-x = 69.16 um (layout of run r08). The chip connects its TopMetal2 grid to the
+x = 69.16 um (released layout, run r13). The chip connects its TopMetal2 grid to the
 straps where it crosses them. The supply is 1.2 V, and the timing models cover
 1.08 V to 1.32 V.
 
 The specification's limit on static drop is 3% on each rail, from the chip's
-supply to the cells. The sign-off of run r08 measured the block's part with
-ideal supplies at the strap pins, at 41.1 mW on the workload (34.3 mA):
+supply to the cells. The release run r14 measured the block's part with ideal
+supplies at the strap pins, at 41.1 mW on the workload (34.3 mA):
 
 ==== ============ ================ =====================
 Rail Worst drop   Share of 1.2 V   Left to the chip
 ==== ============ ================ =====================
-VDD  1.02 mV      0.09%            2.91% (34.9 mV)
-VSS  1.11 mV      0.09%            2.91% (34.9 mV)
+VDD  0.94 mV      0.08%            2.92% (35.1 mV)
+VSS  1.33 mV      0.11%            2.89% (34.7 mV)
 ==== ============ ================ =====================
 
 The chip's grid, package and supply must hold their drop up to the straps
-within the remaining 2.91% on each rail. Fed only at their two ends, the straps
+within the remaining 2.92% on VDD and 2.89% on VSS. Fed only at their two ends, the straps
 alone would drop 0.18% (the specification, Power grid).
 
 Clocks and port timing
@@ -92,17 +126,17 @@ synchronized handshake holds stable, so the chip needs no phase relation
 between them. The block holds the delay of each crossing path within 7.5 ns.
 
 The insertion delay below is the mean latency from the block's clock pin to its
-registers' clock pins, taken midway between early and late arrival, with the
-earliest and the latest register in parentheses. The figures are those of run
-r08 and will change with the layout.
+registers' clock pins, as the sign-off of the release run r14 measured it, with
+the earliest port register in parentheses. Over all registers the arrivals
+spread by 0.38 ns at the slow corner.
 
-.. table:: Clock insertion delay in ns, run r08 (sign-off, function mode)
+.. table:: Clock insertion delay in ns, run r14 (sign-off, function mode)
 
    ============== ========= ===================== ===================== =====================
    Clock          Registers slow, 1.08 V, 125 C   typ, 1.20 V, 25 C     fast, 1.32 V, -40 C
    ============== ========= ===================== ===================== =====================
-   ``core_clk``   5,638     2.14 (1.95 to 2.24)   1.36 (1.22 to 1.45)   0.93 (0.84 to 1.00)
-   ``fabric_clk`` 130       0.59 (0.58 to 0.59)   0.37 (0.36 to 0.38)   0.25 (0.25 to 0.26)
+   ``core_clk``   5,644     2.14 (2.00)           1.38 (1.28)           0.95 (0.88)
+   ``fabric_clk`` 130       0.59 (0.58)           0.37 (0.36)           0.25 (0.24)
    ============== ========= ===================== ===================== =====================
 
 The chip's clock tree should treat each clock pin of the block as a sink that
@@ -189,12 +223,12 @@ Test
 ----
 
 Every flip-flop is a scan flip-flop. ``scan_in[6:0]`` and ``scan_out[6:0]``
-carry the seven ``core_clk`` chains of 806 or 805 flip-flops, and
-``scan_in[7]`` and ``scan_out[7]`` the ``fabric_clk`` chain of 130 (run r07).
+carry the seven ``core_clk`` chains of 807 or 806 flip-flops, and
+``scan_in[7]`` and ``scan_out[7]`` the ``fabric_clk`` chain of 130 (run r13).
 How the chains are ordered is described in the specification (Scan chains), and
 the flow writes the order of each chain into its reports (``scan_chains.txt``).
 In shift mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at
-25 MHz. A full load takes 806 shift cycles, 32.24 us. Only shifting is timed.
+25 MHz. A full load takes 807 shift cycles, 32.28 us. Only shifting is timed.
 Both reset ports must be held high while shifting, because ``test_mode``
 connects them to the reset nets. ``test_mode`` also opens every clock gate.
 ``scan_out`` is low while ``scan_en`` is low.

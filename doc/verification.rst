@@ -121,10 +121,10 @@ ratio allows.
 Results
 -------
 
-The figures come from ``signoff run signoff/bbf.toml --only
-lock,design,bench,coverage,mutants`` on commit 432f601 with the testbench,
-generator and cases described here. The verdict was SIGNOFF PARTIAL (all five
-checks passed, the others not run).
+The figures come from the release run r14, ``signoff run signoff/bbf.toml
+-D variant=eco --release`` on the database of one ``make signoff`` in a clean
+clone of commit 7c187d8, with the testbench, generator and cases described
+here. The verdict was SIGNOFF PASS.
 
 ======================== ====== ======= =========================================
 Figure                   Value  Limit   Meaning
@@ -139,15 +139,25 @@ Figure                   Value  Limit   Meaning
 ============ ==================== ======= =================================
 Coverage     Result               Bar     Not reached
 ============ ==================== ======= =================================
-Lines        99.83 % (1181/1183)  90 %    ``bbf_lane.v`` 287,
+Lines        99.83 % (1181/1183)  90 %    ``bbf_lane.v`` 288,
                                           ``bbf_schedule.v`` 522
-Branches     96.75 % (387/400)    90 %    13 arms, see below
+Branches     99.25 % (397/400)    90 %    3 arms, see below
 ============ ==================== ======= =================================
 
-The branches not reached are the hold arms of the ``advance`` and ``enable``
-conditions in ``bbf_lane``, ``bbf_mac`` and ``bbf_recip``, two case defaults,
-one staged-write arm in ``bbf_regs`` and the ``test_mode`` arm of the reset
-synchronizer.
+The branches not reached are a case default in ``bbf_lane`` and one in
+``bbf_schedule``, and the ``test_mode`` arm of the reset synchronizer. The
+hold arms of the ``advance`` and ``enable`` conditions in ``bbf_lane``,
+``bbf_mac`` and ``bbf_recip``, which no run reached before, are reached by
+``test=scan_gates``, whose pulses of ``scan_en`` clock the lanes in frozen
+cycles.
+
+Gate-level simulation
+~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off runs every bench run above on the synthesized netlist and on the
+final netlist of the repair round, each from four starting states of the
+registers (three random seeds and all ones). In r14 all 24 items passed,
+``test=scan_gates`` among them.
 
 Mutants
 ~~~~~~~
@@ -159,10 +169,9 @@ all         30    30     3          2         0        85 %
 control     20    20     2          0         0        70 %
 =========== ===== ====== ========== ========= ======== ====
 
-These figures are from a later run of the mutants check alone, with
-``test=scan_gates`` in the bench. The previous bench and cases gave 27 of 30
-and 19 of 20 on the same draw. Its three survivors are now caught, and so is
-mutant 20, which survived the run on commit 432f601.
+These figures are from run r14. The bench of commit 432f601 gave 29 of 30,
+and earlier benches and cases gave 27 of 30 and 19 of 20 on the same draw.
+Their survivors are now caught.
 
 * Mutant 0 inverts bit 2 of the merged sum in the MAC of lane 1. Every
   window except the gain steps is a shift of 16, where a change of 4 in the
@@ -282,7 +291,8 @@ floorplan check          a rotated macro, a flipped history macro, a wrong pin l
 The layout checks and the four-state check also have planted faults in the
 sign-off configuration (``[[fault]]``). The sign-off applies each to a copy of
 the project and its build and expects the named check to print the given
-line. Each was first run by hand on the database of run r08.
+line. Each was first run by hand on the database of run r08, and each failed
+as planned in the sign-off runs r12, r13 and r14.
 
 =============================== ============================================== ===========================================
 Fault                           Damage                                         Expected line

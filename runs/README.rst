@@ -19,6 +19,9 @@ r08   repair round     3       met       0.00      --       0         64%   40,0
 r09   correlation      3       +0.159    0.00      --       --        --    40,565
 r10   GDS, sign-off    3       +0.452    0.00      0        0         64%   40,525
 r11   clean checkout   3       +0.452    0.00      0        0         64%   40,525
+r12   sign-off, FAIL   3       +0.499    0.00      0        0         64%   40,525
+r13   SIGNOFF PASS     3       +0.499    0.00      0        0         64%   40,525
+r14   release 1.0      3       +0.499    0.00      0        0         64%   40,525
 ===== ================ ======= ========= ========= ======== ========= ===== ================
 
 Utilization counts cells and macros over the core. r02's figures come from
