@@ -574,9 +574,10 @@ Clock tree
 The flow's tree builder clusters the registers eight to a leaf buffer
 (``CTS_CLUSTER_SIZE``), because the library's default maximum fanout is 8, and
 places a buffer every 100 um on long clock wires (``CTS_BUF_DISTANCE``). In the
-layout of run r08 ``core_clk`` reaches 5,638 registers and ``fabric_clk`` 130,
-so the trees need at least 705 and 17 leaf buffers. That layout has 874 leaf
-nets, each driven by an ``sg13g2_buf_16`` and 550 of them with eight registers.
+released layout (run r13) ``core_clk`` reaches 5,644 registers and
+``fabric_clk`` 130, so the trees need at least 706 and 17 leaf buffers. That
+layout has 871 leaf nets, each driven by an ``sg13g2_buf_16`` and 553 of them
+with eight registers.
 The registers behind the six clock gates are leaves of the ``core_clk`` tree.
 The insertion delay and its spread at each corner are listed in the integration
 notes (Clocks and port timing).
@@ -598,8 +599,10 @@ hangs each pin on a buffer of its own. Among the tree nets that drive register
 leaf buffers and have fewer than eight loads, the one with a leaf buffer
 nearest to the pin feeds a copy of that leaf buffer, placed beside it, and the
 copy drives the pin. The pin is then clocked at the level of the registers, and
-its long wire loads only its buffer. In run r07 the SRAM clock pins arrived
-0.005 to 0.20 ns before the mean of their registers.
+its long wire loads only its buffer. In the released layout (run r13) the SRAM
+clock pins arrived between 0.029 ns before and 0.095 ns after the mean of their
+registers at the slow corner, and up to 0.099 ns after it at the fast corner
+(``sram_clock.tcl``).
 
 Routing moved the hold slack of the SRAM inputs by up to 0.24 ns against the
 tree's estimate (run r06), so the flow's constraints give the SRAM clock pins
@@ -619,14 +622,14 @@ chain 7 over the whole slave. A synchronizer first stage is moved away from the
 end of its chain, so that it does not drive ``scan_out``.
 
 =========== ============== ====================== ===============================
-Chains      Clock          Flip-flops (run r07)   Ports
+Chains      Clock          Flip-flops (run r13)   Ports
 =========== ============== ====================== ===============================
-0, 2, 4     ``core_clk``   806 each               ``scan_in[k]``, ``scan_out[k]``
-1, 3, 5, 6  ``core_clk``   805 each               ``scan_in[k]``, ``scan_out[k]``
+0, 3        ``core_clk``   807 each               ``scan_in[k]``, ``scan_out[k]``
+1, 2, 4-6   ``core_clk``   806 each               ``scan_in[k]``, ``scan_out[k]``
 7           ``fabric_clk`` 130                    ``scan_in[7]``, ``scan_out[7]``
 =========== ============== ====================== ===============================
 
-The 5,638 ``core_clk`` flip-flops of run r07 give 5,638 / 7 = 805.4 per chain.
+The 5,644 ``core_clk`` flip-flops of run r13 give 5,644 / 7 = 806.3 per chain.
 The timing of the scan ports in shift mode is given in the integration notes
 (Clocks and port timing).
 
