@@ -93,6 +93,13 @@ foreach entry $::sram_clock_pins {
     [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
   incr count
 }
+
+# tree buffers over the fanout limit
+# The resizer's parasitics are estimated again first, because the SRAM clock pins
+# were moved in the database behind its back (EST-0104 otherwise).
+estimate_parasitics -placement
+source flow/scripts/clock_fanout.tcl
+puts "clock buffers inserted for fanout: [::bbf_clock::split_fanout cts_clock]"
 global_connect
 
 # constraints again, now against the built tree
