@@ -4,16 +4,16 @@ bbf,bench_outer_latency_cycles,14
 bbf,bench_pass_cycles,245
 bbf,bench_workload_end_ns,309289
 bbf,bench_workload_start_ns,59839
-bbf,cell_area_um2,835235
+bbf,cell_area_um2,835192
 bbf,core_area_um2,1.91463e+06
 bbf,die_area_um2,2.02031e+06
 bbf,excepted_endpoints,4538
 bbf,exceptions,11
-bbf,hold_slack_ns,0.040635
+bbf,hold_slack_ns,0.046546
 bbf,max_delays_ns,7.5
 bbf,period_ns,7.5
-bbf,power_mw,41.0858
-bbf,setup_slack_ns,0.499203
+bbf,power_mw,41.0883
+bbf,setup_slack_ns,0.469319
 bbf,synth_cells,87013
 bbf,timed_endpoints,28050
-bbf,wire_length_um,2.40217e+06
+bbf,wire_length_um,2.40618e+06
