@@ -125,14 +125,15 @@ CL4   The scan output gate beside the chain's    low      The gate stands beside
 CL5   A larger netlist would resize the outline  low      The die fixed at RTL freeze is a flow setting.   sign-off goal
       after RTL freeze                                                                                     ``die_area_um2``, run r10
 CL6   A setpoint register's net routes 1,353 um  medium   The repair round also reads the routed           sign-off ``electrical``,
-      round the history macros and reaches                extraction with the capacitance 25% up and       runs r12 and r13
+      round the history macros and reaches                extraction with the capacitance 25% up and       runs r12 to r17
       300.7 fF on a 300 fF limit, which the               buffers every driver that misses a limit there.
       repair round's estimates did not see
 CL7   A hold buffer on a scan input port keeps   medium   Diodes and reroute repeat until the antenna      sign-off ``antenna``,
-      an antenna ratio of 315.5 (limit 200)               check is clean, and the round fails otherwise.   runs r12 and r13
+      an antenna ratio of 315.5 (limit 200)               check is clean, and the round fails otherwise.   runs r12 to r17
       after one round of diodes
-CL8   The tree builder hangs 16 first-level      low      The repair round splits every clock net over     sign-off ``electrical``
-      buffers on each ``fabric_clk`` root                 the limit into groups of eight by place, each    (fanout), runs r10 to r14
-      buffer (fanout limit 8)                             behind a buffer of the driver's size.
+CL8   The tree builder hangs 16 first-level      low      The tree stage splits every clock net over the   sign-off ``electrical``
+      buffers on each ``fabric_clk`` root                 limit into groups of eight by place, each        (fanout), runs r16 and
+      buffer (fanout limit 8)                             behind a buffer of the driver's size; the        r17
+                                                          repair round repeats the split as a check.
 ===== ========================================== ======== ================================================ ============================
 

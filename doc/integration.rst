@@ -50,26 +50,26 @@ repository under ``views/``. The sign-off compares each with the one that
 ``make views-check`` reads the views as the chip would. For each corner it
 times the flat block (the final netlist with its SPEF) and then the abstract
 with its timing model alone, both with the same port budgets, and compares the
-worst slack of each group of boundary paths. On the released layout (run r13)
+worst slack of each group of boundary paths. On the released layout (run r16)
 they differ by at most 0.108 ns, at the slow corner on ``core_clk`` input hold,
 and the model is the more optimistic side in every group. The models carry no
 on-chip variation derate, and 5% of the slow ``core_clk`` insertion delay
 (0.107 ns) accounts for the largest difference. The reset ports' maximum
 delays are not represented in the models and are not compared.
 
-.. table:: Boundary slack in ns, flat block / views, run r13
+.. table:: Boundary slack in ns, flat block / views, run r16
 
    ============================= ================= ================= =================
    Group                         slow              typ               fast
    ============================= ================= ================= =================
-   ``core_clk`` input setup      2.562 / 2.667     3.083 / 3.151     3.376 / 3.422
-   ``core_clk`` input hold       -1.698 / -1.590   -1.128 / -1.058   -0.828 / -0.780
-   ``core_clk`` output setup     -1.571 / -1.567   0.342 / 0.346     1.399 / 1.402
-   ``core_clk`` output hold      2.392 / 2.449     1.516 / 1.561     1.027 / 1.064
-   ``fabric_clk`` input setup    8.949 / 9.046     9.526 / 9.587     9.830 / 9.872
-   ``fabric_clk`` input hold     -0.132 / -0.098   -0.120 / -0.097   -0.107 / -0.091
-   ``fabric_clk`` output setup   8.941 / 8.942     9.516 / 9.516     9.828 / 9.828
-   ``fabric_clk`` output hold    0.862 / 0.886     0.525 / 0.542     0.338 / 0.351
+   ``core_clk`` input setup      2.562 / 2.667     3.082 / 3.150     3.375 / 3.421
+   ``core_clk`` input hold       -1.700 / -1.592   -1.130 / -1.060   -0.822 / -0.772
+   ``core_clk`` output setup     -1.439 / -1.435   0.418 / 0.421     1.440 / 1.443
+   ``core_clk`` output hold      2.362 / 2.422     1.486 / 1.533     1.001 / 1.039
+   ``fabric_clk`` input setup    8.946 / 9.044     9.523 / 9.584     9.827 / 9.869
+   ``fabric_clk`` input hold     -0.128 / -0.094   -0.116 / -0.094   -0.104 / -0.089
+   ``fabric_clk`` output setup   8.931 / 8.931     9.510 / 9.510     9.823 / 9.824
+   ``fabric_clk`` output hold    0.862 / 0.886     0.525 / 0.542     0.339 / 0.351
    ============================= ================= ================= =================
 
 In this comparison the port budgets count from the clock edge at the block's
@@ -98,12 +98,12 @@ Supply
 ``VDD`` and ``VSS`` are vertical TopMetal1 straps 2.2 um wide over the full die
 height, and each strap is a pin of the abstract. Each net has a strap every
 75.6 um. The 23 VSS straps start at x = 31.36 um and the 22 VDD straps at
-x = 69.16 um (released layout, run r13). The chip connects its TopMetal2 grid to the
+x = 69.16 um (released layout, run r16). The chip connects its TopMetal2 grid to the
 straps where it crosses them. The supply is 1.2 V, and the timing models cover
 1.08 V to 1.32 V.
 
 The specification's limit on static drop is 3% on each rail, from the chip's
-supply to the cells. The release run r14 measured the block's part with ideal
+supply to the cells. The release run r17 measured the block's part with ideal
 supplies at the strap pins, at 41.1 mW on the workload (34.3 mA):
 
 ==== ============ ================ =====================
@@ -126,16 +126,16 @@ synchronized handshake holds stable, so the chip needs no phase relation
 between them. The block holds the delay of each crossing path within 7.5 ns.
 
 The insertion delay below is the mean latency from the block's clock pin to its
-registers' clock pins, as the sign-off of the release run r14 measured it, with
+registers' clock pins, as the sign-off of the release run r17 measured it, with
 the earliest port register in parentheses. Over all registers the arrivals
-spread by 0.38 ns at the slow corner.
+spread by 0.37 ns at the slow corner.
 
-.. table:: Clock insertion delay in ns, run r14 (sign-off, function mode)
+.. table:: Clock insertion delay in ns, run r17 (sign-off, function mode)
 
    ============== ========= ===================== ===================== =====================
    Clock          Registers slow, 1.08 V, 125 C   typ, 1.20 V, 25 C     fast, 1.32 V, -40 C
    ============== ========= ===================== ===================== =====================
-   ``core_clk``   5,644     2.14 (2.00)           1.38 (1.28)           0.95 (0.88)
+   ``core_clk``   5,644     2.14 (2.00)           1.37 (1.28)           0.95 (0.88)
    ``fabric_clk`` 130       0.59 (0.58)           0.37 (0.36)           0.25 (0.24)
    ============== ========= ===================== ===================== =====================
 
@@ -224,7 +224,7 @@ Test
 
 Every flip-flop is a scan flip-flop. ``scan_in[6:0]`` and ``scan_out[6:0]``
 carry the seven ``core_clk`` chains of 807 or 806 flip-flops, and
-``scan_in[7]`` and ``scan_out[7]`` the ``fabric_clk`` chain of 130 (run r13).
+``scan_in[7]`` and ``scan_out[7]`` the ``fabric_clk`` chain of 130 (run r16).
 How the chains are ordered is described in the specification (Scan chains), and
 the flow writes the order of each chain into its reports (``scan_chains.txt``).
 In shift mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at

@@ -574,13 +574,22 @@ Clock tree
 The flow's tree builder clusters the registers eight to a leaf buffer
 (``CTS_CLUSTER_SIZE``), because the library's default maximum fanout is 8, and
 places a buffer every 100 um on long clock wires (``CTS_BUF_DISTANCE``). In the
-released layout (run r13) ``core_clk`` reaches 5,644 registers and
+released layout (run r16) ``core_clk`` reaches 5,644 registers and
 ``fabric_clk`` 130, so the trees need at least 706 and 17 leaf buffers. That
 layout has 871 leaf nets, each driven by an ``sg13g2_buf_16`` and 553 of them
 with eight registers.
 The registers behind the six clock gates are leaves of the ``core_clk`` tree.
 The insertion delay and its spread at each corner are listed in the integration
 notes (Clocks and port timing).
+
+The tree builder does not hold the levels above the leaves to the fanout limit.
+It hung 16 leaf buffers on each first-level buffer of ``fabric_clk`` (run r10).
+After the SRAM clock pins are attached, ``cts_repair.tcl`` therefore splits
+every clock net with more than eight loads into groups of at most eight by
+place, each behind a new buffer of the driver's size, so that every branch of
+that level gains the same delay (``clock_fanout.tcl``). Antenna diodes are not
+counted. In run r16 it split the two ``fabric_clk`` nets into four, and the
+repair round, which runs the same procedure, found nothing left.
 
 The flow's own repair after the tree is switched off
 (``SKIP_CTS_REPAIR_TIMING``) and ``cts_repair.tcl`` does it after the SRAM
@@ -599,7 +608,7 @@ hangs each pin on a buffer of its own. Among the tree nets that drive register
 leaf buffers and have fewer than eight loads, the one with a leaf buffer
 nearest to the pin feeds a copy of that leaf buffer, placed beside it, and the
 copy drives the pin. The pin is then clocked at the level of the registers, and
-its long wire loads only its buffer. In the released layout (run r13) the SRAM
+its long wire loads only its buffer. In the released layout (run r16) the SRAM
 clock pins arrived between 0.029 ns before and 0.095 ns after the mean of their
 registers at the slow corner, and up to 0.099 ns after it at the fast corner
 (``sram_clock.tcl``).
@@ -622,14 +631,14 @@ chain 7 over the whole slave. A synchronizer first stage is moved away from the
 end of its chain, so that it does not drive ``scan_out``.
 
 =========== ============== ====================== ===============================
-Chains      Clock          Flip-flops (run r13)   Ports
+Chains      Clock          Flip-flops (run r16)   Ports
 =========== ============== ====================== ===============================
 0, 3        ``core_clk``   807 each               ``scan_in[k]``, ``scan_out[k]``
 1, 2, 4-6   ``core_clk``   806 each               ``scan_in[k]``, ``scan_out[k]``
 7           ``fabric_clk`` 130                    ``scan_in[7]``, ``scan_out[7]``
 =========== ============== ====================== ===============================
 
-The 5,644 ``core_clk`` flip-flops of run r13 give 5,644 / 7 = 806.3 per chain.
+The 5,644 ``core_clk`` flip-flops of run r16 give 5,644 / 7 = 806.3 per chain.
 The timing of the scan ports in shift mode is given in the integration notes
 (Clocks and port timing).
 

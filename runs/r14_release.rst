@@ -1,5 +1,5 @@
-r14: release 1.0
-================
+r14: first release run
+======================
 
 Run r14 is ``make signoff SIGNOFF_RUN_ARGS=--release`` in the clean clone of
 run r13, after a fast-forward to commit 7c187d8. That commit adds the bench run
@@ -45,3 +45,7 @@ coverage, lines/branches 99.83% / 99.25%               90%
 Not run: the kit's extra DRC rules (the sign-off leaves them out above 10,000
 cells) and the density rules. The shift mode is timed for its chains only.
 The picture of the released layout is r13's (``r13_routed.png``).
+
+The split of over-limit clock nets then moved from the repair round to the
+tree stage (runs r15 and r16), which changed the layout, and release 1.0 was
+run again on the new database as r17 (run record r16).

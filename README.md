@@ -9,47 +9,46 @@ reciprocal. Configuration and readout use a 32-bit AHB-Lite slave on a second,
 asynchronous clock. The block is hardened flat on IHP SG13G2 as the level
 `bbf`, with five SRAM macros and about 40,000 standard cells.
 
-![Routed layout, signal metals (release 1.0, run r13)](runs/r13_routed.png)
+![Routed layout, signal metals (release 1.0, run r16)](runs/r16_routed.png)
 
 ## Release 1.0
 
 Release 1.0 is **signed off**: `signoff run signoff/bbf.toml -D variant=eco
 --release` gave SIGNOFF PASS (32 checks passed, `frozen` and `levels` not
-applicable) in run r14, on the database of one `make signoff` in a clean clone
-with an empty HOME (run r13, commit 626f891, fast-forwarded to commit 7c187d8
-for r14, which changes no input of the layout). The project's own checks passed
-in the same runs. `signoff/pending` is empty. The figures below come from r14
-unless the table says otherwise.
+applicable) in run r17, on the database of one `make signoff` in a clean clone
+with an empty HOME (run r16). Run r17 is at commit e7245d5, which differs from
+the one r16 built only in the committed views and recorded figures, so no
+layout stage ran again. The project's own checks passed in both runs.
+`signoff/pending` is empty. The figures below come from r17.
 
-The committed views (`views/`) are r13's abstract LEF and Liberty at three
+The committed views (`views/`) are r16's abstract LEF and Liberty at three
 corners, and the sign-off holds them to the released layout.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| `core_clk` setup, slow corner | 7.5 ns | +0.499 ns slack | r14 | met |
-| hold, every corner and mode | 0 ns | +0.041 ns slack (fast corner) | r14 | met |
-| outer-loop latency | 17 cycles | 14 cycles | r14, bench `test=workload` | met |
-| observer pass | 332 cycles | 245 cycles | r14, bench `test=workload` | met |
-| die area (locked at RTL freeze) | 2,020,315 um2 | 2,020,314 um2 | r14 | met |
-| static IR drop per rail | 3% | 0.11% VSS, 0.08% VDD | r14 | met |
-| slew, capacitance, fanout | Liberty, SDC | no pin over | r14 | met |
-| antenna | kit rules | no net over | r14 | met |
-| RTL against the final netlist, equivalence | equal | pass | r14 | met |
-| DRC and LVS | clean | clean (kit's extra rules and density not run) | r14 | met |
-| mutants, coverage | 85%, 90% | 30 of 30, 99.83% lines, 99.25% branches | r14 | met |
-| own checks: scan shift, chain trace, four-state reset, SRAM clock, floorplan | pass | pass, and each fails on its planted fault | r14 | met |
-| power, workload | none | 41.1 mW | r14 | figure |
+| `core_clk` setup, slow corner | 7.5 ns | +0.469 ns slack | r17 | met |
+| hold, every corner and mode | 0 ns | +0.047 ns slack (fast corner) | r17 | met |
+| outer-loop latency | 17 cycles | 14 cycles | r17, bench `test=workload` | met |
+| observer pass | 332 cycles | 245 cycles | r17, bench `test=workload` | met |
+| die area (locked at RTL freeze) | 2,020,315 um2 | 2,020,314 um2 | r17 | met |
+| static IR drop per rail | 3% | 0.11% VSS, 0.08% VDD | r17 | met |
+| slew, capacitance, fanout | Liberty, SDC | no pin over | r17 | met |
+| antenna | kit rules | no net over | r17 | met |
+| RTL against the final netlist, equivalence | equal | pass | r17 | met |
+| DRC and LVS | clean | clean (kit's extra rules and density not run) | r17 | met |
+| mutants, coverage | 85%, 90% | 30 of 30, 99.83% lines, 99.25% branches | r17 | met |
+| own checks: scan shift, chain trace, four-state reset, SRAM clock, floorplan | pass | pass, and each fails on its planted fault | r16, r17 | met |
+| power, workload | none | 41.1 mW | r17 | figure |
 
 Open items: none in `signoff/pending`. Known weaknesses that no check fails
-on: the base flow leaves 27 ps of fast-corner hold, four drivers over the
-fanout limit of 8 (two of them `fabric_clk` tree buffers) and 30 drivers
-within 20% of a slew or capacitance limit on its routed extraction to the
-repair round, which fixes them (run records r12 and r13); the timing models
-carry no derate, so they read up to 0.108 ns more slack at the boundary than
-the flat block (integration notes, Views); and the scan shift simulation does
-not simulate capture or the SRAMs.
+on: the base flow leaves 32 ps of fast-corner hold, one buffer over the fanout
+limit through antenna diodes, and two nets just over 300 fF to the repair
+round, which fixes them with 24 hold buffers and 29 margin buffers (run record
+r16); the timing models carry no derate, so they read up to 0.108 ns more
+slack at the boundary than the flat block (integration notes, Views); and the
+scan shift simulation does not simulate capture or the SRAMs.
 
 ## Building and testing
 
