@@ -84,5 +84,5 @@ The worst paths at r13, from the sign-off's report:
 
 The signal metals (Metal2 to Metal5) of r13's final database. The mutant
 check of r13 still had one survivor (mutant 20, see the verification plan),
-which sign-off accepts within its bar. r13's views are the ones committed
-under ``views/``.
+which sign-off accepts within its bar. r13's views were committed under
+``views/`` for the first release run (r14), and r16's replaced them.
