@@ -64,7 +64,10 @@ hand-off views, `signoff run` and the project's own checks; `make views`
 builds the views alone (GDS, abstract LEF, Liberty and SPEF for each corner,
 netlist, SDC of each mode) and `make views-check` reads them as the chip
 would. Each stage saves its database under `build/flow/` and
-reruns only when the content of its inputs changes.
+reruns only when the content of its inputs changes. Every stage runs at eight
+threads (`NUM_CORES` in the Makefile), so that a run repeats exactly. From a
+clean checkout `make signoff` took 55 minutes on a 15-core machine (run r12),
+and `make signoff SIGNOFF_RUN_ARGS=--release` gives the release run.
 
 Tools the project needs: `signoff` (the project's sign-off command; only
 SIGNOFF PASS is signed off), OpenROAD and OpenROAD-flow-scripts, Yosys with
