@@ -86,6 +86,25 @@ The worst paths of r16:
    output_hold/func/fast_1p32V_m40C   +0.13532 ns   u_ahb.hrdata[5]$_DFFE_PN0P_/Q to hrdata[5]
    hold/func/slow_1p08V_125C          +0.20901 ns   bm_compress[10] to u_frontend.compress[10]$_DFFE_PN0P_/D
 
+``make views-check`` read r16's views as the chip would, each corner in its
+own session, against the flat block with the same port budgets:
+
+.. code-block:: none
+
+   boundary slack at slow, budgets from the clock ports (ns)
+   path group                     flat       view difference
+   core_clk/in/hold             -1.700     -1.592     +0.108
+   core_clk/in/setup             2.562      2.667     +0.104
+   core_clk/out/setup           -1.439     -1.435     +0.004
+   fabric_clk/in/setup           8.946      9.044     +0.097
+
+The views read 0.108 ns more slack at most, within the 2% of the period that
+the check allows. The models carry no on-chip variation derate, and 5% of the
+slow ``core_clk`` insertion delay is 0.107 ns. The budgets here count from the
+clock edge at the port, so the negative slacks are the insertion delay, not
+misses. The full table for the three corners is in the integration notes
+(Views).
+
 .. image:: r16_routed.png
 
 The signal metals (Metal2 to Metal5) of r16's final database, which r17
