@@ -165,7 +165,7 @@ signoff: eco-gds views
 # each corner, netlist, SDC of each mode; views-check reads them as the chip would
 VIEWS = build/views/$(ECO_VARIANT)
 
-VIEWS_KEY := $(shell echo $(ECO_KEY) $(call hash,scripts/views.tcl flow/scripts/bbf_rc.tcl) | sha256sum | cut -c1-16)
+VIEWS_KEY := $(shell echo $(ECO_KEY) $(call hash,scripts/views.tcl scripts/lef_antenna.tcl flow/scripts/bbf_rc.tcl) | sha256sum | cut -c1-16)
 
 .PHONY: views-check
 views: $(ECO_STAMPS)/views-$(VIEWS_KEY)

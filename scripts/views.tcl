@@ -31,6 +31,9 @@ set_propagated_clock [all_clocks]
 # abstract, netlist and function-mode constraints, once
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/bbf.lef
+  source scripts/lef_antenna.tcl
+  ::bbf_antenna::annotate $views/bbf.lef [list $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+    $kit/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef]
 
   set physical {}
   foreach inst [[ord::get_db_block] getInsts] {
