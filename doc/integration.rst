@@ -92,6 +92,26 @@ TopMetal1 over the whole block apart from the pins, so the chip must not route
 across the block on these layers. TopMetal2 is free for the chip's signals and
 supply grid over the whole block. The block has no power ring.
 
+The abstract gives each signal pin the antenna values of the block's side of
+its net, taken from the cells' LEF: ``ANTENNAGATEAREA``, the gate area of the
+cell inputs on the net, and ``ANTENNADIFFAREA``, the diffusion of the net's
+driver and of any antenna diode on it. The chip's antenna check and repair
+then see the gate behind each input and the driver behind each output;
+OpenROAD's ``write_abstract_lef`` writes no such values, and
+``scripts/lef_antenna.tcl`` adds them, stopping the views if a cell pin on a
+port's net has no value in the cells' LEF or an output has no driver. On the
+released layout (run r19) the 144 inputs carry 0.109 to 1.451 um2 of gate
+(``core_clk`` and ``fabric_clk`` the most, each at the root buffer of its
+tree), ``scan_in[2]`` and ``scan_in[4]`` also carry the 2.015 um2 of the
+antenna diode that the repair round put on them, and the 121 outputs carry
+0.707 to 1.414 um2 of diffusion. ``htrans[0]`` is read nowhere in the block
+(the slave tells only idle and busy from non-sequential and sequential
+transfers, by ``htrans[1]``) and has no value. The area of the block's own
+wire on each port net (``ANTENNAPARTIALMETALAREA``) is not given: the block's
+antenna check counts that wire against the block's gates, but the chip's wire
+on the same layer adds to it, so the chip should keep a margin on the input
+ratios or place a diode beside each input pin.
+
 Supply
 ------
 
