@@ -129,11 +129,14 @@ CL6   A setpoint register's net routes 1,353 um  medium   The repair round also 
       300.7 fF on a 300 fF limit, which the               buffers every driver that misses a limit there.
       repair round's estimates did not see
 CL7   A hold buffer on a scan input port keeps   medium   Diodes and reroute repeat until the antenna      sign-off ``antenna``,
-      an antenna ratio of 315.5 (limit 200)               check is clean, and the round fails otherwise.   runs r12 to r17
+      an antenna ratio of 315.5 (limit 200)               check is clean, and the round fails otherwise.   runs r12 to r19
       after one round of diodes
 CL8   The tree builder hangs 16 first-level      low      The tree stage splits every clock net over the   sign-off ``electrical``
-      buffers on each ``fabric_clk`` root                 limit into groups of eight by place, each        (fanout), runs r16 and
-      buffer (fanout limit 8)                             behind a buffer of the driver's size; the        r17
+      buffers on each ``fabric_clk`` root                 limit into groups of eight by place, each        (fanout), runs r16 to
+      buffer (fanout limit 8)                             behind a buffer of the driver's size; the        r19
                                                           repair round repeats the split as a check.
+CL9   The abstract LEF gives no antenna values,  medium   The views stage gives each signal pin the gate   ``lef_antenna.tcl`` stops
+      so the chip's antenna check would pass              and diffusion area of its net from the cells'    on a missing value, runs
+      any wire into an input pin                          LEF; the block's own wire area is not given.     r19 (release 1.1)
 ===== ========================================== ======== ================================================ ============================
 

@@ -123,8 +123,9 @@ straps where it crosses them. The supply is 1.2 V, and the timing models cover
 1.08 V to 1.32 V.
 
 The specification's limit on static drop is 3% on each rail, from the chip's
-supply to the cells. The release run r17 measured the block's part with ideal
-supplies at the strap pins, at 41.1 mW on the workload (34.3 mA):
+supply to the cells. Run r17 (release 1.0) measured the block's part, and run
+r19 (release 1.1) the same, with ideal supplies at the strap pins, at 41.1 mW
+on the workload (34.3 mA):
 
 ==== ============ ================ =====================
 Rail Worst drop   Share of 1.2 V   Left to the chip
@@ -146,11 +147,11 @@ synchronized handshake holds stable, so the chip needs no phase relation
 between them. The block holds the delay of each crossing path within 7.5 ns.
 
 The insertion delay below is the mean latency from the block's clock pin to its
-registers' clock pins, as the sign-off of the release run r17 measured it, with
+registers' clock pins, as the sign-off of run r17 (release 1.0) measured it, and run r19 the same, with
 the earliest port register in parentheses. Over all registers the arrivals
 spread by 0.37 ns at the slow corner.
 
-.. table:: Clock insertion delay in ns, run r17 (sign-off, function mode)
+.. table:: Clock insertion delay in ns, runs r17 and r19 (sign-off, function mode)
 
    ============== ========= ===================== ===================== =====================
    Clock          Registers slow, 1.08 V, 125 C   typ, 1.20 V, 25 C     fast, 1.32 V, -40 C

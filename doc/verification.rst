@@ -121,10 +121,12 @@ ratio allows.
 Results
 -------
 
-The figures come from the release run r17, ``signoff run signoff/bbf.toml
--D variant=eco --release`` on the database of one ``make signoff`` in a clean
-clone of commit e7245d5, with the testbench, generator and cases described
-here. The verdict was SIGNOFF PASS.
+The figures come from the release run r19, ``signoff run signoff/bbf.toml
+-D variant=eco --release`` at commit f5274d9 on the database of run r18, one
+``make signoff`` in a clean clone of commit d2a5b14 from an empty build
+folder, with the testbench, generator and cases described here. The verdict
+was SIGNOFF PASS, as it was in r17 (release 1.0) and r18 with the same
+figures.
 
 ======================== ====== ======= =========================================
 Figure                   Value  Limit   Meaning
@@ -156,7 +158,7 @@ Gate-level simulation
 
 The sign-off runs every bench run above on the synthesized netlist and on the
 final netlist of the repair round, each from four starting states of the
-registers (three random seeds and all ones). In r17 all 24 items passed,
+registers (three random seeds and all ones). In r17, r18 and r19 all 24 items passed,
 ``test=scan_gates`` among them.
 
 Mutants
@@ -169,7 +171,7 @@ all         30    30     3          2         0        85 %
 control     20    20     2          0         0        70 %
 =========== ===== ====== ========== ========= ======== ====
 
-These figures are from run r17. The bench of commit 432f601 gave 29 of 30,
+These figures are from run r19 (r17 and r18 gave the same). The bench of commit 432f601 gave 29 of 30,
 and earlier benches and cases gave 27 of 30 and 19 of 20 on the same draw.
 Their survivors are now caught.
 
@@ -292,7 +294,7 @@ The layout checks and the four-state check also have planted faults in the
 sign-off configuration (``[[fault]]``). The sign-off applies each to a copy of
 the project and its build and expects the named check to print the given
 line. Each was first run by hand on the database of run r08, and each failed
-as planned in every sign-off run from r12 to r17.
+as planned in every sign-off run from r12 to r19.
 
 =============================== ============================================== ===========================================
 Fault                           Damage                                         Expected line

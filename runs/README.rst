@@ -25,6 +25,8 @@ r14   release (r13)    3       +0.499    0.00      0        0         64%   40,5
 r15   GDS, sign-off    3       +0.063    0.00      0        0         64%   40,525
 r16   GDS, sign-off    3       +0.469    0.00      0        0         64%   40,525
 r17   release 1.0      3       +0.469    0.00      0        0         64%   40,525
+r18   from empty       3       +0.469    0.00      0        0         64%   40,525
+r19   release 1.1      3       +0.469    0.00      0        0         64%   40,525
 ===== ================ ======= ========= ========= ======== ========= ===== ================
 
 Utilization counts cells and macros over the core. r02's figures come from

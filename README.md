@@ -9,46 +9,54 @@ reciprocal. Configuration and readout use a 32-bit AHB-Lite slave on a second,
 asynchronous clock. The block is hardened flat on IHP SG13G2 as the level
 `bbf`, with five SRAM macros and about 40,000 standard cells.
 
-![Routed layout, signal metals (release 1.0, run r16)](runs/r16_routed.png)
+![Routed layout, signal metals (run r16; r18 rebuilt the same layout)](runs/r16_routed.png)
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is **signed off**: `signoff run signoff/bbf.toml -D variant=eco
---release` gave SIGNOFF PASS (32 checks passed, `frozen` and `levels` not
-applicable) in run r17, on the database of one `make signoff` in a clean clone
-with an empty HOME (run r16). Run r17 is at commit e7245d5, which differs from
-the one r16 built only in the committed views and recorded figures, so no
-layout stage ran again. The project's own checks passed in both runs.
-`signoff/pending` is empty. The figures below come from r17.
+Release 1.1 is **signed off**: `signoff run signoff/bbf.toml -D variant=eco
+--release` (`signoff` 1.6d) gave SIGNOFF PASS (32 checks passed, `frozen` and
+`levels` not applicable) in run r19 at commit f5274d9, and the project's own
+checks passed. Its database is run r18's: one `make signoff
+SIGNOFF_RUN_ARGS=--release` in a clean clone of d2a5b14 with an empty build
+folder and an empty HOME, which itself gave SIGNOFF PASS and rebuilt release
+1.0's views equal, so the chain repeats from committed files. Release 1.1
+differs from release 1.0 (run r17, commit e7245d5, on run r16's database) only
+in the abstract LEF, which now gives each signal pin its antenna gate and
+diffusion area; the layout, the Liberty files and every figure are the same.
+`signoff/pending` is empty. The figures below come from r19. `.ci/run`
+(`make ci`) passed at f5274d9 in a clean clone with an empty HOME in 8
+minutes.
 
-The committed views (`views/`) are r16's abstract LEF and Liberty at three
-corners, and the sign-off holds them to the released layout.
+The committed views (`views/`) are the abstract LEF and Liberty at three
+corners of run r19, and the sign-off holds them to the released layout.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| `core_clk` setup, slow corner | 7.5 ns | +0.469 ns slack | r17 | met |
-| hold, every corner and mode | 0 ns | +0.047 ns slack (fast corner) | r17 | met |
-| outer-loop latency | 17 cycles | 14 cycles | r17, bench `test=workload` | met |
-| observer pass | 332 cycles | 245 cycles | r17, bench `test=workload` | met |
-| die area (locked at RTL freeze) | 2,020,315 um2 | 2,020,314 um2 | r17 | met |
-| static IR drop per rail | 3% | 0.11% VSS, 0.08% VDD | r17 | met |
-| slew, capacitance, fanout | Liberty, SDC | no pin over | r17 | met |
-| antenna | kit rules | no net over | r17 | met |
-| RTL against the final netlist, equivalence | equal | pass | r17 | met |
-| DRC and LVS | clean | clean (kit's extra rules and density not run) | r17 | met |
-| mutants, coverage | 85%, 90% | 30 of 30, 99.83% lines, 99.25% branches | r17 | met |
-| own checks: scan shift, chain trace, four-state reset, SRAM clock, floorplan | pass | pass, and each fails on its planted fault | r16, r17 | met |
-| power, workload | none | 41.1 mW | r17 | figure |
+| `core_clk` setup, slow corner | 7.5 ns | +0.469 ns slack | r19 | met |
+| hold, every corner and mode | 0 ns | +0.047 ns slack (fast corner) | r19 | met |
+| outer-loop latency | 17 cycles | 14 cycles | r19, bench `test=workload` | met |
+| observer pass | 332 cycles | 245 cycles | r19, bench `test=workload` | met |
+| die area (locked at RTL freeze) | 2,020,315 um2 | 2,020,314 um2 | r19 | met |
+| static IR drop per rail | 3% | 0.11% VSS, 0.08% VDD | r19 | met |
+| slew, capacitance, fanout | Liberty, SDC | no pin over | r19 | met |
+| antenna | kit rules | no net over | r19 | met |
+| RTL against the final netlist, equivalence | equal | pass | r19 | met |
+| DRC and LVS | clean | clean (kit's extra rules and density not run) | r19 | met |
+| mutants, coverage | 85%, 90% | 30 of 30, 99.83% lines, 99.25% branches | r19 | met |
+| own checks: scan shift, chain trace, four-state reset, SRAM clock, floorplan | pass | pass, and each fails on its planted fault | r18, r19 | met |
+| power, workload | none | 41.1 mW | r19 | figure |
 
 Open items: none in `signoff/pending`. Known weaknesses that no check fails
 on: the base flow leaves 32 ps of fast-corner hold, one buffer over the fanout
 limit through antenna diodes, and two nets just over 300 fF to the repair
-round, which fixes them with 24 hold buffers and 29 margin buffers (run record
-r16); the timing models carry no derate, so they read up to 0.108 ns more
-slack at the boundary than the flat block (integration notes, Views); and the
-scan shift simulation does not simulate capture or the SRAMs.
+round, which fixes them with 24 hold buffers and 29 margin buffers (run records
+r16 and r18); the timing models carry no derate, so they read up to 0.108 ns more
+slack at the boundary than the flat block (integration notes, Views); the
+abstract LEF gives no partial metal area for the block's wire on each port
+net (integration notes, Outline, pins and layers); and the scan shift
+simulation does not simulate capture or the SRAMs.
 
 ## Building and testing
 
@@ -66,7 +74,7 @@ netlist, SDC of each mode) and `make views-check` reads them as the chip
 would. Each stage saves its database under `build/flow/` and
 reruns only when the content of its inputs changes. Every stage runs at eight
 threads (`NUM_CORES` in the Makefile), so that a run repeats exactly. From a
-clean checkout `make signoff` took 55 minutes on a 15-core machine (run r12),
+clean checkout `make signoff` took 53 minutes on a 15-core machine (run r18),
 and `make signoff SIGNOFF_RUN_ARGS=--release` gives the release run.
 
 Tools the project needs: `signoff` (the project's sign-off command; only
