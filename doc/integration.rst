@@ -92,6 +92,14 @@ TopMetal1 over the whole block apart from the pins, so the chip must not route
 across the block on these layers. TopMetal2 is free for the chip's signals and
 supply grid over the whole block. The block has no power ring.
 
+The layout has filler cells in the rows but no density fill on any layer
+(``bbf.gds`` has no fill shapes), and the kit's density rules and its extra
+DRC rules were not run on the block: the sign-off leaves them out at this
+size. The chip's fill step must cover the block's area, and the fill's
+coupling capacitance is in none of the views: the SPEF files, the timing
+models and the sign-off's slack (setup +0.469 ns at the slow corner, hold
++0.047 ns at the fast corner, run r19) are without it.
+
 The abstract gives each signal pin the antenna values of the block's side of
 its net, taken from the cells' LEF: ``ANTENNAGATEAREA``, the gate area of the
 cell inputs on the net, and ``ANTENNADIFFAREA``, the diffusion of the net's

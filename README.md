@@ -55,8 +55,10 @@ round, which fixes them with 24 hold buffers and 29 margin buffers (run records
 r16 and r18); the timing models carry no derate, so they read up to 0.108 ns more
 slack at the boundary than the flat block (integration notes, Views); the
 abstract LEF gives no partial metal area for the block's wire on each port
-net (integration notes, Outline, pins and layers); and the scan shift
-simulation does not simulate capture or the SRAMs.
+net, and the layout has no density fill, so the chip's fill adds coupling
+that no view or slack here includes (integration notes, Outline, pins and
+layers); and the scan shift simulation does not simulate capture or the
+SRAMs.
 
 ## Building and testing
 
