@@ -19,9 +19,9 @@ Views
 File              Contents
 ================= ==============================================================
 ``bbf.gds``       layout, with the kit's SRAM layouts merged in
-``bbf.lef``       abstract: outline, signal pins, supply pins on TopMetal1,
-                  obstructions over the layers that the block uses, TopMetal2
-                  free
+``bbf.lef``       abstract: outline, signal pins with their antenna gate and
+                  diffusion area, supply pins on TopMetal1, obstructions over
+                  the layers that the block uses, TopMetal2 free
 ``bbf_slow.lib``  timing model at 1.08 V, 125 C
 ``bbf_typ.lib``   timing model at 1.20 V, 25 C
 ``bbf_fast.lib``  timing model at 1.32 V, -40 C (SRAMs at -55 C, the kit's
