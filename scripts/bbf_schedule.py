@@ -1,14 +1,10 @@
 #!/usr/bin/env python3
-"""Observer lane schedule: checks it and writes rtl/bbf_schedule.v.
-
-Times count lane cycles from the first read of a cavity. An action takes effect
-at the edge that ends its cycle, and the schedule repeats every 36 cycles.
-"""
-
 import argparse
 import pathlib
 import sys
 
+# times count lane cycles from the first read of a cavity; an action takes effect
+# at the edge that ends its cycle
 PERIOD = 36
 
 # register files of bbf_lane

@@ -1,13 +1,3 @@
-# Repair round on the routed, filled block (a scripted stage of make signoff).
-# Reads the flow's routed database with the flow's extraction at the sign-off's corners
-# (flow/scripts/bbf_rc.tcl: capacitance x 1.12 at the slow corner, x 0.88 at the fast one),
-# repairs the slew, capacitance, setup and hold misses that remain, reroutes only the
-# nets whose pins moved or changed, and writes a filled database for the flow's final
-# report and GDS.
-#   BBF_ECO_IN       routed and filled database (6_1_fill.odb of the base flow)
-#   BBF_ECO_SPEF     the flow's extraction of it (6_final.spef), at nominal capacitance
-#   BBF_ECO_OUT      database written by this round
-#   BBF_ECO_REPORTS  folder for this round's reports and SPEF
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set reports $::env(BBF_ECO_REPORTS)
@@ -20,6 +10,7 @@ foreach macro {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} 
   read_liberty -corner slow $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
   read_liberty -corner fast $kit/sg13g2_sram/lib/${macro}_fast_1p32V_m55C.lib
 }
+# the base flow's routed and filled database (6_1_fill.odb)
 read_db $::env(BBF_ECO_IN)
 
 set ::clock_tree_built 1

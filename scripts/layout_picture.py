@@ -1,5 +1,3 @@
-# klayout -zz -r scripts/layout_picture.py -rd layout=DEF -rd out=PNG [-rd width=900] [-rd routed=1]
-# (the layout's name is passed as 'layout': 'def' is a Python keyword and can't be a -rd name)
 import os
 import pya
 
@@ -21,6 +19,7 @@ lefdef.produce_placement_blockages = False
 options.lefdef_config = lefdef
 
 view = pya.LayoutView()
+# the layout comes as 'layout': 'def' is a Python keyword and can't be a -rd name
 view.load_layout(layout, options, True)
 view.max_hier()
 view.set_config("background-color", "#ffffff")

@@ -1,16 +1,3 @@
-# Antenna values of the block's signal pins in its abstract LEF
-#
-# write_abstract_lef gives the pins no antenna values. A chip that places the block
-# would then see no gate behind an input pin and no diffusion behind an output pin,
-# so its antenna check and repair would pass a net across the block's edge whatever
-# its metal area. Each signal pin gets, from the cells' own LEF:
-#   ANTENNAGATEAREA  the gate area of every cell input on the pin's net in the block
-#   ANTENNADIFFAREA  the diffusion area of the net's drivers and antenna diodes
-# The area of the block's own wire on the net (ANTENNAPARTIALMETALAREA) is not given.
-# A pin whose net reaches no cell pin (an input that the block does not read) gets no
-# value and is listed. A cell pin on such a net with neither value in the cells' LEF,
-# or an output with no diffusion behind it, stops the views.
-
 namespace eval ::bbf_antenna {}
 
 # first ANTENNAGATEAREA and ANTENNADIFFAREA of each macro pin in a cell LEF

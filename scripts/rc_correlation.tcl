@@ -1,8 +1,3 @@
-# Flow against sign-off parasitics on one routed database.
-# BBF_ODB: the database; BBF_RC: "platform" (the flow's extraction before: the
-# platform's rcx_patterns.rules read for every corner) or "signoff" (bbf_rc.tcl: the
-# kit's rules, capacitance x 1.12 slow and x 0.88 fast); BBF_OUT: folder for SPEF.
-# Times the committed function-mode constraints, as the sign-off does.
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 define_corners slow fast
 read_liberty -corner slow $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -17,6 +12,7 @@ read_sdc constraints/bbf_func.sdc
 set_propagated_clock [all_clocks]
 source flow/scripts/bbf_rc.tcl
 file mkdir $::env(BBF_OUT)
+# parasitics: the platform's rules for every corner, or the sign-off's corners
 switch $::env(BBF_RC) {
   platform {
     define_process_corner -ext_model_index 0 X

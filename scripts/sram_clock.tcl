@@ -1,5 +1,3 @@
-# usage: BBF_ODB=DATABASE.odb openroad -no_init -exit scripts/sram_clock.tcl, from the project root
-
 proc missing {message} {
   puts "MISS  $message"
   puts "SRAM CLOCK FAIL"

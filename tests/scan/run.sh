@@ -1,5 +1,4 @@
 #!/bin/sh
-# usage: tests/scan/run.sh [--mutant] DATABASE.odb [CHAINS.txt]
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)

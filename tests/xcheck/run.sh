@@ -1,5 +1,4 @@
 #!/bin/sh
-# usage: tests/xcheck/run.sh [--mutant]
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
