@@ -2,32 +2,39 @@ Runs
 ====
 
 One row per run that decided something. Slack is setup at the slow corner in
-ns, from the project's path report on the stage's database. Hold is not
-repaired before the clock tree, so it is not listed for placement.
+ns, from the project's path report on the stage's database. Hold is the worst
+hold slack in ns at the fast corner (1.32 V, -40 C), where the sign-off finds
+its worst hold from r07 on, except where the cell says ``slow``: r02 and r06
+give both corners and were worse at the slow corner (1.08 V, 125 C; their fast
+figures were -0.234 and -0.10 ns). Hold is not repaired before the clock tree,
+so r02's misses are expected, and r03 to r05 did not measure it. Die is the
+die area in um2. A figure that a run's record does not give is "not measured",
+and none is taken from another run unless the record says that both are the
+same database.
 
-===== ================ ======= ========= ========= ======== ========= ===== ================
-Run   Stage reached    LANES   WNS (ns)  TNS (ns)  Overflow DRC       Util  Cells (no buf)
-===== ================ ======= ========= ========= ======== ========= ===== ================
-r01   synthesis        4 and 3 --        --        --       --        --    48,869 / 42,630
-r02   detailed place   4       -0.394    -50.72    0.100    not run   60%   48,885
-r03   detailed place   3       -0.85     -245.54   --       not run   --    42,175
-r04   detailed place   3       -0.21     -1.16     --       not run   --    42,691
-r05   detailed place   3       +0.05     0.00      0.0998   not run   60%   40,084
-r06   GDS (old RTL)    3       -1.45     -8.27     0        0         64%   --
-r07   GDS, sign-off    3       -0.86     -2.08     0        0         64%   40,067
-r08   repair round     3       met       0.00      --       0         64%   40,067
-r09   correlation      3       +0.159    0.00      --       --        --    40,565
-r10   GDS, sign-off    3       +0.452    0.00      0        0         64%   40,525
-r11   clean checkout   3       +0.452    0.00      0        0         64%   40,525
-r12   sign-off, FAIL   3       +0.499    0.00      0        0         64%   40,525
-r13   SIGNOFF PASS     3       +0.499    0.00      0        0         64%   40,525
-r14   release (r13)    3       +0.499    0.00      0        0         64%   40,525
-r15   GDS, sign-off    3       +0.063    0.00      0        0         64%   40,525
-r16   GDS, sign-off    3       +0.469    0.00      0        0         64%   40,525
-r17   release 1.0      3       +0.469    0.00      0        0         64%   40,525
-r18   from empty       3       +0.469    0.00      0        0         64%   40,525
-r19   release 1.1      3       +0.469    0.00      0        0         64%   40,525
-===== ================ ======= ========= ========= ======== ========= ===== ================
+===== ================ ======= ========= ========= ============ ======== ========= ===== ============ ================
+Run   Stage reached    LANES   WNS (ns)  TNS (ns)  Hold (ns)    Overflow DRC       Util  Die (um2)    Cells (no buf)
+===== ================ ======= ========= ========= ============ ======== ========= ===== ============ ================
+r01   synthesis        4 and 3 --        --        not measured --       --        --    not measured 48,869 / 42,630
+r02   detailed place   4       -0.394    -50.72    -0.575 slow  0.100    not run   60%   2,419,655    48,885
+r03   detailed place   3       -0.85     -245.54   not measured --       not run   --    2,046,932    42,175
+r04   detailed place   3       -0.21     -1.16     not measured --       not run   --    2,059,743    42,691
+r05   detailed place   3       +0.05     0.00      not measured 0.0998   not run   60%   2,020,314    40,084
+r06   GDS (old RTL)    3       -1.45     -8.27     -0.23 slow   0        0         64%   not measured --
+r07   GDS, sign-off    3       -0.86     -2.08     +0.029       0        0         64%   not measured 40,067
+r08   repair round     3       met       0.00      +0.064       --       0         64%   2,020,314    40,067
+r09   correlation      3       +0.159    0.00      +0.064       --       --        --    not measured 40,565
+r10   GDS, sign-off    3       +0.452    0.00      +0.045       0        0         64%   2,020,314    40,525
+r11   clean checkout   3       +0.452    0.00      +0.045       0        0         64%   2,020,314    40,525
+r12   sign-off, FAIL   3       +0.499    0.00      not measured 0        0         64%   not measured 40,525
+r13   SIGNOFF PASS     3       +0.499    0.00      +0.041       0        0         64%   2,020,314    40,525
+r14   release (r13)    3       +0.499    0.00      +0.041       0        0         64%   2,020,314    40,525
+r15   GDS, sign-off    3       +0.063    0.00      +0.048       0        0         64%   not measured 40,525
+r16   GDS, sign-off    3       +0.469    0.00      +0.047       0        0         64%   2,020,314    40,525
+r17   release 1.0      3       +0.469    0.00      +0.047       0        0         64%   2,020,314    40,525
+r18   from empty       3       +0.469    0.00      +0.047       0        0         64%   2,020,314    40,525
+r19   release 1.1      3       +0.469    0.00      +0.047       0        0         64%   2,020,314    40,525
+===== ================ ======= ========= ========= ============ ======== ========= ===== ============ ================
 
 Utilization counts cells and macros over the core. r02's figures come from
 the flow's own report, r03 to r05 from the project's path report on
@@ -35,3 +42,17 @@ the flow's own report, r03 to r05 from the project's path report on
 and r07 from ``signoff run`` (DRC is the kit's deck without its extra rules).
 r09 times r08's layout with the sign-off's parasitics from the flow's own
 scripts, and counts the synthesized netlist with the lanes' copies kept.
+
+Hold and die come from each run's record. Hold: r02 and r06 from the flow's
+own reports (after detailed placement, and final with extracted parasitics);
+r07, r10 and r11, r13 to r18 from ``signoff run`` as their records quote it
+(r17 gave r16's figures on the same database); r08 from ``runs/signoff.csv``
+as recorded for r08 (0.064103 ns); r09 from its correlation table, the sign-off
+on r08's layout; r19 from the report of its sign-off (``hold_slack_ns``,
+0.046546 ns). Die: r02 to r05 the die's width times its height as the record
+gives them; r08, r10 and r11, r13, r14 and r18 the sign-off's
+``die_area_um2`` as the records quote it (r08's in the table of r10's
+record); r16 from r18's record, which gives r16's recorded figures, and
+``runs/signoff.csv`` as recorded for r16; r17 as r16; r19 from its report.
+r01 had no layout, the records of r06, r07, r09, r12 and r15 give no die
+area, and r12's record gives no hold of its own.
