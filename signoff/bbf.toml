@@ -1,4 +1,5 @@
-include = "signoff/bbf.limits.toml"
+# the locked limits, and the feed points of the chip's grid that scripts/power_sources.tcl writes
+include = ["signoff/bbf.limits.toml", "signoff/bbf_power_sources.toml"]
 design = "design.json"
 
 [vars]
