@@ -126,25 +126,73 @@ Supply
 ``VDD`` and ``VSS`` are vertical TopMetal1 straps 2.2 um wide over the full die
 height, and each strap is a pin of the abstract. Each net has a strap every
 75.6 um. The 23 VSS straps start at x = 31.36 um and the 22 VDD straps at
-x = 69.16 um (released layout, run r16). The chip connects its TopMetal2 grid to the
-straps where it crosses them. The supply is 1.2 V, and the timing models cover
-1.08 V to 1.32 V.
+x = 69.16 um (released layout, run r16). The supply is 1.2 V, and the timing
+models cover 1.08 V to 1.32 V.
+
+The chip feeds the straps from its TopMetal2 grid, which runs across the block
+and joins each TopMetal1 strap of its own net with TopVia2 cuts where it
+crosses it. The block needs this grid over its whole area:
+
+===================== ==========================================================
+Chip grid             Value
+===================== ==========================================================
+straps                horizontal TopMetal2 (the layer's preferred direction)
+width                 5.0 um
+pitch                 one VDD and one VSS strap every 100 um, 50 um apart
+feed points           each crossing with a TopMetal1 strap of the same net
+===================== ==========================================================
+
+At 5.0 um a strap is the widest TopMetal2 line that keeps the kit's minimum
+spacing of 2.0 um (a wider line needs 5.0 um along a parallel run of over
+50 um), and it is the width of the kit platform's supply ring. It carries about
+3 mA here, against 80 mA at the kit's current limit of 16 mA/um. The two straps
+take 10 um of each 100 um of TopMetal2 over the block, and the rest is free for
+the chip's signals.
+
+The sign-off feeds each net at these crossings and nowhere else, with the
+chip's straps placed at VSS y = 30 um and VDD y = 80 um above the block's lower
+edge and every 100 um from there: 12 VSS and 11 VDD straps, 276 feed points on
+VSS and 242 on VDD, each at the middle of its TopMetal1 strap.
+``scripts/power_sources.tcl`` writes them from the released database into the
+sign-off's configuration. A chip grid at other heights over the block was not
+measured.
 
 The specification's limit on static drop is 3% on each rail, from the chip's
-supply to the cells. Run r17 (release 1.0) measured the block's part, and run
-r19 (release 1.1) the same, with ideal supplies at the strap pins, at 41.1 mW
-on the workload (34.3 mA):
+supply to the cells. Run r20 measured the block's part, fed at the crossings,
+on the released layout at 41.1 mW on the workload (34.2 mA):
 
 ==== ============ ================ =====================
 Rail Worst drop   Share of 1.2 V   Left to the chip
 ==== ============ ================ =====================
-VDD  0.94 mV      0.08%            2.92% (35.1 mV)
-VSS  1.33 mV      0.11%            2.89% (34.7 mV)
+VDD  0.96 mV      0.080%           2.920% (35.0 mV)
+VSS  1.35 mV      0.112%           2.888% (34.7 mV)
 ==== ============ ================ =====================
 
-The chip's grid, package and supply must hold their drop up to the straps
-within the remaining 2.92% on VDD and 2.89% on VSS. Fed only at their two ends, the straps
-alone would drop 0.18% (the specification, Power grid).
+Fed along the whole of each strap, as in runs r17 and r19, the block's part was
+0.94 mV on VDD and 1.33 mV on VSS, so the straps between the crossings add
+0.02 mV; the rails and via stacks make the rest.
+
+The chip's share covers its TopMetal2 straps and TopVia2 cuts over the block,
+its grid beyond the block, the package and the supply. Over the block, with the
+current of run r20 drawn evenly along each strap:
+
+.. code-block:: none
+
+   strap current       34.2 mA / 11 VDD straps = 3.11 mA (VSS: 12 straps, 2.85 mA)
+   strap               0.0145 ohm/sq x 1740.96 um / 5.0 um = 5.05 ohm
+                       fed at both block edges: 3.11 mA x 5.05 ohm / 8 = 1.96 mV (VSS 1.80 mV)
+                       fed at one block edge: 3.11 mA x 5.05 ohm / 2 = 7.86 mV (VSS 7.20 mV)
+   crossing            2 TopVia2 cuts of 2.2 ohm = 1.1 ohm
+                       34.2 mA / 242 = 0.14 mA, 0.16 mV (VSS: 276 crossings, 0.14 mV)
+   beyond the block    fed at both edges: 35.0 - 1.96 - 0.16 = 32.9 mV (2.74%), VSS 32.7 mV (2.73%)
+                       fed at one edge: 35.0 - 7.86 - 0.16 = 27.0 mV (2.25%), VSS 27.3 mV (2.28%)
+
+The chip's grid beyond the block, the package and the supply must therefore
+hold their drop up to the edges of the block within 2.74% on VDD and 2.73% on
+VSS where the straps are fed at both edges, or within 2.25% and 2.28% where
+they are fed at one. A chip without TopMetal2 straps over the block that fed
+the TopMetal1 straps only at their two ends would add 0.18% in the straps alone
+(the specification, Power grid).
 
 Clocks and port timing
 ----------------------

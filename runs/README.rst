@@ -34,6 +34,7 @@ r16   GDS, sign-off    3       +0.469    0.00      +0.047       0        0      
 r17   release 1.0      3       +0.469    0.00      +0.047       0        0         64%   2,020,314    40,525
 r18   from empty       3       +0.469    0.00      +0.047       0        0         64%   2,020,314    40,525
 r19   release 1.1      3       +0.469    0.00      +0.047       0        0         64%   2,020,314    40,525
+r20   IR, chip feeds   3       --        --        not measured --       --        --    not measured --
 ===== ================ ======= ========= ========= ============ ======== ========= ===== ============ ================
 
 Utilization counts cells and macros over the core. r02's figures come from
@@ -55,4 +56,5 @@ gives them; r08, r10 and r11, r13, r14 and r18 the sign-off's
 record); r16 from r18's record, which gives r16's recorded figures, and
 ``runs/signoff.csv`` as recorded for r16; r17 as r16; r19 from its report.
 r01 had no layout, the records of r06, r07, r09, r12 and r15 give no die
-area, and r12's record gives no hold of its own.
+area, and r12's record gives no hold of its own. r20 ran only the power and
+IR checks on r18's database, with the chip's grid as the feed (run record r20).
