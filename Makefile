@@ -108,7 +108,7 @@ function:
 	signoff run signoff/bbf.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/bbf.function
 
 # the pull-request gate: function checks, then the flow through placement with its own checks
-ci: model unit xcheck function place early check-floorplan
+ci: model unit xcheck function axishold-function place early check-floorplan
 
 # repair round on the routed flow result, a scripted stage: the flow's own extraction at
 # the sign-off's corners, repair and reroute of the touched nets (scripts/eco.tcl), then
@@ -144,11 +144,11 @@ $(ECO_STAMPS)/gds-$(ECO_KEY): $(ECO_STAMPS)/eco-$(ECO_KEY)
 		do-6_report do-gds
 	touch $@
 
-# sign-off: synthesis to GDS, the repair round, signoff's own run on its result, then the
-# project's own checks. Every check runs even when an earlier one fails, and the target
-# fails if any did.
+# sign-off of release 1.1: synthesis to GDS, the repair round, signoff's own run on its
+# result, then the project's own checks; and the same for the functional ECO below.
+# Every check runs even when an earlier one fails, and the target fails if any did.
 SIGNOFF_RUN_ARGS ?=
-signoff: eco-gds views
+signoff: eco-gds views axishold-gds axishold-views
 	status=0; \
 	signoff run signoff/bbf.toml -D variant=$(ECO_VARIANT) $(SIGNOFF_RUN_ARGS) --out $(SIGNOFF_OUT)/bbf.$(ECO_VARIANT) || status=1; \
 	bash tests/xcheck/run.sh || status=1; \
@@ -159,6 +159,7 @@ signoff: eco-gds views
 	BBF_ODB=$(ECO_RESULTS)/6_final.odb BBF_CONFIG=flow/config.mk \
 		BBF_SIZING_REPORT=$(WORK)/reports/ihp-sg13g2/bbf/$(VARIANT)/floorplan_size.rpt \
 		openroad -no_init -exit -threads $(NUM_CORES) scripts/check_floorplan.tcl || status=1; \
+	$(MAKE) --no-print-directory axishold-signoff || status=1; \
 	exit $$status
 
 # hand-off views of the signed-off database: GDS, abstract LEF, Liberty and SPEF for
@@ -187,3 +188,123 @@ views-check:
 				openroad -no_init -exit -threads $(NUM_CORES) scripts/views_check.tcl || exit 1; \
 		done; \
 	done
+
+# functional ECO "axishold" (release 1.2): the patch in eco/axishold applied to a copy of
+# the tree in build/axishold/tree, whose own build folder holds the ECO's flow results,
+# so that its sign-off and own checks run from that copy's root as from a checkout.
+# The patched RTL is synthesized with the flow's settings, and the cones of the
+# registers in eco/axishold/registers.txt are copied into release 1.1's routed
+# database (scripts/cone_transplant.py, scripts/functional_eco.tcl).
+AXH = axishold
+AXH_TREE = build/$(AXH)/tree
+AXH_WORK = $(AXH_TREE)/build/flow
+AXH_RESULTS = $(AXH_WORK)/results/ihp-sg13g2/bbf/$(AXH)
+AXH_REPORTS = $(AXH_WORK)/reports/ihp-sg13g2/bbf/$(AXH)
+AXH_LOGS = $(AXH_WORK)/logs/ihp-sg13g2/bbf/$(AXH)
+AXH_STAMPS = build/$(AXH)/stamps
+AXH_CONE = build/$(AXH)/cone
+AXH_VIEWS = $(AXH_TREE)/build/views/$(AXH)
+AXH_VERILOG = $(addprefix $(AXH_TREE)/,$(VERILOG_FILES))
+AXH_SYNTH_KEY := $(shell echo $(SYNTH_KEY) $(call hash,eco/$(AXH)/$(AXH).patch) | sha256sum | cut -c1-16)
+AXH_KEY := $(shell echo $(AXH_SYNTH_KEY) $(ECO_KEY) $(call hash,eco/$(AXH)/registers.txt scripts/cone_transplant.py scripts/functional_eco.tcl) | sha256sum | cut -c1-16)
+AXH_VIEWS_KEY := $(shell echo $(AXH_KEY) $(call hash,scripts/views.tcl scripts/lef_antenna.tcl flow/scripts/bbf_rc.tcl) | sha256sum | cut -c1-16)
+LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(foreach m,$(SRAM_MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
+SRAM_MACROS = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+
+.PHONY: axishold-tree axishold-synth axishold axishold-gds axishold-views axishold-function axishold-signoff
+
+# the copy is renewed on every call; its build folder stays
+axishold-tree:
+	mkdir -p $(AXH_TREE)
+	rsync -a --delete --exclude /build --exclude /.git \
+		--include '/rtl/***' --include '/tb/***' --include '/model/***' --include '/tests/***' \
+		--include '/constraints/***' --include '/flow/***' --include '/scripts/***' --include '/signoff/***' \
+		--include '/views/***' --include '/runs/***' --include '/doc/***' --include '/design.json' \
+		--exclude '*' ./ $(AXH_TREE)/
+	patch -s -p1 -d $(AXH_TREE) < eco/$(AXH)/$(AXH).patch
+
+axishold-synth: $(AXH_STAMPS)/synth-$(AXH_SYNTH_KEY)
+
+$(AXH_STAMPS)/synth-$(AXH_SYNTH_KEY): | axishold-tree
+	rm -rf $(AXH_STAMPS)/synth-* $(AXH_RESULTS) $(AXH_LOGS)
+	mkdir -p $(AXH_STAMPS)
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+		WORK_HOME=$(AXH_WORK) FLOW_VARIANT=$(AXH) NUM_CORES=$(NUM_CORES) VERILOG_FILES="$(AXH_VERILOG)" \
+		do-yosys-canonicalize do-yosys do-1_synth
+	touch $@
+
+# cones of the changed registers, from both synthesized netlists
+$(AXH_CONE)/edits-$(AXH_KEY).tcl: $(AXH_STAMPS)/synth-$(AXH_SYNTH_KEY) $(STAMPS)/synth-$(SYNTH_KEY)
+	rm -rf $(AXH_CONE)
+	mkdir -p $(AXH_CONE)
+	for side in base patched; do \
+		netlist=$$([ $$side = base ] && echo $(RESULTS)/1_2_yosys.v || echo $(AXH_RESULTS)/1_2_yosys.v); \
+		yosys -q -p "read_liberty -lib $(LIBERTY); read_verilog $$netlist; hierarchy -top bbf; write_json $(AXH_CONE)/$$side.json" || exit 1; \
+	done
+	python3 scripts/cone_transplant.py $(AXH_CONE)/base.json $(AXH_CONE)/patched.json eco/$(AXH)/registers.txt $@.part $(AXH) \
+		| tee $(AXH_CONE)/cones.txt
+	mv $@.part $@
+
+axishold: $(AXH_STAMPS)/eco-$(AXH_KEY)
+axishold-gds: $(AXH_STAMPS)/gds-$(AXH_KEY)
+
+$(AXH_STAMPS)/eco-$(AXH_KEY): $(AXH_CONE)/edits-$(AXH_KEY).tcl $(ECO_STAMPS)/gds-$(ECO_KEY)
+	rm -f $(AXH_STAMPS)/eco-* $(AXH_STAMPS)/gds-* $(AXH_STAMPS)/views-*
+	rm -rf $(AXH_REPORTS) $(AXH_RESULTS)/6_* $(AXH_TREE)/build/release-1.1
+	mkdir -p $(AXH_REPORTS) $(AXH_LOGS) $(AXH_TREE)/build/release-1.1
+	cp $(ECO_RESULTS)/6_final.odb $(AXH_TREE)/build/release-1.1/
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(AXH_RESULTS)/
+	cp $(WORK)/reports/ihp-sg13g2/bbf/$(VARIANT)/floorplan_size.rpt $(AXH_REPORTS)/
+	MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
+		BBF_FECO_IN=$(ECO_RESULTS)/6_1_fill.odb BBF_FECO_SPEF=$(ECO_RESULTS)/6_final.spef \
+		BBF_FECO_EDITS=$(AXH_CONE)/edits-$(AXH_KEY).tcl BBF_FECO_NAME=$(AXH) \
+		BBF_FECO_CHAINS_IN=$(WORK)/reports/ihp-sg13g2/bbf/$(VARIANT)/scan_chains.txt \
+		BBF_FECO_CHAINS_OUT=$(AXH_REPORTS)/scan_chains.txt \
+		BBF_FECO_OUT=$(AXH_RESULTS)/6_1_fill.odb BBF_FECO_REPORTS=$(AXH_REPORTS) \
+		openroad -no_init -exit -threads $(NUM_CORES) scripts/functional_eco.tcl \
+		2>&1 | tee $(AXH_LOGS)/6_0_functional_eco.log; \
+		test $${PIPESTATUS[0]} -eq 0
+	touch $@
+
+$(AXH_STAMPS)/gds-$(AXH_KEY): $(AXH_STAMPS)/eco-$(AXH_KEY)
+	rm -f $(AXH_STAMPS)/gds-*
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+		WORK_HOME=$(AXH_WORK) FLOW_VARIANT=$(AXH) NUM_CORES=$(NUM_CORES) VERILOG_FILES="$(AXH_VERILOG)" \
+		do-6_report do-gds
+	touch $@
+
+axishold-views: $(AXH_STAMPS)/views-$(AXH_VIEWS_KEY)
+
+$(AXH_STAMPS)/views-$(AXH_VIEWS_KEY): $(AXH_STAMPS)/gds-$(AXH_KEY)
+	rm -rf $(AXH_STAMPS)/views-* $(AXH_VIEWS)
+	mkdir -p $(AXH_VIEWS)
+	for corner in slow typ fast; do \
+		BBF_CORNER=$$corner BBF_VIEWS_DIR=$(AXH_VIEWS) BBF_ODB=$(AXH_RESULTS)/6_final.odb BBF_SPEF=$(AXH_RESULTS)/6_final.spef \
+			openroad -no_init -exit -threads $(NUM_CORES) scripts/views.tcl || exit 1; \
+	done
+	cp $(AXH_RESULTS)/6_final.gds $(AXH_VIEWS)/bbf.gds
+	touch $@
+
+# the patched model, unit benches, bench, coverage and mutants, which need only the sources
+axishold-function: axishold-tree
+	cd $(AXH_TREE) && $(PYTHON) -m unittest discover -s tests/model
+	$(MAKE) -C $(AXH_TREE)/tests/unit/outer test
+	cd $(AXH_TREE) && bash tests/unit/control/run.sh
+	cd $(AXH_TREE) && signoff run signoff/bbf_$(AXH).toml --only design,bench,coverage,mutants --out build/signoff/bbf_$(AXH).function
+
+# sign-off of the ECO and the project's own checks on its database, from the copy's root
+AXH_IN_TREE_RESULTS = build/flow/results/ihp-sg13g2/bbf/$(AXH)
+AXH_IN_TREE_REPORTS = build/flow/reports/ihp-sg13g2/bbf/$(AXH)
+axishold-signoff: axishold-tree
+	cd $(AXH_TREE) && status=0; \
+	signoff run signoff/bbf_$(AXH).toml $(SIGNOFF_RUN_ARGS) --out build/signoff/bbf_$(AXH) || status=1; \
+	bash tests/xcheck/run.sh || status=1; \
+	bash tests/scan/run.sh $(AXH_IN_TREE_RESULTS)/6_final.odb $(AXH_IN_TREE_REPORTS)/scan_chains.txt || status=1; \
+	BBF_ODB=$(AXH_IN_TREE_RESULTS)/6_final.odb BBF_CHAINS=$(AXH_IN_TREE_REPORTS)/scan_chains.txt \
+		openroad -no_init -exit -threads $(NUM_CORES) flow/scripts/scan_check.tcl || status=1; \
+	BBF_ODB=$(AXH_IN_TREE_RESULTS)/6_final.odb openroad -no_init -exit -threads $(NUM_CORES) scripts/sram_clock.tcl || status=1; \
+	BBF_ODB=$(AXH_IN_TREE_RESULTS)/6_final.odb BBF_CONFIG=flow/config.mk \
+		BBF_SIZING_REPORT=$(AXH_IN_TREE_REPORTS)/floorplan_size.rpt \
+		openroad -no_init -exit -threads $(NUM_CORES) scripts/check_floorplan.tcl || status=1; \
+	exit $$status

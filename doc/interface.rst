@@ -95,6 +95,14 @@ first sampled high at edge 14 (limit 17), for one cycle. The values hold until
 the next update, and reset to 0. While the loop is inactive ``sp_valid`` stays
 low, the values hold, and both integrators are cleared.
 
+Each axis can be held alone, so that commissioning can set up the other one.
+While the loop is active and the amplitude hold (ENABLE bit 10) is set, the
+amplitude integrator and ``sp_amplitude`` keep their values, and the phase
+hold (bit 11) does the same for the phase axis. Every ``sp_valid`` pulse still
+carries both values, and an axis that is not held runs as before. When a hold
+ends, the axis continues from the integrator that it held. While the loop is
+inactive both integrators are cleared whatever the hold bits are.
+
 Estimate link
 -------------
 
@@ -164,8 +172,9 @@ Compute side
 ======= ============ ===== ============================================= ===========
 Address Name         Type  Contents                                      Reset
 ======= ============ ===== ============================================= ===========
-0x0100  ENABLE       RW    bit 0 outer loop, bit 1 observer (requested); 0
-                           bits 9:8 the same, as active (RO)
+0x0100  ENABLE       RW    bit 0 outer loop, bit 1 observer, bit 2       0
+                           amplitude hold, bit 3 phase hold (requested);
+                           bits 11:8 the same, as active (RO)
 0x0104  COMMIT       W/RO  write (any value): request a commit;          0
                            read: bit 0 pending
 0x0108  STATUS       W1C   bit 0 compute reset seen (sticky),            0x1
@@ -221,8 +230,8 @@ Enables, commit and freeze
 The requested enables, a pending commit and the freeze request are applied at
 a trigger:
 
-- at each trigger the active enables take the requested values, and that
-  trigger's bunch runs with them;
+- at each trigger the active enables and holds take the requested values,
+  and that trigger's bunch runs with them;
 - at the first trigger after a commit request the staging copy moves to the
   active copy, the pending bit clears, and that trigger's bunch uses the new
   set;
@@ -259,6 +268,8 @@ host history read and history write         the write goes first, the read waits
 lane memory access and an active observer   ERROR, memory unchanged
 commit write and trigger in one cycle       the commit applies at the next trigger
 enable write and trigger in one cycle       the enable applies at the next trigger
+hold write and trigger in one cycle         the hold applies at the next trigger; that
+                                            trigger's bunch runs with the old hold
 stall and trigger                           the pass is abandoned, overrun set, new pass starts
 staged write while commit pending           ERROR, staging copy unchanged
 compute reset during a compute-side access  the access ends with ERROR, or with OKAY when the
@@ -281,6 +292,8 @@ from the assertion until the first trigger after release, STATUS bit 0 is set,
 and lane and history memory contents stay. Compute-side accesses end with
 ERROR while the fabric side sees the compute domain in reset. The bank select
 returns to 0, so the host reloads the state before enabling the observer.
+The requested and active holds return to 0 with the enables, so a loop enabled
+after the reset runs both axes.
 
 A fabric reset alone: the fabric side returns to its reset values, an AHB
 transfer in flight is lost, and the compute domain keeps running with its

@@ -11,6 +11,11 @@ What is seen at the ports and registers is given in the interface
 specification. This document gives the arithmetic, the pipelines, the
 memories, the clocks and resets, and the physical design.
 
+Release 1.2 adds the axis holds of the outer loop (ENABLE bits 3:2 and
+11:10) as a functional ECO on the routed layout of release 1.1. In release 1.1
+those bits read 0 and writes to them are ignored. Everything else is the same
+in both releases.
+
 Clocks and modes
 ----------------
 
@@ -332,7 +337,12 @@ Edge  Registered at this edge
 
 ``sp_valid`` is first sampled high at edge 14, against a limit of 17. The
 integrators are cleared at edge 1 after a trigger that finds the loop inactive,
-and by reset. The clamp and the output limit compare signed values, so a limit
+and by reset.
+
+An axis whose active hold is set (ENABLE bits 11:10, taken at edge 0) skips
+its loads at edges 10 and 13, so its integrator and setpoint keep their values
+while the other axis runs and ``sp_valid`` still rises at edge 14. A hold has
+no effect on the clearing of an inactive loop. The clamp and the output limit compare signed values, so a limit
 of 0 forces the value to 0. The outer loop's registers run on their own gated
 clock, enabled from the trigger until the output is registered.
 
@@ -360,7 +370,7 @@ Resets
 ------
 
 A compute reset returns every compute-side register to its reset value: both
-loops disabled, integrators cleared, bank select 0, history write pointer and
+loops disabled, both axis holds off, integrators cleared, bank select 0, history write pointer and
 bunch number 0, freeze off, commit not pending, staging and active copies
 zero, counters zero, and the sticky compute-reset status set. SRAM contents are
 not cleared. While the compute domain is in reset, ``fe_ready``, ``sp_valid``

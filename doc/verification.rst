@@ -15,16 +15,19 @@ Reference model
 ``model/bbf_model.py`` holds the register map and access rules, the front end,
 the outer loop with its 48-bit integrators, the 22-step observer program, the
 reciprocal with its seed table and Newton step, the bad-variance counter, the
-banks, the history, freeze, commit and the enables applied at a trigger.
+banks, the history, freeze, commit and the enables and axis holds applied at
+a trigger.
 Abandoned passes are modelled with the writes that the specification leaves
 open (state and history of the slot before the stall) marked as unknown.
 
-The model tests (``python3 -m unittest discover -s tests/model``, 27 tests) hold
+The model tests (``python3 -m unittest discover -s tests/model``, 31 tests) hold
 reciprocal results worked by hand, the error of the reciprocal below 2^-15 for
 every normalized input, the rounding and saturation of the result window, and
 one test each for the front end, the outer loop, commit, lane memory locking,
-banks, freeze, abandoned passes and the counter. One test compares the
-committed case files with a fresh run of the generator.
+banks, freeze, abandoned passes and the counter. Four tests cover the axis
+holds: each axis held alone and released, both held over an inactive loop, and
+the ENABLE bits. One test compares the committed case files with a fresh run
+of the generator.
 
 ``model/check_double.py`` runs the observer gains of the ``variance`` and
 ``workload`` cases against a double-precision Kalman filter, both one step
@@ -38,7 +41,7 @@ model.
 Case files
 ----------
 
-``model/gen_cases.py`` writes seven cases into ``tests/cases/`` from fixed
+``model/gen_cases.py`` writes eight cases into ``tests/cases/`` from fixed
 seeds. Their format and contents are given in Bench cases. The cases must be
 regenerated after any change of the model or the generator, because the model
 tests fail otherwise.
@@ -102,8 +105,11 @@ Run                           Checks                                            
                               number, history words against the estimates sent
 ``test=variance``             case ``variance``, RECIP_COUNT at the end and after   DR1, DR15      0.22 s
                               a write
-``test=integrator``           case ``integrator``, 2^-8 integral gain, integrator   DR13           0.28 s
-                              clamp and output limit on both sides
+``test=integrator``           case ``integrator``, 2^-8 integral gain, integrator   DR13           0.41 s
+                              clamp and output limit on both sides, then case
+                              ``hold`` with ENABLE read before and after every
+                              trigger, holds cleared by a compute reset, and 24
+                              hold writes against the trigger
 ``test=errors,seed=9``        size, alignment, unmapped addresses, read-only and    none           0.06 s
                               W1C fields, reset values, overlapping transfers,
                               transfers for another slave
@@ -223,11 +229,13 @@ Bench                   Checks
 ``tests/unit/recip``    ``bbf_recip`` for every 18-bit input (262,144) with stalls and gaps:
                         mantissa, exponent and bad flag after eight cycles
 ``tests/unit/outer``    ``bbf_outer`` over 20,000 random bunches against the outer-loop
-                        formulas, ``sp_valid`` first sampled high at edge 14
+                        formulas with random axis holds, ``sp_valid`` first sampled high
+                        at edge 14
 ``tests/unit/observer`` ``bbf_observer`` at 3, 4 and 6 lanes with nominal, late, gapped and
                         short bunches, freeze, and a cavity with zero variance
 ``tests/unit/control``  ``bbf_frontend`` on the field-error link edge by edge, ``bbf_regs``
-                        with commit, enable and staged writes against the trigger, and
+                        with commit, enable, hold and staged writes against the trigger,
+                        holds through a compute reset, and
                         ``bbf_ahb`` with ``bbf_regs`` on register values, status, the counter
                         and wait states
 ======================= ======================================================================
@@ -282,6 +290,8 @@ model tests              12 deliberate changes of the model, each failing a test
 testbench                corrupted case files, a tightened ``fe_ready`` guard and a
                          tightened latency limit
 testbench, new checks    mutants 0, 15, 20 and 100 above, each caught by the run named
+testbench, axis holds    twelve patches of the hold logic (``tests/faults/hold_*``),
+                         each caught by ``test=integrator``
 four-state check         ``run.sh --mutant`` removes the reset of ``hresp`` and of the
                          amplitude setpoint register and expects ``XCHECK FAIL``
 unit benches             a dropped rounding bit in the MAC and a wrong seed divisor in
