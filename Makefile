@@ -256,14 +256,20 @@ $(AXH_STAMPS)/eco-$(AXH_KEY): $(AXH_CONE)/edits-$(AXH_KEY).tcl $(ECO_STAMPS)/gds
 	cp $(ECO_RESULTS)/6_final.odb $(AXH_TREE)/build/release-1.1/
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(AXH_RESULTS)/
 	cp $(WORK)/reports/ihp-sg13g2/bbf/$(VARIANT)/floorplan_size.rpt $(AXH_REPORTS)/
-	MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
+	MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 BBF_FECO_STEP=transplant \
 		BBF_FECO_IN=$(ECO_RESULTS)/6_1_fill.odb BBF_FECO_SPEF=$(ECO_RESULTS)/6_final.spef \
 		BBF_FECO_EDITS=$(AXH_CONE)/edits-$(AXH_KEY).tcl BBF_FECO_NAME=$(AXH) \
 		BBF_FECO_CHAINS_IN=$(WORK)/reports/ihp-sg13g2/bbf/$(VARIANT)/scan_chains.txt \
 		BBF_FECO_CHAINS_OUT=$(AXH_REPORTS)/scan_chains.txt \
-		BBF_FECO_OUT=$(AXH_RESULTS)/6_1_fill.odb BBF_FECO_REPORTS=$(AXH_REPORTS) \
+		BBF_FECO_OUT=$(AXH_RESULTS)/6_1_transplant.odb BBF_FECO_REPORTS=$(AXH_REPORTS)/transplant \
 		openroad -no_init -exit -threads $(NUM_CORES) scripts/functional_eco.tcl \
-		2>&1 | tee $(AXH_LOGS)/6_0_functional_eco.log; \
+		2>&1 | tee $(AXH_LOGS)/6_0_transplant.log; \
+		test $${PIPESTATUS[0]} -eq 0
+	MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 BBF_FECO_STEP=repair \
+		BBF_FECO_IN=$(AXH_RESULTS)/6_1_transplant.odb BBF_FECO_SPEF=$(AXH_REPORTS)/transplant/after.spef \
+		BBF_FECO_NAME=$(AXH) BBF_FECO_OUT=$(AXH_RESULTS)/6_1_fill.odb BBF_FECO_REPORTS=$(AXH_REPORTS)/repair \
+		openroad -no_init -exit -threads $(NUM_CORES) scripts/functional_eco.tcl \
+		2>&1 | tee $(AXH_LOGS)/6_0_repair.log; \
 		test $${PIPESTATUS[0]} -eq 0
 	touch $@
 

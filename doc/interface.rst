@@ -101,7 +101,10 @@ amplitude integrator and ``sp_amplitude`` keep their values, and the phase
 hold (bit 11) does the same for the phase axis. Every ``sp_valid`` pulse still
 carries both values, and an axis that is not held runs as before. When a hold
 ends, the axis continues from the integrator that it held. While the loop is
-inactive both integrators are cleared whatever the hold bits are.
+inactive both integrators are cleared whatever the hold bits are, so an axis
+that stays held across an inactive period keeps its old setpoint over a cleared
+integrator, and its setpoint steps to the new value at the first update after
+the hold ends.
 
 Estimate link
 -------------

@@ -320,7 +320,7 @@ Cycle by cycle, counted from the edge that samples the trigger (edge 0):
 ===== ======================================================================
 Edge  Registered at this edge
 ===== ======================================================================
-0     monitor words; enables and a pending commit applied
+0     monitor words; enables, axis holds and a pending commit applied
 1     ea, ec
 2     operands M11 and ea (M21 and ea on the phase axis)
 3     operands M12 and ec; M1 of the first product
