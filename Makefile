@@ -206,13 +206,13 @@ AXH_CONE = build/$(AXH)/cone
 AXH_VIEWS = $(AXH_TREE)/build/views/$(AXH)
 AXH_VERILOG = $(addprefix $(AXH_TREE)/,$(VERILOG_FILES))
 AXH_SYNTH_KEY := $(shell echo $(SYNTH_KEY) $(call hash,eco/$(AXH)/$(AXH).patch) | sha256sum | cut -c1-16)
-AXH_KEY := $(shell echo $(AXH_SYNTH_KEY) $(ECO_KEY) $(call hash,eco/$(AXH)/registers.txt scripts/cone_transplant.py scripts/functional_eco.tcl) | sha256sum | cut -c1-16)
+AXH_KEY := $(shell echo $(AXH_SYNTH_KEY) $(ECO_KEY) $(call hash,eco/$(AXH)/registers.txt scripts/cone_transplant.py scripts/functional_eco.tcl scripts/functional_eco_repair.tcl scripts/eco.tcl) | sha256sum | cut -c1-16)
 AXH_VIEWS_KEY := $(shell echo $(AXH_KEY) $(call hash,scripts/views.tcl scripts/lef_antenna.tcl flow/scripts/bbf_rc.tcl) | sha256sum | cut -c1-16)
 LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(foreach m,$(SRAM_MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
 SRAM_MACROS = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 
-.PHONY: axishold-tree axishold-synth axishold axishold-gds axishold-views axishold-function axishold-signoff
+.PHONY: axishold-tree axishold-synth axishold axishold-gds axishold-views axishold-function axishold-signoff axishold-picture
 
 # the copy is renewed on every call; its build folder stays
 axishold-tree:
@@ -223,6 +223,8 @@ axishold-tree:
 		--include '/views/***' --include '/runs/***' --include '/doc/***' --include '/design.json' \
 		--exclude '*' ./ $(AXH_TREE)/
 	patch -s -p1 -d $(AXH_TREE) < eco/$(AXH)/$(AXH).patch
+	mkdir -p $(AXH_TREE)/build
+	test -f $(AXH_TREE)/build/$(AXH)_frozen.toml || echo '# no exception until make axishold writes the list' > $(AXH_TREE)/build/$(AXH)_frozen.toml
 
 axishold-synth: $(AXH_STAMPS)/synth-$(AXH_SYNTH_KEY)
 
@@ -256,7 +258,7 @@ $(AXH_STAMPS)/eco-$(AXH_KEY): $(AXH_CONE)/edits-$(AXH_KEY).tcl $(ECO_STAMPS)/gds
 	cp $(ECO_RESULTS)/6_final.odb $(AXH_TREE)/build/release-1.1/
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(AXH_RESULTS)/
 	cp $(WORK)/reports/ihp-sg13g2/bbf/$(VARIANT)/floorplan_size.rpt $(AXH_REPORTS)/
-	MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 BBF_FECO_STEP=transplant \
+	MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
 		BBF_FECO_IN=$(ECO_RESULTS)/6_1_fill.odb BBF_FECO_SPEF=$(ECO_RESULTS)/6_final.spef \
 		BBF_FECO_EDITS=$(AXH_CONE)/edits-$(AXH_KEY).tcl BBF_FECO_NAME=$(AXH) \
 		BBF_FECO_CHAINS_IN=$(WORK)/reports/ihp-sg13g2/bbf/$(VARIANT)/scan_chains.txt \
@@ -265,12 +267,24 @@ $(AXH_STAMPS)/eco-$(AXH_KEY): $(AXH_CONE)/edits-$(AXH_KEY).tcl $(ECO_STAMPS)/gds
 		openroad -no_init -exit -threads $(NUM_CORES) scripts/functional_eco.tcl \
 		2>&1 | tee $(AXH_LOGS)/6_0_transplant.log; \
 		test $${PIPESTATUS[0]} -eq 0
-	MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 BBF_FECO_STEP=repair \
-		BBF_FECO_IN=$(AXH_RESULTS)/6_1_transplant.odb BBF_FECO_SPEF=$(AXH_REPORTS)/transplant/after.spef \
-		BBF_FECO_NAME=$(AXH) BBF_FECO_OUT=$(AXH_RESULTS)/6_1_fill.odb BBF_FECO_REPORTS=$(AXH_REPORTS)/repair \
-		openroad -no_init -exit -threads $(NUM_CORES) scripts/functional_eco.tcl \
-		2>&1 | tee $(AXH_LOGS)/6_0_repair.log; \
+	MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
+		BBF_ECO_IN=$(AXH_RESULTS)/6_1_transplant.odb BBF_ECO_SPEF=$(AXH_REPORTS)/transplant/after.spef \
+		BBF_ECO_OUT=$(AXH_RESULTS)/6_1_repair1.odb BBF_ECO_REPORTS=$(AXH_REPORTS)/repair1 \
+		BBF_FECO_RELEASE_CELLS=$(AXH_REPORTS)/transplant/release_cells.txt \
+		openroad -no_init -exit -threads $(NUM_CORES) scripts/functional_eco_repair.tcl \
+		2>&1 | tee $(AXH_LOGS)/6_0_repair1.log; \
 		test $${PIPESTATUS[0]} -eq 0
+	MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
+		BBF_ECO_IN=$(AXH_RESULTS)/6_1_repair1.odb BBF_ECO_SPEF=$(AXH_REPORTS)/repair1/eco_after.spef \
+		BBF_ECO_OUT=$(AXH_RESULTS)/6_1_fill.odb BBF_ECO_REPORTS=$(AXH_REPORTS)/repair2 \
+		BBF_FECO_RELEASE_CELLS=$(AXH_REPORTS)/transplant/release_cells.txt \
+		openroad -no_init -exit -threads $(NUM_CORES) scripts/functional_eco_repair.tcl \
+		2>&1 | tee $(AXH_LOGS)/6_0_repair2.log; \
+		test $${PIPESTATUS[0]} -eq 0
+	python3 scripts/frozen_exceptions.py $(AXH_REPORTS)/transplant/removed_cells.txt \
+		$(AXH_REPORTS)/transplant/added_registers.txt \
+		$(AXH_REPORTS)/repair1/resized_cells.txt $(AXH_REPORTS)/repair2/resized_cells.txt \
+		> $(AXH_TREE)/build/$(AXH)_frozen.toml
 	touch $@
 
 $(AXH_STAMPS)/gds-$(AXH_KEY): $(AXH_STAMPS)/eco-$(AXH_KEY)
@@ -291,6 +305,11 @@ $(AXH_STAMPS)/views-$(AXH_VIEWS_KEY): $(AXH_STAMPS)/gds-$(AXH_KEY)
 	done
 	cp $(AXH_RESULTS)/6_final.gds $(AXH_VIEWS)/bbf.gds
 	touch $@
+
+# layout picture with the cells that the ECO added
+axishold-picture: $(AXH_STAMPS)/gds-$(AXH_KEY)
+	klayout -zz -rd layout=$(AXH_RESULTS)/6_final.def -rd cells=$(AXH_REPORTS)/repair2/added_cells.txt \
+		-rd out=build/$(AXH)/added_cells.png -rd width=900 -r scripts/eco_picture.py
 
 # the patched model, unit benches, bench, coverage and mutants, which need only the sources
 axishold-function: axishold-tree

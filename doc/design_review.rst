@@ -140,3 +140,33 @@ CL9   The abstract LEF gives no antenna values,  medium   The views stage gives 
       any wire into an input pin                          LEF; the block's own wire area is not given.     r19 (release 1.1)
 ===== ========================================== ======== ================================================ ============================
 
+Axis-hold ECO
+-------------
+
+Cases found while the axis holds of release 1.2 were specified, tested and
+built into release 1.1's layout.
+
+===== ========================================== ======== ================================================ ============================
+Item  Failing case                               Severity Fix                                              Covered by
+===== ========================================== ======== ================================================ ============================
+AH1   An axis held across an inactive period     low      Specified: the setpoint steps to the new value   ``test=integrator`` (case
+      keeps its old setpoint over a cleared               at the first update after the hold ends.         ``hold``), model tests
+      integrator, so its setpoint steps when the
+      hold ends
+AH2   A hold write cannot be placed in the       low      The same-cycle rule is checked in the control    ``tests/unit/control``
+      trigger's exact cycle from the AHB side,            unit bench at every offset from -3 to 3 cycles;  (commit bench),
+      because the crossing's wait states vary             the top-level bench races 24 writes against the  ``test=integrator``
+                                                          trigger and checks each bunch against the
+                                                          active bits that it reads back.
+AH3   An added register on a full clock leaf     low      Each added register goes on the nearest leaf     sign-off ``electrical``,
+      breaks the fanout limit of 8 (a leaf                beside its own that has room.                    ``frozen`` (clock tree),
+      reached 10 in the first trial)                                                                       run r21
+AH4   A pin swap on an unchanged gate stops the  medium   The transplant's repair swaps no pins and keeps  run r21
+      incremental global router (GRT-0703)                the release's buffers.
+AH5   The transplanted cones route with detours  medium   The repair round of every build runs twice on    sign-off ``slack``,
+      in the placed and routed block: -2.278 ns           the transplant's extraction, with the cells      ``electrical``, run r21
+      at the slow corner and 3.48 ns of slew on           that it does not resize locked in place.
+      a nor4 after the first route, where the
+      placement estimate had met the clock
+===== ========================================== ======== ================================================ ============================
+

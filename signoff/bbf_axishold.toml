@@ -1,5 +1,7 @@
-# the locked limits, and the feed points of the chip's grid that scripts/power_sources.tcl writes
-include = ["signoff/bbf.limits.toml", "signoff/bbf_power_sources.toml"]
+# the locked limits, the chip grid's feed points, and the ECO's own list of the cells that
+# it removed, added to the clock tree or resized (written by make axishold; until then it
+# holds no exception)
+include = ["signoff/bbf.limits.toml", "signoff/bbf_power_sources.toml", "build/axishold_frozen.toml"]
 design = "design.json"
 
 [vars]
@@ -229,16 +231,20 @@ patch = "tests/faults/hold_over_inactive_clear.patch"
 fails = "bench"
 
 # what the ECO must leave as release 1.1 built it
+# The exceptions come from the ECO's own lists (build/axishold_frozen.toml): the cells of
+# the old cones that the transplant removed, its four added registers, which join the
+# clock tree's leaves, and the cells that its repair rounds resized.
 [frozen]
 start = "build/release-1.1/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["TopMetal1", "TopVia1"]
-except = []
-reason = "the ECO adds the axis-hold registers and their cones and removes the old cones"
+reason = "the ECO replaces the cones of the changed registers, adds four registers on existing clock leaves, and resizes cells on the new paths"
 
-# bounds on the change, from the patch's synthesized cones (1,722 cells and 4 registers,
-# build/axishold/cone/cones.txt): added cells within a quarter above the cones, and
-# rerouted nets within twice the cones' cells
+# bounds on the change, from the patch's synthesized cones (1,722 cells and 4 registers):
+# added cells a quarter above the cones, for the repair's buffers; removed cells the same,
+# since the old cones implement nearly the same logic; resized cells a twentieth of the
+# cones; rerouted nets four times the cones, for each new cell's nets and the neighbours
+# that the detailed router moves
 [[goal]]
 figure = "cells_added"
 max = 2160
@@ -249,11 +255,11 @@ max = 2160
 
 [[goal]]
 figure = "cells_resized"
-max = 100
+max = 86
 
 [[goal]]
 figure = "nets_rerouted"
-max = 3450
+max = 6900
 
 # committed hand-off views of release 1.2, held to the ECO's layout
 [[rebuilt]]
