@@ -47,6 +47,17 @@ The LEF and the three timing models of the release are also kept in the
 repository under ``views/``. The sign-off compares each with the one that
 ``make views`` builds from the released layout and fails on any difference.
 
+Release 1.2 is release 1.1 with the outer loop's axis holds (ENABLE bits 3:2
+and 11:10), built as a functional ECO on release 1.1's routed layout.
+``make axishold-views`` writes the same set of views from the ECO's database
+into ``build/axishold/tree/build/views/axishold/``, and ``views/axishold/``
+keeps its LEF and timing models under the same rule. The ECO's sign-off holds
+the ports, pin shapes and order, the outline, the TopMetal1 straps and the
+clock tree of release 1.1 unchanged, so the LEF of release 1.2 differs only
+where the antenna area of a pin's net changed, and a chip can take either
+release in the same place. ``make views-check`` reads release 1.1's views
+only.
+
 ``make views-check`` reads the views as the chip would. For each corner it
 times the flat block (the final netlist with its SPEF) and then the abstract
 with its timing model alone, both with the same port budgets, and compares the

@@ -119,7 +119,17 @@ proc transplant_net {reference} {
       if {$bterm eq "NULL"} {
         error "functional_eco: no port $name"
       }
-      return [$bterm getNet]
+      # logic reads an input port behind its port buffer
+      set net [$bterm getNet]
+      if {[$bterm getIoType] eq "INPUT"} {
+        foreach iterm [$net getITerms] {
+          set buffer [$iterm getInst]
+          if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
+            return [[$buffer findITerm X] getNet]
+          }
+        }
+      }
+      return $net
     }
     register - output - pin {
       set inst [transplant_inst $name]
