@@ -541,5 +541,15 @@ set changes [open $reports/changes.txt w]
 puts $changes $summary
 close $changes
 
+# release cells that the repair here resized
+set resized [open $reports/resized_cells.txt w]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    puts $resized $name
+  }
+}
+close $resized
+
 ::bbf_rc::extract_corners $reports/after
 tee -file $reports/after.rpt {::bbf_rc::report_corners "after the transplant"}
