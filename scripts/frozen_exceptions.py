@@ -1,11 +1,11 @@
 import sys
 
 # usage: python3 scripts/frozen_exceptions.py REMOVED.txt ADDED_REGISTERS.txt RESIZED.txt... > EXCEPTIONS.toml
-# The sign-off reads the names as patterns, so a bracket is written as [[].
+# names as the sign-off prints them, without the database's escapes
 
 
 def pattern(name):
-    return name.replace("\\", "").replace("[", "[[]")
+    return name.replace("\\", "")
 
 
 def names(path):
