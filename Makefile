@@ -283,8 +283,8 @@ $(AXH_STAMPS)/eco-$(AXH_KEY): $(AXH_CONE)/edits-$(AXH_KEY).tcl $(ECO_STAMPS)/gds
 		test $${PIPESTATUS[0]} -eq 0
 	python3 scripts/frozen_exceptions.py $(AXH_REPORTS)/transplant/removed_cells.txt \
 		$(AXH_REPORTS)/transplant/added_registers.txt \
-		$(AXH_REPORTS)/transplant/resized_cells.txt \
-		$(AXH_REPORTS)/repair1/resized_cells.txt $(AXH_REPORTS)/repair2/resized_cells.txt \
+		$(AXH_REPORTS)/transplant/moved_cells.txt \
+		$(AXH_REPORTS)/repair1/changed_cells.txt $(AXH_REPORTS)/repair2/changed_cells.txt \
 		> $(AXH_TREE)/build/$(AXH)_frozen.toml
 	touch $@
 

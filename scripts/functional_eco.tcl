@@ -541,15 +541,15 @@ set changes [open $reports/changes.txt w]
 puts $changes $summary
 close $changes
 
-# release cells that the repair here resized
-set resized [open $reports/resized_cells.txt w]
+# release cells that the repair here resized and legalization moved
+set moved [open $reports/moved_cells.txt w]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-    puts $resized $name
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] ne [$inst getLocation]} {
+    puts $moved $name
   }
 }
-close $resized
+close $moved
 
 ::bbf_rc::extract_corners $reports/after
 tee -file $reports/after.rpt {::bbf_rc::report_corners "after the transplant"}

@@ -3,12 +3,14 @@
 # resize stay where they are, so that the placement of the release holds.
 namespace eval ::functional_eco {
   variable masters [dict create]
+  variable locations [dict create]
 }
 
 rename remove_fillers ::functional_eco::remove_fillers
 proc remove_fillers {args} {
   foreach inst [[ord::get_db_block] getInsts] {
     dict set ::functional_eco::masters [$inst getName] [[$inst getMaster] getName]
+    dict set ::functional_eco::locations [$inst getName] [$inst getLocation]
   }
   ::functional_eco::remove_fillers {*}$args
 }
@@ -53,13 +55,13 @@ foreach inst [$block getInsts] {
 }
 close $outlines
 
-# release cells that this round resized
-set resized [open $::env(BBF_ECO_REPORTS)/resized_cells.txt w]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $release $name] || ![dict exists $::functional_eco::masters $name]} continue
-  if {[dict get $::functional_eco::masters $name] ne [[$inst getMaster] getName]} {
-    puts $resized $name
+# release cells that this round removed, or resized and moved
+set changed [open $::env(BBF_ECO_REPORTS)/changed_cells.txt w]
+dict for {name location} $::functional_eco::locations {
+  if {![dict exists $release $name]} continue
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [$inst getLocation] ne $location} {
+    puts $changed $name
   }
 }
-close $resized
+close $changed
