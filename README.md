@@ -11,54 +11,80 @@ asynchronous clock. The block is hardened flat on IHP SG13G2 as the level
 
 ![Routed layout, signal metals (run r16; r18 rebuilt the same layout)](runs/r16_routed.png)
 
+## Release 1.2
+
+Release 1.2 adds the outer loop's axis holds to release 1.1: ENABLE bits 2
+and 3 hold the amplitude or the phase axis (integrator and setpoint), so that
+commissioning can set up each axis alone, and bits 11:10 read their active
+copies (interface specification, Setpoint link). It is built as a functional
+ECO on release 1.1's routed database. The RTL, model, bench and fault changes
+are one patch, `eco/axishold/axishold.patch`, that `make` applies to a copy of
+the tree in `build/axishold/tree`, so `rtl/`, `tb/`, `constraints/` and
+`flow/` stay release 1.1's. The patched RTL is synthesized with the flow's
+settings, and the cones of the 112 registers that it changes or adds (1,722
+cells) are copied into the routed block with every other cell locked
+(`scripts/cone_transplant.py`, `scripts/functional_eco.tcl`). The repair round
+of every build then runs twice on the ECO's extraction, again with unresized
+cells locked (`scripts/functional_eco_repair.tcl`). The ECO has its own
+sign-off configuration, `signoff/bbf_axishold.toml`, with the same locked
+limits, a `[frozen]` table and bounds on the cells and nets that it changes.
+
+STATUS_12
+
+| Target | Limit | Release 1.2 | Release 1.1 | Run | State |
+|---|---|---|---|---|---|
+TABLE_12
+
+FROZEN_12
+
+Release 1.1 stays buildable: `make signoff` builds it first (variant `eco`,
+views in `build/views/eco/`, committed in `views/`) and signs it off with
+`signoff/bbf.toml`, then builds and signs off the ECO on its database
+(variant `axishold`, views in `build/axishold/tree/build/views/axishold/`,
+committed in `views/axishold/`). `make eco-gds views` builds release 1.1
+alone.
+
+Open items: OPEN_12
+
+Known weaknesses that no check fails on:
+
+- The ECO's slow-corner setup margin is small (SETUP_12), against +0.469 ns in
+  release 1.1. The transplanted cones are placed by the global placer among
+  fixed cells and routed round the existing wires, and the two repair rounds
+  close them only just (run records r21 and r22).
+- The registers that the patch changes are listed by name from the patch, not
+  found by a tool. The sign-off's `equiv` check proves the ECO's netlist equal to
+  the patched RTL's, so a missing register would fail it.
+- The frozen check's exceptions are the ECO's own lists of the cells that it
+  removed, added to the clock tree or moved, included from the build
+  (`build/axishold_frozen.toml`), so the check holds every other cell.
+- The top-level bench cannot put a hold write exactly in a trigger's cycle;
+  the control unit bench checks that rule (review finding AH2). Another mutant
+  draw (`--seed 2`) caught 24 of 30 on the patched bench, below the bar of 26,
+  with survivors outside the hold logic (the front end's adder, the reciprocal,
+  the schedule, a reset synchronizer, a lane RAM and a MAC constant).
+- `flow/scripts/bbf_rc.tcl`, `clock_fanout.tcl`, `final_corners.tcl`,
+  `layer_rc.tcl` and `synth_canonicalize.tcl` still open with a summary of
+  their steps: `flow/` is frozen for release 1.1, so only `scripts/` and the
+  test scripts were restyled.
+- From release 1.1: the base flow leaves 32 ps of fast-corner hold, one buffer
+  over the fanout limit through antenna diodes, and two nets just over 300 fF
+  to the repair round (run records r16 and r18); the timing models carry no
+  derate, so they read up to 0.108 ns more slack at the boundary than the flat
+  block (integration notes, Views); the abstract LEF gives no partial metal
+  area, and the layout has no density fill (integration notes, Outline, pins
+  and layers); the scan shift simulation does not simulate capture or the
+  SRAMs. `make views-check` reads release 1.1's views only.
+
 ## Release 1.1
 
-Release 1.1 is **signed off**: `signoff run signoff/bbf.toml -D variant=eco
---release` (`signoff` 1.6d) gave SIGNOFF PASS (32 checks passed, `frozen` and
-`levels` not applicable) in run r19 at commit f5274d9, and the project's own
-checks passed. Its database is run r18's: one `make signoff
-SIGNOFF_RUN_ARGS=--release` in a clean clone of d2a5b14 with an empty build
-folder and an empty HOME, which itself gave SIGNOFF PASS and rebuilt release
-1.0's views equal, so the chain repeats from committed files. Release 1.1
-differs from release 1.0 (run r17, commit e7245d5, on run r16's database) only
-in the abstract LEF, which now gives each signal pin its antenna gate and
-diffusion area; the layout, the Liberty files and every figure are the same.
-`signoff/pending` is empty. The figures below come from r19. `.ci/run`
-(`make ci`) passed at f5274d9 in a clean clone with an empty HOME in 8
-minutes.
-
-The committed views (`views/`) are the abstract LEF and Liberty at three
-corners of run r19, and the sign-off holds them to the released layout.
-
-## Targets and results
-
-| Target | Limit | Measured | Run | State |
-|---|---|---|---|---|
-| `core_clk` setup, slow corner | 7.5 ns | +0.469 ns slack | r19 | met |
-| hold, every corner and mode | 0 ns | +0.047 ns slack (fast corner) | r19 | met |
-| outer-loop latency | 17 cycles | 14 cycles | r19, bench `test=workload` | met |
-| observer pass | 332 cycles | 245 cycles | r19, bench `test=workload` | met |
-| die area (locked at RTL freeze) | 2,020,315 um2 | 2,020,314 um2 | r19 | met |
-| static IR drop per rail | 3% | 0.11% VSS, 0.08% VDD | r19 | met |
-| slew, capacitance, fanout | Liberty, SDC | no pin over | r19 | met |
-| antenna | kit rules | no net over | r19 | met |
-| RTL against the final netlist, equivalence | equal | pass | r19 | met |
-| DRC and LVS | clean | clean (kit's extra rules and density not run) | r19 | met |
-| mutants, coverage | 85%, 90% | 30 of 30, 99.83% lines, 99.25% branches | r19 | met |
-| own checks: scan shift, chain trace, four-state reset, SRAM clock, floorplan | pass | pass, and each fails on its planted fault | r18, r19 | met |
-| power, workload | none | 41.1 mW | r19 | figure |
-
-Open items: none in `signoff/pending`. Known weaknesses that no check fails
-on: the base flow leaves 32 ps of fast-corner hold, one buffer over the fanout
-limit through antenna diodes, and two nets just over 300 fF to the repair
-round, which fixes them with 24 hold buffers and 29 margin buffers (run records
-r16 and r18); the timing models carry no derate, so they read up to 0.108 ns more
-slack at the boundary than the flat block (integration notes, Views); the
-abstract LEF gives no partial metal area for the block's wire on each port
-net, and the layout has no density fill, so the chip's fill adds coupling
-that no view or slack here includes (integration notes, Outline, pins and
-layers); and the scan shift simulation does not simulate capture or the
-SRAMs.
+Release 1.1 was signed off in run r19 at commit f5274d9 (`signoff run
+signoff/bbf.toml -D variant=eco --release`, SIGNOFF PASS, 32 checks) on the
+database of run r18, one `make signoff` in a clean clone from an empty build
+folder. Its figures are in the table above. Since then the sign-off feeds the
+supply nets only where the chip's TopMetal2 grid crosses the block's straps
+(run r20, integration notes, Supply): the worst drop rose from 0.942 to
+0.962 mV on VDD and from 1.334 to 1.349 mV on VSS.
 
 ## Building and testing
 
