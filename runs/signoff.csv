@@ -17,3 +17,21 @@ bbf,setup_slack_ns,0.469319
 bbf,synth_cells,87013
 bbf,timed_endpoints,28050
 bbf,wire_length_um,2.40618e+06
+bbf_axishold,bench_cycles,43518
+bbf_axishold,bench_outer_latency_cycles,14
+bbf_axishold,bench_pass_cycles,245
+bbf_axishold,bench_workload_end_ns,309289
+bbf_axishold,bench_workload_start_ns,59839
+bbf_axishold,cell_area_um2,839886
+bbf_axishold,core_area_um2,1.91463e+06
+bbf_axishold,die_area_um2,2.02031e+06
+bbf_axishold,excepted_endpoints,4546
+bbf_axishold,exceptions,11
+bbf_axishold,hold_slack_ns,0.047395
+bbf_axishold,max_delays_ns,7.5
+bbf_axishold,period_ns,7.5
+bbf_axishold,power_mw,41.1295
+bbf_axishold,setup_slack_ns,0.063159
+bbf_axishold,synth_cells,87525
+bbf_axishold,timed_endpoints,28074
+bbf_axishold,wire_length_um,2.44899e+06
