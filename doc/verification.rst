@@ -320,6 +320,45 @@ Fault                           Damage                                         E
                                 axis in place
 =============================== ============================================== ===========================================
 
+Release 1.2
+-----------
+
+Release 1.2 is verified by the same bench, built from the patched tree
+(``eco/axishold/axishold.patch`` applied to a copy in ``build/axishold/tree``).
+The patch adds the case ``hold`` and the hold checks of ``test=integrator``
+described above, the hold ports of the unit benches, and twelve fault patches
+of the hold logic, which the ECO's sign-off configuration plants one by one and
+expects the bench to catch. With both holds at 0 the workload case gives
+release 1.1's outputs bit for bit, because every earlier case file is
+unchanged and the workload run compares every setpoint and estimate with it.
+
+The figures come from run r22, ``signoff run signoff/bbf_axishold.toml`` on the
+ECO's database:
+
+============ ===================== ======
+Check        Result                Bar
+============ ===================== ======
+Lines        99.83 % (1185/1187)   90 %
+Branches     99.26 % (405/408)     90 %
+Mutants      30 of 30, control     85 %,
+             20 of 20              70 %
+Gate level   24 of 24 runs         all
+Faults       18 of 18 caught       all
+============ ===================== ======
+
+``equiv`` proves the ECO's final netlist equal to the patched RTL's synthesized
+netlist register by register, and ``rtl`` compares it with the patched RTL.
+``make signoff`` runs the project's own checks on both databases: the scan
+shift through every chain (chains 1 and 2 have two more registers each, 808),
+the chain trace, the four-state reset check on the patched RTL, the SRAM clock
+check and the floorplan check.
+
+Another mutant draw (``--seed 2``) on the patched bench caught 24 of 30 over
+all modules, below the bar of 26. The survivors lie outside the hold logic
+(the front end's prefix adder, the reciprocal, the schedule, the AHB reset
+synchronizer, a lane RAM and a MAC saturation constant), and the control draw
+still passed. They are listed here and have no test yet.
+
 Not verified
 ------------
 

@@ -35,6 +35,8 @@ r17   release 1.0      3       +0.469    0.00      +0.047       0        0      
 r18   from empty       3       +0.469    0.00      +0.047       0        0         64%   2,020,314    40,525
 r19   release 1.1      3       +0.469    0.00      +0.047       0        0         64%   2,020,314    40,525
 r20   IR, chip feeds   3       --        --        not measured --       --        --    not measured --
+r21   ECO trials       3       +0.029    0.00      +0.041       0        0         64%   2,020,314    not measured
+r22   release 1.2      3       +0.063    0.00      +0.047       0        0         64%   2,020,314    not measured
 ===== ================ ======= ========= ========= ============ ======== ========= ===== ============ ================
 
 Utilization counts cells and macros over the core. r02's figures come from
@@ -58,3 +60,10 @@ record); r16 from r18's record, which gives r16's recorded figures, and
 r01 had no layout, the records of r06, r07, r09, r12 and r15 give no die
 area, and r12's record gives no hold of its own. r20 ran only the power and
 IR checks on r18's database, with the chip's grid as the feed (run record r20).
+r21 and r22 are the axis-hold ECO (release 1.2) on release 1.1's database. Their
+slack, hold and die area come from ``signoff run signoff/bbf_axishold.toml``
+(r21 from the sign-off of its last trial, which failed three other checks).
+Their cell count is not given, because the ECO replaces cones of the
+synthesized netlist with the patched netlist's, buffers included; the frozen
+check's counts of added, removed and resized cells are in r22's record.
+
