@@ -88,7 +88,44 @@ The bounds were set from the patch's synthesized cones before this run
 Sign-off
 --------
 
-RESULTS_PLACEHOLDER
+Both sign-offs passed with ``--release`` (24.9 minutes for both and the own
+checks). ``lock`` had nothing to compare in the clone, which has no locked
+folder beside it; ``signoff lock`` in the working tree gave LOCK PASS.
+
+.. code-block:: none
+
+   SIGNOFF PASS bbf: 31 passed; not applicable: lock, frozen, levels
+   XCHECK PASS
+   SCAN PASS
+   SRAM CLOCK DONE
+   50 checked, 0 missed
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  faults       18 of 18 items passed, 135 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS bbf_axishold: 32 passed; not applicable: lock, levels
+   chain 1    808 flops  returned after   808 shifts  ok
+   chain 2    808 flops  returned after   808 shifts  ok
+   XCHECK PASS
+   SCAN PASS
+   SRAM CLOCK DONE
+   50 checked, 0 missed
+
+=============================== ================ ================
+Figure (sign-off)               Release 1.1      Release 1.2
+=============================== ================ ================
+setup, slow corner              +0.469 ns        +0.063 ns
+hold, fast corner               +0.047 ns        +0.047 ns
+power, workload                 41.09 mW         41.13 mW
+IR drop, VSS and VDD            0.112%, 0.080%   0.112%, 0.080%
+outer-loop latency              14 cycles        14 cycles
+observer pass                   245 cycles       245 cycles
+lines, branches                 99.83%, 99.25%   99.83%, 99.26%
+mutants                         30 of 30         30 of 30
+=============================== ================ ================
+
+Release 1.1's figures are run r18's, so the rebuild from an empty folder
+repeated it. Release 1.2's worst setup path runs from a MAC accumulator
+through the new clamp logic into ``u_outer.integrator_amplitude[5]``.
 
 Not checked: the kit's extra DRC rules and density (left out at this size, as
 in release 1.1), and a views check of release 1.2's views (``make

@@ -29,13 +29,42 @@ cells locked (`scripts/functional_eco_repair.tcl`). The ECO has its own
 sign-off configuration, `signoff/bbf_axishold.toml`, with the same locked
 limits, a `[frozen]` table and bounds on the cells and nets that it changes.
 
-STATUS_12
+Release 1.2 is **signed off**: in run r22, one clean clone with an empty build
+folder and an empty HOME built release 1.1 and then the ECO, and `make signoff
+SIGNOFF_RUN_ARGS=--release` at commit 4099ad2 gave SIGNOFF PASS for both
+(`signoff` 1.6d): `signoff/bbf.toml` with 31 checks passed and
+`signoff/bbf_axishold.toml` with 32, `frozen` among them. The project's own
+checks (scan shift through every chain, chain trace, four-state reset, SRAM
+clock, floorplan) passed on both databases. `lock` has nothing to compare in a
+clone without the locked folder beside it; `signoff lock` in the working tree
+gives LOCK PASS. `signoff/pending` is empty. `.ci/run` (`make ci`) passed in a
+clean clone with an empty HOME in CI_MIN minutes at commit CI_COMMIT.
 
 | Target | Limit | Release 1.2 | Release 1.1 | Run | State |
 |---|---|---|---|---|---|
-TABLE_12
+| `core_clk` setup, slow corner | 7.5 ns | +0.063 ns slack | +0.469 ns slack | r22 | met |
+| hold, every corner and mode | 0 ns | +0.047 ns (fast corner) | +0.047 ns | r22 | met |
+| outer-loop latency | 17 cycles | 14 cycles | 14 cycles | r22, `test=workload` | met |
+| observer pass | 332 cycles | 245 cycles | 245 cycles | r22, `test=workload` | met |
+| die area (locked at RTL freeze) | 2,020,315 um2 | 2,020,314 um2 | 2,020,314 um2 | r22 | met |
+| static IR drop per rail, fed at the chip grid's crossings | 3% | 0.112% VSS, 0.080% VDD | the same | r22 | met |
+| slew, capacitance, fanout | Liberty, SDC | no pin over | no pin over | r22 | met |
+| antenna | kit rules | no net over | no net over | r22 | met |
+| netlist against RTL (`equiv`, `rtl`) | equal | pass (patched RTL) | pass | r22 | met |
+| DRC and LVS | clean | clean | clean | r22 | met |
+| mutants, coverage | 85%, 90% | 30 of 30, 99.83% lines, 99.26% branches | 30 of 30, 99.83%, 99.25% | r22 | met |
+| hold-logic faults caught by the bench | all | 12 of 12 | -- | r22 | met |
+| frozen: ports, pins, outline, supply straps, clock tree, placement | unchanged | unchanged but the listed cells | -- | r22 | met |
+| cells added, removed, resized; nets rerouted | 2,160, 2,160, 86; 6,900 | 1,894, 1,388, 9; 4,676 | -- | r22 | met |
+| own checks | pass | pass | pass | r22 | met |
+| power, workload | none | 41.13 mW | 41.09 mW | r22 | figure |
 
-FROZEN_12
+The frozen check compares the ECO's final database with release 1.1's. The
+ports, pin shapes and order, outline, TopMetal1 straps and vias, clock tree
+and placement are unchanged except for the ECO's own list: the 1,388 cells of
+the old cones that it removed, its four added registers on existing clock
+leaves, and three cells that its repairs resized and moved (run record r22,
+with a picture of the added cells, `runs/r22_added_cells.png`).
 
 Release 1.1 stays buildable: `make signoff` builds it first (variant `eco`,
 views in `build/views/eco/`, committed in `views/`) and signs it off with
@@ -44,11 +73,11 @@ views in `build/views/eco/`, committed in `views/`) and signs it off with
 committed in `views/axishold/`). `make eco-gds views` builds release 1.1
 alone.
 
-Open items: OPEN_12
+Open items: none in `signoff/pending`.
 
 Known weaknesses that no check fails on:
 
-- The ECO's slow-corner setup margin is small (SETUP_12), against +0.469 ns in
+- The ECO's slow-corner setup margin is small (+0.063 ns), against +0.469 ns in
   release 1.1. The transplanted cones are placed by the global placer among
   fixed cells and routed round the existing wires, and the two repair rounds
   close them only just (run records r21 and r22).
@@ -94,21 +123,30 @@ The test command is
 
 It runs the model's tests, the unit benches, the four-state reset check,
 `signoff run signoff/bbf.toml --only lock,design,bench,coverage,mutants`, the
-flow through placement, `signoff run --early` on the placed database and the
-floorplan check. `make signoff` runs synthesis, the flow to GDS, the repair round, the
-hand-off views, `signoff run` and the project's own checks; `make views`
-builds the views alone (GDS, abstract LEF, Liberty and SPEF for each corner,
-netlist, SDC of each mode) and `make views-check` reads them as the chip
-would. Each stage saves its database under `build/flow/` and
-reruns only when the content of its inputs changes. Every stage runs at eight
-threads (`NUM_CORES` in the Makefile), so that a run repeats exactly. From a
-clean checkout `make signoff` took 53 minutes on a 15-core machine (run r18),
-and `make signoff SIGNOFF_RUN_ARGS=--release` gives the release run.
+same for release 1.2's patched tree (`make axishold-function`: its model
+tests, the outer-loop and control unit benches, and `signoff run
+signoff/bbf_axishold.toml --only design,bench,coverage,mutants`), the flow
+through placement, `signoff run --early` on the placed database and the
+floorplan check.
+
+`make signoff` runs synthesis, the flow to GDS, the repair round, the hand-off
+views, `signoff run` and the project's own checks for release 1.1, and then
+the ECO (patched tree, synthesis of the patch, transplant, two repair rounds,
+GDS and views) with its own `signoff run` and own checks for release 1.2.
+`make views` and `make axishold-views` build each release's views alone (GDS,
+abstract LEF, Liberty and SPEF for each corner, netlist, SDC of each mode),
+and `make views-check` reads release 1.1's as the chip would. Each stage saves
+its database under `build/flow/` (the ECO's under
+`build/axishold/tree/build/flow/`) and reruns only when the content of its
+inputs changes. Every stage runs at eight threads (`NUM_CORES` in the
+Makefile), so that a run repeats exactly. From a clean checkout release 1.1
+took 44 minutes and the ECO 29 minutes on a 15-core machine (run r22), and
+`make signoff SIGNOFF_RUN_ARGS=--release` gives the release run.
 
 Tools the project needs: `signoff` (the project's sign-off command; only
 SIGNOFF PASS is signed off), OpenROAD and OpenROAD-flow-scripts, Yosys with
-read_slang, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, and the
-IHP SG13G2 kit in `$PDK_ROOT`.
+read_slang, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, rsync and
+patch, and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 ## Documents
 
@@ -118,3 +156,4 @@ IHP SG13G2 kit in `$PDK_ROOT`.
 - doc/verification.rst: model, testbench, coverage, mutants, own checks
 - doc/design_review.rst: review findings and what covers each
 - runs/: the run table and records
+- eco/axishold/: the patch of release 1.2 and the registers that it changes
