@@ -55,6 +55,13 @@ sign-off                  +0.063 ns    +0.047 ns    none over
 The flow's figures come from its extraction at the sign-off's corners
 (``flow/scripts/bbf_rc.tcl``), and the last row from the sign-off.
 
+The added cells (red, each grown by 2 um so that it shows) lie in the
+north-east, round the outer loop's integrators and setpoints, and along the
+north, where the read-data cone gathers the control registers.
+
+.. image:: r22_added_cells.png
+   :width: 600
+
 What the frozen check held
 --------------------------
 
