@@ -38,7 +38,8 @@ checks (scan shift through every chain, chain trace, four-state reset, SRAM
 clock, floorplan) passed on both databases. `lock` has nothing to compare in a
 clone without the locked folder beside it; `signoff lock` in the working tree
 gives LOCK PASS. `signoff/pending` is empty. `.ci/run` (`make ci`) passed in a
-clean clone with an empty HOME in CI_MIN minutes at commit CI_COMMIT.
+clean clone with an empty HOME in 12 minutes at commit 5c5d840; later
+commits change only documents.
 
 | Target | Limit | Release 1.2 | Release 1.1 | Run | State |
 |---|---|---|---|---|---|
