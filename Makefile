@@ -189,7 +189,7 @@ views-check:
 		done; \
 	done
 
-# functional ECO "axishold" (release 1.2): the patch in eco/axishold applied to a copy of
+# functional ECO "axishold" (release 1.2): the patches in eco/axishold applied to a copy of
 # the tree in build/axishold/tree, whose own build folder holds the ECO's flow results,
 # so that its sign-off and own checks run from that copy's root as from a checkout.
 # The patched RTL is synthesized with the flow's settings, and the cones of the
@@ -205,7 +205,9 @@ AXH_STAMPS = build/$(AXH)/stamps
 AXH_CONE = build/$(AXH)/cone
 AXH_VIEWS = $(AXH_TREE)/build/views/$(AXH)
 AXH_VERILOG = $(addprefix $(AXH_TREE)/,$(VERILOG_FILES))
-AXH_SYNTH_KEY := $(shell echo $(SYNTH_KEY) $(call hash,eco/$(AXH)/$(AXH).patch) | sha256sum | cut -c1-16)
+# Only the RTL part of the patch enters the layout's keys, so that a change of the
+# model, bench, cases or fault patches (verification.patch) rebuilds no layout.
+AXH_SYNTH_KEY := $(shell echo $(SYNTH_KEY) $(call hash,eco/$(AXH)/rtl.patch) | sha256sum | cut -c1-16)
 AXH_KEY := $(shell echo $(AXH_SYNTH_KEY) $(ECO_KEY) $(call hash,eco/$(AXH)/registers.txt scripts/cone_transplant.py scripts/functional_eco.tcl scripts/functional_eco_repair.tcl scripts/eco.tcl) | sha256sum | cut -c1-16)
 AXH_VIEWS_KEY := $(shell echo $(AXH_KEY) $(call hash,scripts/views.tcl scripts/lef_antenna.tcl flow/scripts/bbf_rc.tcl) | sha256sum | cut -c1-16)
 LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -222,7 +224,8 @@ axishold-tree:
 		--include '/constraints/***' --include '/flow/***' --include '/scripts/***' --include '/signoff/***' \
 		--include '/views/***' --include '/runs/***' --include '/doc/***' --include '/design.json' \
 		--exclude '*' ./ $(AXH_TREE)/
-	patch -s -p1 -d $(AXH_TREE) < eco/$(AXH)/$(AXH).patch
+	patch -s -p1 -d $(AXH_TREE) < eco/$(AXH)/rtl.patch
+	patch -s -p1 -d $(AXH_TREE) < eco/$(AXH)/verification.patch
 	mkdir -p $(AXH_TREE)/build
 	test -f $(AXH_TREE)/build/$(AXH)_frozen.toml || echo '# no exception until make axishold writes the list' > $(AXH_TREE)/build/$(AXH)_frozen.toml
 

@@ -324,7 +324,8 @@ Release 1.2
 -----------
 
 Release 1.2 is verified by the same bench, built from the patched tree
-(``eco/axishold/axishold.patch`` applied to a copy in ``build/axishold/tree``).
+(``eco/axishold/rtl.patch`` and ``eco/axishold/verification.patch`` applied to
+a copy in ``build/axishold/tree``).
 The patch adds the case ``hold`` and the hold checks of ``test=integrator``
 described above, the hold ports of the unit benches, and twelve fault patches
 of the hold logic, which the ECO's sign-off configuration plants one by one and

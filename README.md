@@ -18,7 +18,8 @@ and 3 hold the amplitude or the phase axis (integrator and setpoint), so that
 commissioning can set up each axis alone, and bits 11:10 read their active
 copies (interface specification, Setpoint link). It is built as a functional
 ECO on release 1.1's routed database. The RTL, model, bench and fault changes
-are one patch, `eco/axishold/axishold.patch`, that `make` applies to a copy of
+are two patches, `eco/axishold/rtl.patch` and `eco/axishold/verification.patch`
+(model, bench, cases, unit benches and fault patches), that `make` applies to a copy of
 the tree in `build/axishold/tree`, so `rtl/`, `tb/`, `constraints/` and
 `flow/` stay release 1.1's. The patched RTL is synthesized with the flow's
 settings, and the cones of the 112 registers that it changes or adds (1,722
