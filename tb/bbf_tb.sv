@@ -720,7 +720,9 @@ module bbf_tb;
   bit     check_in_data = 1'b0;
   integer check_cycles = 0;
   bit     check_error_first = 1'b0;
+  bit     check_write = 1'b0;
   logic [15:0] check_address = '0;
+  logic [31:0] check_rdata = '0;
 
   // evaluated just after the master has driven its negedge values
   always @(negedge fabric_clk) begin
@@ -728,9 +730,14 @@ module bbf_tb;
     if (fabric_rst_n !== 1'b1) begin
       if (started && hreadyout !== 1'b1)
         fail("hreadyout low during fabric reset");
+      if (started && hrdata !== 32'h0)
+        fail($sformatf("hrdata %h during fabric reset", hrdata));
       check_in_data = 1'b0;
       check_error_first = 1'b0;
     end else if (started) begin
+      // hrdata is loaded only by a read that ends with OKAY
+      if (hrdata !== check_rdata && !(check_in_data && !check_write && hreadyout === 1'b1 && hresp === 1'b0))
+        fail($sformatf("hrdata changed from %h to %h outside the end of a read", check_rdata, hrdata));
       if (check_in_data) begin
         check_cycles = check_cycles + 1;
         if (check_cycles == 1 && hreadyout === 1'b1)
@@ -748,11 +755,13 @@ module bbf_tb;
         fail($sformatf("hreadyout %b hresp %b outside a data phase", hreadyout, hresp));
       if (hsel && htrans[1] && hreadyout === 1'b1) begin
         check_address = haddr;
+        check_write = hwrite;
         check_in_data = 1'b1;
         check_cycles = 0;
         check_error_first = 1'b0;
       end
     end
+    check_rdata = hrdata;
   end
 
   // AHB-Lite master, with the next address phase overlapping the data phase
@@ -1943,7 +1952,7 @@ module bbf_tb;
     end
 
     // unmapped addresses
-    for (index = 0; index < 18; index++) begin
+    for (index = 0; index < 21; index++) begin
       case (index)
         0: address = 16'h000C;
         1: address = 16'h00FC;
@@ -1962,7 +1971,10 @@ module bbf_tb;
         14: address = 16'h8000;
         15: address = 16'hFFFC;
         16: address = 16'h0800;
-        default: address = 16'hC104;
+        17: address = 16'hC104;
+        18: address = 16'h5000;
+        19: address = 16'h9404;
+        default: address = 16'hD808;
       endcase
       expect_error(1'b0, address, '0, 3'd2, "unmapped address");
       expect_error(1'b1, address, 32'hFFFF_FFFF, 3'd2, "unmapped address");
