@@ -480,10 +480,14 @@ module bbf_tb;
   endtask
 
   task automatic fire_trigger(input integer edge_now);
+    bit early;
+
+    // with test_mode high core_rst_n is the compute reset itself, so no release window applies
+    early = edge_now < core_release_edge + RELEASE_WINDOW && test_mode !== 1'b1;
     sender_switch(edge_now);
-    if (!core_in_reset && edge_now < core_release_edge + RELEASE_WINDOW)
+    if (!core_in_reset && early)
       fail($sformatf("bench timing: trigger at edge %0d too close to the compute reset release", edge_now));
-    if (core_in_reset || edge_now < core_release_edge + RELEASE_WINDOW)
+    if (core_in_reset || early)
       return;
     open_bunch(edge_now);
     core_was_reset = 1'b0;
@@ -1490,6 +1494,57 @@ module bbf_tb;
     check_read(REG_ENABLE, 32'h0, "ENABLE after a compute reset in mid-traffic");
     play_case();
     check_final_state();
+    release_checks();
+  endtask
+
+  // accesses taken k fabric edges after core_rst_n rises between two edges
+  task automatic release_access(input integer edges, input bit compute, output logic [31:0] rdata, output integer resp);
+    core_reset_assert();
+    wait_edges(10);
+    @(negedge fabric_clk);
+    core_rst_n = 1'b1;
+    repeat (edges - 1) @(negedge fabric_clk);
+    bus_start_now = 1'b1;
+    ahb_single(1'b0, compute ? REG_ENABLE : REG_LINK, '0, 3'd2, rdata, resp);
+  endtask
+
+  // The fabric side sees the compute domain out of reset after two synchronizer
+  // stages and the LINK register, so the third fabric edge after the release is
+  // the first that takes a compute-side access.
+  task automatic release_checks();
+    logic [31:0] rdata;
+    integer resp;
+    integer edges;
+
+    for (edges = 1; edges <= 3; edges++) begin
+      release_access(edges, 1'b0, rdata, resp);
+      if (resp != OKAY || rdata !== 32'(edges >= 3))
+        fail($sformatf("LINK read taken %0d fabric edges after the compute reset: %s %h", edges, resp_text(resp), rdata));
+      wait_link_up();
+    end
+    for (edges = 2; edges <= 3; edges++) begin
+      release_access(edges, 1'b1, rdata, resp);
+      if (resp != (edges >= 3 ? OKAY : ERROR))
+        fail($sformatf("ENABLE read taken %0d fabric edges after the compute reset ended with %s", edges, resp_text(resp)));
+      wait_link_up();
+    end
+
+    // test_mode hands both views of the compute reset to core_rst_n
+    test_mode = 1'b1;
+    release_access(1, 1'b0, rdata, resp);
+    if (resp != OKAY || rdata !== 32'h1)
+      fail($sformatf("LINK read in the first fabric cycle after the compute reset with test_mode high: %s %h", resp_text(resp), rdata));
+    core_reset_assert();
+    wait_edges(10);
+    @(posedge core_clk);
+    #1 core_rst_n = 1'b1;
+    request_free(SP_NONE, EST_NONE, 0);
+    issue_trigger(core_edge + 1);
+    wait_edges(6);
+    if (fe_ready !== 1'b1)
+      fail("trigger at the first edge after the compute reset with test_mode high was not taken");
+    test_mode = 1'b0;
+    wait_link_up();
   endtask
 
   // fabric resets while the compute domain runs the case
