@@ -1729,9 +1729,12 @@ module bbf_tb;
     ahb_write(REG_KP_PHASE, gain);
   endtask
 
-  // with unit or half gains and no integral term the setpoint is the monitor error scaled by 1 or 1/4
-  localparam [35:0] SET_A = {18'sd4000, -18'sd6000};
-  localparam [35:0] SET_B = {18'sd1000, -18'sd1500};
+  // With unit or half gains and no integral term the setpoint is the monitor error scaled by 1 or 1/4.
+  // The words are odd, so that the halvings round ties, which show a product of the wrong sign.
+  localparam [17:0] COMMIT_ARRIVAL = 18'sd4001;
+  localparam [17:0] COMMIT_COMPRESS = -18'sd6003;
+  localparam [35:0] SET_A = {18'sd4001, -18'sd6003};
+  localparam [35:0] SET_B = {18'sd1001, -18'sd1500};
 
   task automatic commit_against_trigger();
     logic [35:0] current;
@@ -1758,8 +1761,8 @@ module bbf_tb;
     ahb_write(REG_ENABLE, 32'h1);
 
     request_free(SP_EXACT, EST_NONE, 0);
-    request_arrival = 18'sd4000;
-    request_compress = -18'sd6000;
+    request_arrival = COMMIT_ARRIVAL;
+    request_compress = COMMIT_COMPRESS;
     request_sp_value = SET_A;
     issue_trigger(next_trigger_edge());
     wait_edges(20);
@@ -1778,8 +1781,8 @@ module bbf_tb;
 
       // the commit crosses while the trigger arrives
       request_free(SP_EITHER, EST_NONE, 0);
-      request_arrival = 18'sd4000;
-      request_compress = -18'sd6000;
+      request_arrival = COMMIT_ARRIVAL;
+      request_compress = COMMIT_COMPRESS;
       request_sp_value = current;
       request_sp_other = target;
       offset = 2 + 3 * trial;
@@ -1796,8 +1799,8 @@ module bbf_tb;
       check_read(REG_COMMIT, applied ? 32'h0 : 32'h1, $sformatf("COMMIT pending after trial %0d", trial));
 
       request_free(SP_EXACT, EST_NONE, 0);
-      request_arrival = 18'sd4000;
-      request_compress = -18'sd6000;
+      request_arrival = COMMIT_ARRIVAL;
+      request_compress = COMMIT_COMPRESS;
       request_sp_value = target;
       issue_trigger(next_trigger_edge());
       wait_edges(20);
