@@ -330,7 +330,7 @@ def case_framing():
     case.write(bbf.ADDR_COMMIT, 1)
     case.write(bbf.ADDR_ENABLE, 3)
     beam = standard_beam(case, WORKLOAD_LOOP)
-    offered = {3: 15, 6: 17, 8: 9, 9: 3}
+    offered = {3: 15, 6: 17, 8: 9, 9: 3, 11: 15, 12: 15}
     for bunch in range(14):
         if bunch == 7:
             case.write(bbf.ADDR_STATUS, bbf.STATUS_OVERRUN)

@@ -366,6 +366,12 @@ module bbf_tb;
   integer      bunch_pass = -1;
   bit          bunch_history_on = 1'b0;
 
+  // the bunch before, whose pass can still send an estimate that is loaded at the trigger edge
+  integer      last_case = -1;
+  integer      last_est_mode = EST_NONE;
+  logic [15:0] last_est_mask = '0;
+  integer      last_pass = -1;
+
   // figures and mirrored state
   integer worst_outer_latency = 0;
   integer worst_pass_cycles = 0;
@@ -433,6 +439,10 @@ module bbf_tb;
   task automatic open_bunch(input integer edge_now);
     if (bunch_open && !bunch_interrupted && bunch_est_mode != EST_NONE && bunch_est_count < 16)
       overrun_expected = 1'b1;
+    last_case = bunch_case;
+    last_est_mode = bunch_open && !bunch_interrupted ? bunch_est_mode : EST_NONE;
+    last_est_mask = bunch_est_mask;
+    last_pass = bunch_pass;
     close_bunch();
     bunch_open = 1'b1;
     trigger_edge = edge_now;
@@ -586,6 +596,29 @@ module bbf_tb;
     end
   endtask
 
+  task automatic estimate_at_trigger(input integer edge_now, input integer cavity);
+    logic [63:0] expected;
+
+    if (last_est_mode == EST_NONE)
+      fail($sformatf("edge %0d: estimate of cavity %0d loaded at the trigger edge after no pass", edge_now, cavity));
+    else if (last_est_mask[cavity])
+      fail($sformatf("edge %0d: second estimate of cavity %0d for the trigger before edge %0d", edge_now, cavity, trigger_edge));
+    else begin
+      last_est_mask[cavity] = 1'b1;
+      if (last_est_mode == EST_EXACT || last_est_mode == EST_PARTIAL) begin
+        expected = case_est[16 * last_case + cavity];
+        if ({est_detuning, est_beamload} !== expected[35:0])
+          fail($sformatf("case %s bunch %0d cavity %0d: estimate d %0d b %0d at the next trigger, expected d %0d b %0d", case_name,
+                         last_case, cavity, $signed(est_detuning), $signed(est_beamload), $signed(expected[35:18]), $signed(expected[17:0])));
+      end
+      if (last_pass >= 0 && last_pass < MAX_PASSES) begin
+        pass_sent[last_pass][cavity] = 1'b1;
+        pass_detuning[16 * last_pass + cavity] = est_detuning;
+        pass_beamload[16 * last_pass + cavity] = est_beamload;
+      end
+    end
+  endtask
+
   task automatic check_core_outputs(input integer edge_now);
     logic [35:0] sp_now;
     logic [63:0] expected;
@@ -644,6 +677,10 @@ module bbf_tb;
       cavity = est_cavity;
       if (blocked)
         fail($sformatf("edge %0d: est_valid high in compute reset or before the first trigger after it", edge_now));
+      else if (edge_now == trigger_edge + 1)
+        estimate_at_trigger(edge_now, cavity);
+      else if (edge_now <= trigger_edge + 3)
+        fail($sformatf("edge %0d: estimate of cavity %0d loaded %0d edges after the trigger", edge_now, cavity, edge_now - 1 - trigger_edge));
       else if (bunch_est_mode == EST_NONE)
         fail($sformatf("edge %0d: est_valid for cavity %0d with the observer inactive (case bunch %0d)", edge_now, cavity, bunch_case));
       else if (bunch_est_mask[cavity])
@@ -976,8 +1013,12 @@ module bbf_tb;
   endtask
 
   // test sequence helpers
+  localparam integer LATE_FIRST_WORD = 176;
+
   bit     word_extra = 1'b0;
   bit     word_stall = 1'b0;
+  bit     word_late = 1'b0;
+  integer late_bunches = 0;
   integer spacing = SPACING;
   integer saved_enable = 0;
 
@@ -1085,6 +1126,14 @@ module bbf_tb;
     request_est_mode = abandoned ? EST_PARTIAL : expected ? EST_EXACT : EST_NONE;
 
     choose_word_timing(bunch);
+
+    // The first word 176 cycles late keeps the pass running at the next trigger, with lane 0 on the
+    // estimate step of slot 4. One and two cycles less put lanes 1 and 2 there, so that a lane which
+    // acts in the cycle after the abandon sends an estimate.
+    if (word_late && request_words == 15) begin
+      request_first_delay = LATE_FIRST_WORD - late_bunches % 3;
+      late_bunches = late_bunches + 1;
+    end
   endtask
 
   task automatic wait_edges(input integer count);
@@ -1373,6 +1422,7 @@ module bbf_tb;
     load_case("framing");
     power_on(1'b1);
     word_extra = 1'b1;
+    word_late = 1'b1;
     play_case();
     check_final_state();
 
