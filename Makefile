@@ -166,9 +166,11 @@ signoff: eco-gds views axishold-gds axishold-views
 # each corner, netlist, SDC of each mode; views-check reads them as the chip would
 VIEWS = build/views/$(ECO_VARIANT)
 
-VIEWS_KEY := $(shell echo $(ECO_KEY) $(call hash,scripts/views.tcl scripts/lef_antenna.tcl flow/scripts/bbf_rc.tcl) | sha256sum | cut -c1-16)
+VIEWS_SCRIPTS = scripts/views.tcl scripts/lef_antenna.tcl flow/scripts/bbf_rc.tcl \
+	scripts/views_timing.tcl scripts/views_calibrate.tcl scripts/views_calibrate.py scripts/views_models.sh
+VIEWS_KEY := $(shell echo $(ECO_KEY) $(call hash,$(VIEWS_SCRIPTS)) | sha256sum | cut -c1-16)
 
-.PHONY: views-check
+.PHONY: views-check views-writer-derate
 views: $(ECO_STAMPS)/views-$(VIEWS_KEY)
 
 $(ECO_STAMPS)/views-$(VIEWS_KEY): $(ECO_STAMPS)/gds-$(ECO_KEY)
@@ -177,17 +179,29 @@ $(ECO_STAMPS)/views-$(VIEWS_KEY): $(ECO_STAMPS)/gds-$(ECO_KEY)
 	for corner in slow typ fast; do \
 		BBF_CORNER=$$corner BBF_VIEWS_DIR=$(VIEWS) BBF_ODB=$(ECO_RESULTS)/6_final.odb BBF_SPEF=$(ECO_RESULTS)/6_final.spef \
 			openroad -no_init -exit -threads $(NUM_CORES) scripts/views.tcl || exit 1; \
+		bash scripts/views_models.sh $$corner $(VIEWS) $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.spef $(NUM_CORES) || exit 1; \
 	done
 	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/bbf.gds
 	touch $@
 
+# the model writer's handling of set_timing_derate, on a small block
+views-writer-derate:
+	bash tests/views/writer_derate.sh build/views/writer_derate
+
+# both releases' views, each against its own flat block
 views-check:
-	for corner in slow typ fast; do \
-		for side in flat view; do \
-			BBF_CHECK=$$side BBF_CORNER=$$corner BBF_VIEWS_DIR=$(VIEWS) BBF_ODB=$(ECO_RESULTS)/6_final.odb BBF_SPEF=$(ECO_RESULTS)/6_final.spef \
-				openroad -no_init -exit -threads $(NUM_CORES) scripts/views_check.tcl || exit 1; \
+	for release in $(VIEWS),$(ECO_RESULTS) $(AXH_VIEWS),$(AXH_RESULTS); do \
+		views=$${release%,*}; results=$${release#*,}; \
+		for corner in slow typ fast; do \
+			for side in flat view; do \
+				BBF_CHECK=$$side BBF_CORNER=$$corner BBF_VIEWS_DIR=$$views BBF_ODB=$$results/6_final.odb BBF_SPEF=$$results/6_final.spef \
+					openroad -no_init -exit -threads $(NUM_CORES) scripts/views_check.tcl || exit 1; \
+			done; \
 		done; \
 	done
+	for views in $(VIEWS) $(AXH_VIEWS); do \
+		echo "== $$views"; cat $$views/check/compare_slow.txt $$views/check/compare_typ.txt $$views/check/compare_fast.txt; \
+	done | tee build/views/boundary.txt
 
 # functional ECO "axishold" (release 1.2): the patches in eco/axishold applied to a copy of
 # the tree in build/axishold/tree, whose own build folder holds the ECO's flow results,
@@ -209,7 +223,7 @@ AXH_VERILOG = $(addprefix $(AXH_TREE)/,$(VERILOG_FILES))
 # model, bench, cases or fault patches (verification.patch) rebuilds no layout.
 AXH_SYNTH_KEY := $(shell echo $(SYNTH_KEY) $(call hash,eco/$(AXH)/rtl.patch) | sha256sum | cut -c1-16)
 AXH_KEY := $(shell echo $(AXH_SYNTH_KEY) $(ECO_KEY) $(call hash,eco/$(AXH)/registers.txt scripts/cone_transplant.py scripts/functional_eco.tcl scripts/functional_eco_repair.tcl scripts/eco.tcl) | sha256sum | cut -c1-16)
-AXH_VIEWS_KEY := $(shell echo $(AXH_KEY) $(call hash,scripts/views.tcl scripts/lef_antenna.tcl flow/scripts/bbf_rc.tcl) | sha256sum | cut -c1-16)
+AXH_VIEWS_KEY := $(shell echo $(AXH_KEY) $(call hash,$(VIEWS_SCRIPTS)) | sha256sum | cut -c1-16)
 LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(foreach m,$(SRAM_MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
 SRAM_MACROS = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
@@ -306,6 +320,7 @@ $(AXH_STAMPS)/views-$(AXH_VIEWS_KEY): $(AXH_STAMPS)/gds-$(AXH_KEY)
 	for corner in slow typ fast; do \
 		BBF_CORNER=$$corner BBF_VIEWS_DIR=$(AXH_VIEWS) BBF_ODB=$(AXH_RESULTS)/6_final.odb BBF_SPEF=$(AXH_RESULTS)/6_final.spef \
 			openroad -no_init -exit -threads $(NUM_CORES) scripts/views.tcl || exit 1; \
+		bash scripts/views_models.sh $$corner $(AXH_VIEWS) $(AXH_RESULTS)/6_final.odb $(AXH_RESULTS)/6_final.spef $(NUM_CORES) || exit 1; \
 	done
 	cp $(AXH_RESULTS)/6_final.gds $(AXH_VIEWS)/bbf.gds
 	touch $@

@@ -2,56 +2,15 @@ set corner $::env(BBF_CORNER)
 set side $::env(BBF_CHECK)
 set views $::env(BBF_VIEWS_DIR)
 set check $views/check
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 file mkdir $check
 
-# worst slack per clock, inputs to registers and registers to outputs
-# Paths under set_max_delay (resets, crossings) form a group of their own.
-proc boundary_slacks {} {
-  set slacks {}
-  foreach clock [all_clocks] {
-    set name [get_name $clock]
-    foreach {direction from to} [list \
-        in [all_inputs -no_clocks] $clock \
-        out $clock [all_outputs]] {
-      foreach {kind delay} {setup max hold min} {
-        foreach end [find_timing_paths -from $from -to $to -path_delay $delay -group_path_count 1] {
-          set group $name/$direction/[expr {[$end is_path_delay] ? "${delay}_delay" : $kind}]
-          set slack [get_property $end slack]
-          if {![dict exists $slacks $group] || $slack < [dict get $slacks $group]} {
-            dict set slacks $group $slack
-          }
-        }
-      }
-    }
-  }
-  return $slacks
-}
-
-# budgets from the clock ports
-# A Liberty model has no registers to take the mean clock arrival from, so both
-# sides read the constraints before the tree is marked built: the port budgets then
-# count from the clock edge at the port, on the flat block as on the view.
-set ::env(BBF_VIEWS) 1
+source scripts/views_timing.tcl
 
 if {$side eq "flat"} {
   file delete $check/flat_$corner.txt
-  set cell_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
-  set sram_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
-  define_corners $corner
-  read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $cell_corners $corner].lib
-  foreach macro {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} {
-    read_liberty $kit/sg13g2_sram/lib/${macro}_[dict get $sram_corners $corner].lib
-  }
-  read_db $::env(BBF_ODB)
-  source flow/scripts/bbf_rc.tcl
-  ::bbf_rc::read_corners $::env(BBF_SPEF) $check/bbf
-  file delete $check/bbf.$corner.spef
-  read_sdc constraints/bbf_func.sdc
-  set_propagated_clock [all_clocks]
-
+  ::bbf_views::read_flat $corner $::env(BBF_ODB) $::env(BBF_SPEF) $check
   set out [open $check/flat_$corner.txt w]
-  dict for {group slack} [boundary_slacks] {
+  dict for {group slack} [::bbf_views::boundary_slacks] {
     puts $out "$group $slack"
   }
   close $out
@@ -63,7 +22,7 @@ if {$side ne "view"} {
 }
 
 # views as the chip reads them
-foreach name [list bbf.lef bbf_$corner.lib bbf.v bbf_func.sdc bbf_shift.sdc] {
+foreach name [list bbf.lef bbf_$corner.lib bbf_${corner}_min.lib bbf.v bbf_func.sdc bbf_shift.sdc] {
   if {![file exists $views/$name]} {
     error "views_check: $views/$name is missing"
   }
@@ -71,9 +30,7 @@ foreach name [list bbf.lef bbf_$corner.lib bbf.v bbf_func.sdc bbf_shift.sdc] {
 if {![file exists $check/flat_$corner.txt]} {
   error "views_check: no flat figures $check/flat_$corner.txt, run with BBF_CHECK=flat first"
 }
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $views/bbf.lef
-read_liberty $views/bbf_$corner.lib
+::bbf_views::read_view $corner $views/bbf_$corner.lib $views/bbf_${corner}_min.lib $check $views/bbf.lef
 
 # abstract: supply pins on TopMetal1, TopMetal2 free
 set master [[ord::get_db] findMaster bbf]
@@ -110,11 +67,7 @@ foreach box [$master getObstructions] {
 }
 puts "views_check: bbf.lef obstructs $blocked"
 
-# pins of the abstract and the model
-set library bbf_$corner
-if {[get_lib_cells -quiet $library/bbf] eq ""} {
-  error "views_check: bbf_$corner.lib has no cell bbf in library $library"
-}
+# pins of the abstract and the models
 set pins {}
 set signals {}
 foreach mterm [$master getMTerms] {
@@ -123,18 +76,23 @@ foreach mterm [$master getMTerms] {
     dict set signals [$mterm getName] [string tolower [$mterm getIoType]]
   }
 }
-set modelled {}
-set buses {}
-foreach port [get_lib_pins $library/bbf/*] {
-  set name [get_name $port]
-  if {[regexp {^(.+)\[[0-9]+\]$} $name -> bus]} {
-    dict set buses $bus 1
+foreach library [list bbf_$corner bbf_${corner}_min] {
+  if {[get_lib_cells -quiet $library/bbf] eq ""} {
+    error "views_check: $library.lib has no cell bbf in library $library"
   }
-  lappend modelled $name
-}
-set modelled [lmap name $modelled {if {[dict exists $buses $name]} continue; set name}]
-if {[lsort $modelled] ne [lsort $pins]} {
-  error "views_check: pins of bbf.lef and bbf_$corner.lib differ"
+  set modelled {}
+  set buses {}
+  foreach port [get_lib_pins $library/bbf/*] {
+    set name [get_name $port]
+    if {[regexp {^(.+)\[[0-9]+\]$} $name -> bus]} {
+      dict set buses $bus 1
+    }
+    lappend modelled $name
+  }
+  set modelled [lmap name $modelled {if {[dict exists $buses $name]} continue; set name}]
+  if {[lsort $modelled] ne [lsort $pins]} {
+    error "views_check: pins of bbf.lef and $library.lib differ"
+  }
 }
 
 # netlist without physical-only cells
@@ -179,17 +137,19 @@ foreach mode {func shift} {
   puts "views_check: bbf_$mode.sdc constrains all [dict size $signals] signal ports"
 }
 
-# model of this corner alone
+# models of this corner alone
 set conditions {slow {1.08 125} typ {1.2 25} fast {1.32 -40}}
-set in [open $views/bbf_$corner.lib r]
-set text [read $in]
-close $in
-if {![regexp {nom_voltage\s*:\s*([-0-9.]+)} $text -> voltage] || ![regexp {nom_temperature\s*:\s*([-0-9.]+)} $text -> temperature]} {
-  error "views_check: bbf_$corner.lib has no nominal voltage or temperature"
-}
-lassign [dict get $conditions $corner] expected_voltage expected_temperature
-if {$voltage != $expected_voltage || $temperature != $expected_temperature} {
-  error "views_check: bbf_$corner.lib is at $voltage V and $temperature C, not at the $corner corner"
+foreach name [list bbf_$corner.lib bbf_${corner}_min.lib] {
+  set in [open $views/$name r]
+  set text [read $in]
+  close $in
+  if {![regexp {nom_voltage\s*:\s*([-0-9.]+)} $text -> voltage] || ![regexp {nom_temperature\s*:\s*([-0-9.]+)} $text -> temperature]} {
+    error "views_check: $name has no nominal voltage or temperature"
+  }
+  lassign [dict get $conditions $corner] expected_voltage expected_temperature
+  if {$voltage != $expected_voltage || $temperature != $expected_temperature} {
+    error "views_check: $name is at $voltage V and $temperature C, not at the $corner corner"
+  }
 }
 
 # parasitics: capacitance scale of the corner's SPEF
@@ -219,39 +179,7 @@ if {$corner ne "typ"} {
   puts "views_check: bbf_$corner.spef *C_UNIT $scaled $scaled_unit, nominal $nominal $nominal_unit"
 }
 
-# the model in a wrapper of the block's ports
-set ports {}
-dict for {name direction} $signals {
-  if {[regexp {^(.+)\[([0-9]+)\]$} $name -> bus bit]} {
-    dict lappend ports $bus $bit
-    dict set directions $bus $direction
-  } else {
-    dict set ports $name {}
-    dict set directions $name $direction
-  }
-}
-set declarations {}
-set connections {}
-dict for {name bits} $ports {
-  set range [expr {[llength $bits] ? "\[[tcl::mathfunc::max {*}$bits]:[tcl::mathfunc::min {*}$bits]\] " : ""}]
-  lappend declarations "  [dict get $directions $name] $range$name;"
-  lappend connections "    .$name\($name\)"
-}
-set wrapper [open $check/bbf_wrapper.v w]
-puts $wrapper "module bbf_wrapper ([join [dict keys $ports] {, }]);"
-puts $wrapper [join $declarations \n]
-puts $wrapper "  bbf u_bbf (\n[join $connections ,\n]\n  );"
-puts $wrapper "endmodule"
-close $wrapper
-read_verilog $check/bbf_wrapper.v
-link_design bbf_wrapper
-if {[get_name [get_property [get_cells u_bbf] liberty_cell]] ne "bbf"} {
-  error "views_check: u_bbf is not linked to the model in bbf_$corner.lib"
-}
-
-read_sdc constraints/bbf_func.sdc
-set_propagated_clock [all_clocks]
-set view [boundary_slacks]
+set view [::bbf_views::boundary_slacks]
 
 # flat against view
 set flat {}
@@ -267,11 +195,11 @@ if {[dict size $flat] == 0} {
   error "views_check: flat_$corner.txt has no path group"
 }
 
-# A view may differ from the flat block by the sign-off's record tolerance, 2% of the
-# period. Bounds under set_max_delay are shown but not judged: the model holds the
-# capture clock latency in the check that -ignore_clock_latency leaves out on the block.
-puts [format "\nboundary slack at %s, budgets from the clock ports (ns)" $corner]
-puts [format "%-24s %10s %10s %10s" "path group" flat view difference]
+# The models may be at most 5 ps more optimistic than the flat block in any group,
+# and no more pessimistic than the sign-off's record tolerance, 2% of the period.
+set report [open $check/compare_$corner.txt w]
+puts $report [format "boundary slack at %s, budgets from the clock ports (ns)" $corner]
+puts $report [format "%-24s %10s %10s %10s" "path group" flat view difference]
 set missing {}
 set over {}
 foreach group [lsort [dict keys [dict merge $flat $view]]] {
@@ -282,18 +210,24 @@ foreach group [lsort [dict keys [dict merge $flat $view]]] {
   set flat_slack [dict get $flat $group]
   set view_slack [dict get $view $group]
   set difference [expr {$view_slack - $flat_slack}]
+  set period [get_property [get_clocks [lindex [split $group /] 0]] period]
   set note ""
-  if {[string match */*_delay $group]} {
-    set note "not judged"
-  } elseif {abs($difference) > 0.02 * [get_property [get_clocks [lindex [split $group /] 0]] period]} {
-    set note "over 2% of the period"
+  if {$difference > 0.005} {
+    set note "more optimistic than 5 ps"
+    lappend over $group
+  } elseif {$difference < -0.02 * $period} {
+    set note "more pessimistic than 2% of the period"
     lappend over $group
   }
-  puts [format "%-24s %10.3f %10.3f %+10.3f  %s" $group $flat_slack $view_slack $difference $note]
+  puts $report [format "%-24s %10.3f %10.3f %+10.3f  %s" $group $flat_slack $view_slack $difference $note]
 }
+close $report
+set in [open $check/compare_$corner.txt r]
+puts "\n[read $in]"
+close $in
 if {[llength $missing]} {
   error "views_check: timed on one side only: $missing"
 }
 if {[llength $over]} {
-  error "views_check: the view differs from the flat block in $over"
+  error "views_check: the views differ from the flat block in $over"
 }

@@ -195,3 +195,15 @@ built = "build/views/$variant/bbf_typ.lib"
 [[rebuilt]]
 committed = "views/bbf_fast.lib"
 built = "build/views/$variant/bbf_fast.lib"
+
+[[rebuilt]]
+committed = "views/bbf_slow_min.lib"
+built = "build/views/$variant/bbf_slow_min.lib"
+
+[[rebuilt]]
+committed = "views/bbf_typ_min.lib"
+built = "build/views/$variant/bbf_typ_min.lib"
+
+[[rebuilt]]
+committed = "views/bbf_fast_min.lib"
+built = "build/views/$variant/bbf_fast_min.lib"

@@ -277,3 +277,15 @@ built = "build/views/axishold/bbf_typ.lib"
 [[rebuilt]]
 committed = "views/axishold/bbf_fast.lib"
 built = "build/views/axishold/bbf_fast.lib"
+
+[[rebuilt]]
+committed = "views/axishold/bbf_slow_min.lib"
+built = "build/views/axishold/bbf_slow_min.lib"
+
+[[rebuilt]]
+committed = "views/axishold/bbf_typ_min.lib"
+built = "build/views/axishold/bbf_typ_min.lib"
+
+[[rebuilt]]
+committed = "views/axishold/bbf_fast_min.lib"
+built = "build/views/axishold/bbf_fast_min.lib"

@@ -1,0 +1,6 @@
+create_clock -name clk -period 7.5 [get_ports clk]
+set_input_delay -clock clk -max 3.0 [get_ports din]
+set_input_delay -clock clk -min 0.0 [get_ports din]
+set_output_delay -clock clk -max 3.0 [get_ports dout]
+set_output_delay -clock clk -min 0.0 [get_ports dout]
+set_load 0 [get_ports dout]
