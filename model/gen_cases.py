@@ -485,6 +485,49 @@ def case_variance():
     return case
 
 
+def case_extremes():
+    case = Case("extremes", 1009)
+    source = case.source
+    cavities = station(case)
+
+    # Cavities 0 to 8, three in each lane, start at the ends of the range with f11 and f22 of 1 or 1.5,
+    # so that xd and xb fill the window exactly or saturate it on either side.
+    for cavity in range(9):
+        gain, value = [(65536, bbf.MAX18), (98304, bbf.MAX18), (98304, bbf.MIN18)][cavity // 3]
+        for name, word in (("f11", gain), ("f12", 0), ("f21", 0), ("f22", gain)):
+            case.write(case.model.coefficient_address(cavity, name), word)
+        for name, word in zip(bbf.STATE_NAMES, (value, value, 2000, 0, 2000)):
+            case.write(case.model.state_address(cavity, 0, name), word)
+
+    # The other cavities take references and words over the whole range, so that the front end's
+    # subtraction sees long carries and saturates both ways. The first bunch's Q word of cavity 9 and
+    # I word of cavity 10 lie above 2^16 with their reference below, where a carry out of the low 15
+    # bits must stop at bit 16.
+    def anywhere():
+        return math.floor(source.uniform(-1.0, 1.0) * 131072)
+
+    for cavity in range(9, bbf.CAVITIES):
+        case.write_reference(cavity, 20000 if cavity == 10 else anywhere(), 20000 if cavity == 9 else anywhere())
+    case.write(bbf.ADDR_COMMIT, 1)
+    case.write(bbf.ADDR_ENABLE, 2)
+
+    for bunch in range(3):
+        words = []
+        for cavity, plant in enumerate(cavities):
+            plant.step()
+            word = plant.word()
+            field_i, field_q = word >> 18, word & bbf.MASK18
+            if cavity >= 9:
+                field_i, field_q = anywhere() & bbf.MASK18, anywhere() & bbf.MASK18
+            if bunch == 0 and cavity == 9:
+                field_q = 66536
+            if bunch == 0 and cavity == 10:
+                field_i = 66536
+            words.append((field_i << 18) | field_q)
+        case.bunch(0, 0, words)
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "short": case_short,
@@ -493,6 +536,7 @@ CASES = {
     "commit": case_commit,
     "history": case_history,
     "framing": case_framing,
+    "extremes": case_extremes,
 }
 
 

@@ -2003,6 +2003,15 @@ module bbf_tb;
     check_final_state();
     ahb_write(REG_RECIP_COUNT, 32'h1234);
     check_read(REG_RECIP_COUNT, 32'h0, "RECIP_COUNT after a write");
+
+    // the next case starts from bank 0, which a compute reset restores
+    core_reset_assert();
+    wait_edges(10);
+    #1 core_rst_n = 1'b1;
+    wait_link_up();
+    load_case("extremes");
+    play_case();
+    check_final_state();
   endtask
 
   task automatic run_integrator();
