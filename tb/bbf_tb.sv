@@ -1338,8 +1338,10 @@ module bbf_tb;
   endtask
 
   // lane clock gates under scan_en
-  localparam integer SCAN_BUNCH = 2;
+  localparam integer OPEN_BUNCH = 2;
+  localparam integer SCAN_BUNCH = 3;
   localparam integer SCAN_STALL = 10;
+  localparam [15:0]  OPEN_CAVITIES = 16'h0888;
 
   bit          scan_watch = 1'b0;
   logic [15:0] scan_seen = '0;
@@ -1353,6 +1355,7 @@ module bbf_tb;
 
   task automatic run_scan_gates();
     integer planned [0:15];
+    integer stalls;
     integer index;
     integer lane;
     integer cavity;
@@ -1371,6 +1374,41 @@ module bbf_tb;
     request_case_bunch(1);
     issue_trigger(next_trigger_edge());
     wait_pass_end();
+
+    // A freeze must hold with every clock gate open, except the port A output register of
+    // the stalled cavity's lane, which has no enable. test_mode opens the gates for one cycle
+    // in a stall at cavities 3, 7 and 11, and every other cavity must give the reference.
+    request_case_bunch(OPEN_BUNCH);
+    request_est_mode = EST_FREE;
+    stalls = 0;
+    for (index = 0; index < 16; index++) begin
+      stalls = stalls + OPEN_CAVITIES[index];
+      planned[index] = 14 + 36 * (index / lanes) + index % lanes + SCAN_STALL * stalls;
+      request_gap_before[index] = index == 0 ? 0 : planned[index] - planned[index - 1] - 1;
+    end
+    request_first_delay = planned[0];
+    scan_seen = '0;
+    scan_watch = 1'b1;
+    issue_trigger(next_trigger_edge());
+    for (index = 0; index < 16; index++)
+      if (OPEN_CAVITIES[index]) begin
+        wait (core_edge >= trigger_edge + planned[index] - SCAN_STALL / 2 - 1);
+        @(negedge core_clk);
+        test_mode = 1'b1;
+        @(negedge core_clk);
+        test_mode = 1'b0;
+      end
+    while (scan_seen != 16'hFFFF && core_edge < trigger_edge + PASS_CYCLES_LIMIT + 3 * SCAN_STALL)
+      @(posedge core_clk);
+    scan_watch = 1'b0;
+    for (cavity = 0; cavity < 16; cavity++) begin
+      expected = case_est[16 * OPEN_BUNCH + cavity];
+      if (!scan_seen[cavity])
+        fail($sformatf("no estimate of cavity %0d with test_mode pulsed in frozen cycles", cavity));
+      else if (!OPEN_CAVITIES[cavity] && scan_estimate[cavity] !== expected[35:0])
+        fail($sformatf("cavity %0d off the reference with test_mode pulsed in the stalls of cavities 3, 7 and 11", cavity));
+    end
+    wait_edges(PASS_TAIL);
 
     // every word late by SCAN_STALL cycles
     request_case_bunch(SCAN_BUNCH);
@@ -1406,6 +1444,8 @@ module bbf_tb;
       missing = 0;
       for (cavity = lane; cavity < 16; cavity = cavity + lanes) begin
         expected = case_est[16 * SCAN_BUNCH + cavity];
+        if (OPEN_CAVITIES[cavity])
+          continue;
         if (!scan_seen[cavity])
           missing = missing + 1;
         else if (scan_estimate[cavity] !== expected[35:0])
