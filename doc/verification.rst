@@ -41,7 +41,7 @@ model.
 Case files
 ----------
 
-``model/gen_cases.py`` writes eight cases into ``tests/cases/`` from fixed
+``model/gen_cases.py`` writes nine cases into ``tests/cases/`` from fixed
 seeds. Their format and contents are given in Bench cases. The cases must be
 regenerated after any change of the model or the generator, because the model
 tests fail otherwise.
@@ -54,6 +54,15 @@ states, so that the innovation is large and a change of K by one LSB changes
 the estimate in about one bunch in five. Cavities 1, 2 and 3 keep S below 2
 (S of 1, -3, and 0 or -1 with a nonzero g), so the bad-variance counter ends
 at 144.
+
+The ``extremes`` case holds the ends of the number range. Cavities 0 to 8,
+three in each lane, start with d and b at 131071 or -131072 and f11 and f22 of
+1 or 1.5, so that the windows of xd and xb are exactly full or saturate on
+either side. Cavities 9 to 15 have references and field words spread over the
+whole range, which gives the front end's subtraction long carries and
+saturation both ways. Two words of the first bunch lie above 2^16 with a
+reference below it (I of cavity 10 and Q of cavity 9 at 66536 against 20000),
+where a carry out of the low 15 bits must stop at bit 16.
 
 Testbench
 ---------
@@ -69,7 +78,15 @@ specification: ``fe_ready`` low for three edges after a trigger and after the
 sixteenth word, one ``sp_valid`` per bunch with a latency of at most 17, no
 repeated or missing estimate, setpoints that hold without ``sp_valid``, no
 unknown output bits, and the AHB-Lite response rules (at least one wait state,
-two-cycle ERROR, ``hreadyout`` high outside a data phase).
+two-cycle ERROR, ``hreadyout`` high outside a data phase). ``hrdata`` must be 0
+during a fabric reset and may change only at the end of a read that ends with
+OKAY.
+
+The specification says that no estimate goes out in the trigger cycle or the
+one after it. The bench reads this as no estimate loaded at the two edges that
+follow the trigger edge. An estimate loaded at the trigger edge itself was sent
+by the running pass in the cycle before, so it is judged against the bunch
+before the trigger.
 
 The master drives random bits or all ones on ``hwdata`` in the data phase of
 every read, because AHB-Lite leaves the bus undefined there and a register
@@ -77,47 +94,77 @@ that takes it must be caught. The seed sets the phase of ``fabric_clk``
 against ``core_clk`` and the random streams of the bus, the sender and the
 test.
 
+Some numbers of the configuration crossing are checked although the interface
+specification does not give them. When ``core_rst_n`` rises between two fabric
+edges, a LINK read taken at the first or second fabric edge after it returns 0
+and one taken at the third returns 1, and a compute-side read taken at the
+second edge ends with ERROR and one taken at the third with OKAY (two
+synchronizer stages and the LINK register). With ``test_mode`` high,
+``core_rst_n`` drives both reset nets directly. The same LINK read then returns
+1 at the first edge, and a trigger at the first core edge after the release is
+taken, so that ``fe_ready`` rises after it.
+
+A freeze must also hold with every clock gate open. ``test=scan_gates`` stalls
+bunch 2 of its case at cavities 3, 7 and 11 and raises ``test_mode`` for one
+cycle in each freeze. Only the port A output register of a lane has no enable,
+so only the three stalled cavities may leave the reference.
+
+In ``test=framing`` the first word of each bunch that offers 15 words comes
+176, 175 or 174 cycles late, so that the next trigger abandons a pass that is
+still running, with lane 0, 1 or 2 on the step that sends an estimate. A lane
+that acted in the cycle after the abandon would send an estimate loaded two
+edges after the trigger.
+
 ============================= ===================================================== ============== =========
 Run                           Checks                                                Review items   Wall time
 ============================= ===================================================== ============== =========
-``test=workload``             case ``workload``, closed outer loop and observer on  LC1, LC2       0.38 s
+``test=workload``             case ``workload``, closed outer loop and observer on  LC1, LC2       0.51 s
                               100 bunches, the figures below
-``test=stall,seed=3``         case ``workload`` with late and gapped field words,   DR2, DR14,     0.38 s
-                              a stall at every cavity, 1 to 60 cycles long          SR5, LC2
-``test=scan_gates``           case ``short``, a stall of 10 cycles at every cavity  none           0.04 s
-                              with ``scan_en`` high for one cycle in each, the
-                              estimates of every lane off the reference
-``test=framing,seed=5``       case ``framing`` (15, 9, 3 and 17 words), a           DR3, SR1       0.23 s
-                              seventeenth word after every full bunch, a compute
-                              reset with a word on the link
-``test=core_reset,seed=7``    access rules in compute reset, first accesses after   DR4            0.19 s
+``test=stall,seed=3``         case ``workload`` with late and gapped field words, a DR2, DR14,     0.45 s
+                              stall at every cavity, 1 to 60 cycles long            SR5, LC2
+``test=scan_gates``           case ``short``, a stall at cavities 3, 7 and 11 with  none           0.04 s
+                              ``test_mode`` high for one cycle in each and the
+                              other cavities on the reference, then a stall of 10
+                              cycles at every cavity with ``scan_en`` high for one
+                              cycle in each, the estimates of every lane off the
+                              reference
+``test=framing,seed=5``       case ``framing`` (15, 9, 3 and 17 words), a           DR3, SR1       0.22 s
+                              seventeenth word after every full bunch, the first
+                              word of each 15-word bunch 174 to 176 cycles late, a
+                              compute reset with a word on the link
+``test=core_reset,seed=7``    access rules in compute reset, first accesses after   DR4            0.21 s
                               release, reset during a write and in mid-traffic,
-                              STATUS bit 0 kept through reads with ``hwdata`` high
-``test=fabric_reset,seed=2``  fabric resets with a compute-side write or read       DR8, SR2, SR4  0.09 s
+                              STATUS bit 0 kept through reads with ``hwdata`` high,
+                              LINK and the first access against the fabric edge of
+                              the release, the release with ``test_mode`` high
+``test=fabric_reset,seed=2``  fabric resets with a compute-side write or read       DR8, SR2, SR4  0.10 s
                               pending and with the bus idle, wait states of the
                               first access after the reset
-``test=lane_access``          lane memories refused while the observer is           DR5            0.11 s
-                              requested or active, idle lane words, lanes beyond
-                              LANES
-``test=commit,seed=4``        case ``commit``, staged writes refused while a        DR6, SR3       0.21 s
-                              commit is pending, commit against the trigger
-``test=history,seed=6``       case ``history`` (two wraps), freeze, newest bunch    DR7            0.33 s
+``test=lane_access``          lane memories refused while the observer is requested DR5            0.12 s
+                              or active, idle lane words, lanes beyond LANES
+``test=commit,seed=4``        case ``commit``, staged writes refused while a commit DR6, SR3       0.24 s
+                              is pending, commit against the trigger with odd
+                              monitor words
+``test=history,seed=6``       case ``history`` (two wraps), freeze, newest bunch    DR7            0.39 s
                               number, history words against the estimates sent
-``test=variance``             case ``variance``, RECIP_COUNT at the end and after   DR1, DR15      0.22 s
-                              a write
-``test=integrator``           case ``integrator``, 2^-8 integral gain, integrator   DR13           0.41 s
+``test=variance``             case ``variance``, RECIP_COUNT at the end and after a DR1, DR15      0.26 s
+                              write, then case ``extremes`` after a compute reset
+``test=integrator``           case ``integrator``, 2^-8 integral gain, integrator   DR13, AH2      0.18 s
                               clamp and output limit on both sides, then case
                               ``hold`` with ENABLE read before and after every
-                              trigger, holds cleared by a compute reset, and 24
-                              hold writes against the trigger
-``test=errors,seed=9``        size, alignment, unmapped addresses, read-only and    none           0.06 s
-                              W1C fields, reset values, overlapping transfers,
+                              trigger, holds cleared by a compute reset, 24 hold
+                              writes raced against the trigger and 18 placed
+                              against it (AH2)
+``test=errors,seed=9``        size, alignment, unmapped addresses (lane blocks      none           0.07 s
+                              aliased by ``haddr[15:14]`` among them), read-only
+                              and W1C fields, reset values, overlapping transfers,
                               transfers for another slave
 ============================= ===================================================== ============== =========
 
-Wall times are for the simulation alone, on the build of the run below. The
-build takes about 30 s. The runs that take a seed also pass with seeds 11 to
-16.
+Wall times are for the simulation alone, from run r23 on release 1.1's bench,
+2.79 s for the twelve runs together. Release 1.2's bench takes 3.35 s, of which
+0.75 s is ``test=integrator`` with its hold checks. The build takes about 30 s.
+The runs that take a seed also pass with seeds 11 to 16.
 
 The wait states of the first access after a fabric reset are checked against
 the interface specification (three on the fabric side, eight on the compute
@@ -130,7 +177,7 @@ Results
 The figures come from the release run r19, ``signoff run signoff/bbf.toml
 -D variant=eco --release`` at commit f5274d9 on the database of run r18, one
 ``make signoff`` in a clean clone of commit d2a5b14 from an empty build
-folder, with the testbench, generator and cases described here. The verdict
+folder, with the testbench, generator and cases of that commit. The verdict
 was SIGNOFF PASS, as it was in r17 (release 1.0) and r18 with the same
 figures.
 
@@ -154,6 +201,8 @@ Branches     99.25 % (397/400)    90 %    3 arms, see below
 
 The branches not reached are a case default in ``bbf_lane`` and one in
 ``bbf_schedule``, and the ``test_mode`` arm of the reset synchronizer. The
+bench described here reaches that arm in ``test=core_reset``, and run r23 gave
+99.83 % of lines (1181 of 1183) and 99.50 % of branches (398 of 400). The
 hold arms of the ``advance`` and ``enable`` conditions in ``bbf_lane``,
 ``bbf_mac`` and ``bbf_recip``, which no run reached before, are reached by
 ``test=scan_gates``, whose pulses of ``scan_en`` clock the lanes in frozen
@@ -170,6 +219,9 @@ registers (three random seeds and all ones). In r17, r18 and r19 all 24 items pa
 Mutants
 ~~~~~~~
 
+The sign-off draws 30 mutants over all modules and 20 more in control logic.
+The bars are 26 of 30 (85 %) and 14 of 20 (70 %).
+
 =========== ===== ====== ========== ========= ======== ====
 Draw        Drawn Caught Equivalent Set aside Survived Bar
 =========== ===== ====== ========== ========= ======== ====
@@ -177,9 +229,10 @@ all         30    30     3          2         0        85 %
 control     20    20     2          0         0        70 %
 =========== ===== ====== ========== ========= ======== ====
 
-These figures are from run r19 (r17 and r18 gave the same). The bench of commit 432f601 gave 29 of 30,
-and earlier benches and cases gave 27 of 30 and 19 of 20 on the same draw.
-Their survivors are now caught.
+These figures are the default draw's in run r19 (r17 and r18 gave the same),
+and run r23 gave them again with the bench described here. The bench of
+commit 432f601 gave 29 of 30, and earlier benches and cases gave 27 of 30 and
+19 of 20 on the same draw. Their survivors are now caught.
 
 * Mutant 0 inverts bit 2 of the merged sum in the MAC of lane 1. Every
   window except the gain steps is a shift of 16, where a change of 4 in the
@@ -202,15 +255,184 @@ Their survivors are now caught.
 
 * Mutant 20 ties ``scan_en`` to 0 in ``scan_en | test_mode``, the test input
   of the clock gates. It shows only when ``scan_en`` rises with ``test_mode``
-  low. ``test=scan_gates`` plays two bunches of case ``short`` and then stalls
-  the third pass for 10 cycles at every cavity, with ``scan_en`` high for one
+  low. ``test=scan_gates`` plays two bunches of case ``short``, then the bunch
+  with ``test_mode`` pulses described under Testbench, and then stalls the
+  fourth pass for 10 cycles at every cavity, with ``scan_en`` high for one
   cycle in the middle of each freeze. A stall holds a read of the stalled
   cavity's lane between the memory and the port A output register, so an open
   lane gate changes that cavity's estimate. The run fails when any lane gives
-  the reference estimates for all of its cavities. Under the mutant every
-  lane does. A copy of the RTL in which only lane 0 loses ``scan_en`` fails
-  on lane 0 alone. The link checks of the run end at the first pulse, because
-  the stitched netlist takes ``scan_en`` as its shift enable.
+  the reference estimates for all of its cavities other than 3, 7 and 11,
+  whose state the third pass changed. Under the mutant every lane does. In run
+  r23 a copy of the RTL without ``scan_en`` in that term, and one in which only
+  lane 0's gate loses its test input, each failed on lane 0. The link checks
+  of the run end at the first pulse, because the stitched netlist takes
+  ``scan_en`` as its shift enable.
+
+Other draws
+^^^^^^^^^^^
+
+Run r23 also drew with seeds 2 and 3 on both benches, release 1.1's from the
+project's root and release 1.2's from the patched tree. The old bench is that
+of commit db0ebac, whose draws were made at the start of run r23. The new
+bench is the one described here. For the default draw of release 1.2 the old
+figures are run r22's, which recorded no split of the replaced mutants.
+
+==== ===== ======= ===== ===== ====== ========== ========= ========
+Seed Bench Set     Old   Drawn Caught Equivalent Set aside Survived
+==== ===== ======= ===== ===== ====== ========== ========= ========
+none 1.1   all     r19   30    30     3          2         0
+none 1.1   all     new   30    30     3          2         0
+none 1.1   control r19   20    20     2          0         0
+none 1.1   control new   20    20     2          0         0
+==== ===== ======= ===== ===== ====== ========== ========= ========
+
+==== ===== ======= ===== ===== ====== ========== ========= ========
+Seed Bench Set     Old   Drawn Caught Equivalent Set aside Survived
+==== ===== ======= ===== ===== ====== ========== ========= ========
+none 1.2   all     r22   30    30     --         --        0
+none 1.2   all     new   30    30     3          2         0
+none 1.2   control r22   20    20     --         --        0
+none 1.2   control new   20    20     2          0         0
+==== ===== ======= ===== ===== ====== ========== ========= ========
+
+==== ===== ======= ===== ===== ====== ========== ========= ========
+Seed Bench Set     Old   Drawn Caught Equivalent Set aside Survived
+==== ===== ======= ===== ===== ====== ========== ========= ========
+2    1.1   all     old   30    23     1          0         7
+2    1.1   all     new   30    28     2          0         2
+2    1.1   control old   20    18     1          0         2
+2    1.1   control new   20    19     1          0         1
+==== ===== ======= ===== ===== ====== ========== ========= ========
+
+==== ===== ======= ===== ===== ====== ========== ========= ========
+Seed Bench Set     Old   Drawn Caught Equivalent Set aside Survived
+==== ===== ======= ===== ===== ====== ========== ========= ========
+2    1.2   all     old   30    24     2          0         6
+2    1.2   all     new   30    28     2          0         2
+2    1.2   control old   20    18     1          0         2
+2    1.2   control new   20    19     1          0         1
+==== ===== ======= ===== ===== ====== ========== ========= ========
+
+==== ===== ======= ===== ===== ====== ========== ========= ========
+Seed Bench Set     Old   Drawn Caught Equivalent Set aside Survived
+==== ===== ======= ===== ===== ====== ========== ========= ========
+3    1.1   all     old   30    26     3          0         4
+3    1.1   all     new   30    28     2          1         2
+3    1.1   control old   20    19     1          0         1
+3    1.1   control new   20    20     1          0         0
+==== ===== ======= ===== ===== ====== ========== ========= ========
+
+==== ===== ======= ===== ===== ====== ========== ========= ========
+Seed Bench Set     Old   Drawn Caught Equivalent Set aside Survived
+==== ===== ======= ===== ===== ====== ========== ========= ========
+3    1.2   all     old   30    25     2          0         5
+3    1.2   all     new   30    27     2          0         3
+3    1.2   control old   20    19     2          0         1
+3    1.2   control new   20    20     2          0         0
+==== ===== ======= ===== ===== ====== ========== ========= ========
+
+Every draw now meets both bars. Whether a mutant is proved equivalent or set
+aside can change between repeats of a draw, because a proof that takes longer
+than about a minute leaves its mutant a survivor, and a replaced mutant brings
+in the next one of the draw. Mutant 1 of seed 3 (a file entry of lane 0) was
+proved equivalent in the old draw on release 1.1's bench, set aside in the new
+one and left undecided on release 1.2's. The new seed-2 draw on release 1.1's
+bench proved mutant 29 (the sequencer's reciprocal capture without its reset)
+equivalent and drew one more. The other draws hold the same mutants as before.
+
+Each survivor of the old bench that the new bench catches:
+
+======= ============================ ================================ ============================
+Mutant  Change                       Why the old bench missed it      Caught by
+======= ============================ ================================ ============================
+s2 1    bit 16's propagate stuck at  every word lay near its          ``test=variance``, case
+        1 in a first-level merge of  reference, so no carry out of    ``extremes``
+        the Q subtraction's prefix   the low 15 bits had to stop at
+        adder                        bit 16
+s2 5    the reciprocal's sixth stage the stage differs only in a      ``test=scan_gates``,
+        loads its exponent without   frozen cycle with its gate open, ``test_mode`` in three
+        the enable                   and the ``scan_en`` pulses       stalls
+                                     changed every cavity
+s2 8    the first stage of the       the first access after the       ``test=core_reset,seed=7``,
+        fabric side's compute reset  release was taken at the first   LINK at the second edge
+        synchronizer stuck at 1      fabric edge, where the mutant
+                                     refuses it too
+s2 22   bit 3 of lane 2's            no case gave a lane 2 window of  ``test=variance``, case
+        full-window value inverted   exactly 131071                   ``extremes``
+        (131063)
+s2 26   every product of the outer   the phase path multiplies twice, ``test=commit,seed=4``
+        loop's phase MAC negated     so only ties round differently,
+        (release 1.1 only)           and the words were even
+s2 96   lane 0 acts in the cycle     passes were abandoned only while ``test=framing,seed=5``
+(97)    after an abandon             frozen at a missing word, where
+                                     the lane's pending control word
+                                     sends nothing
+s3 16   the ``test_mode`` bypass of  ``test_mode`` stayed low         ``test=core_reset,seed=7``,
+        the compute reset                                             release with ``test_mode``
+        synchronizer lost                                             high
+s3 30   ``hrdata[12]`` set by a      ``hrdata`` was judged only at    ``test=errors,seed=9``
+        refused transfer             the end of a read
+s3 100  lane blocks decoded without  no unmapped address aliased a    ``test=errors,seed=9``
+(99)    ``haddr[15:14]``             lane block
+======= ============================ ================================ ============================
+
+Mutants are named by seed and number, with the number on release 1.2's bench
+in brackets where it differs. Each was seen to fail its run in the new draws.
+The command is that of ``mutants/runs/NUMBER.log.cmd`` in the draw's folder,
+which runs the bench script of the draw from the project's root (or the
+patched tree's), and the line is the first MISMATCH of that run. They are the
+same on both benches::
+
+   s2 1    test=variance.sh +verilator+seed+1 +verilator+rand+reset+1 +test=variance +period_ns=7.5 +signoff_mutant=1
+           MISMATCH case extremes bunch 0 cavity 9: estimate d -17938 b -4269, expected d 3095 b 737
+   s2 5    test=scan_gates.sh +verilator+seed+1 +verilator+rand+reset+1 +test=scan_gates +period_ns=7.5 +signoff_mutant=5
+           MISMATCH cavity 1 off the reference with test_mode pulsed in the stalls of cavities 3, 7 and 11
+   s2 8    test=core_reset,seed=7.sh +verilator+seed+1 +verilator+rand+reset+1 +test=core_reset +seed=7 +period_ns=7.5 +signoff_mutant=8
+           MISMATCH LINK read taken 2 fabric edges after the compute reset: OKAY 00000001
+   s2 22   test=variance.sh +verilator+seed+1 +verilator+rand+reset+1 +test=variance +period_ns=7.5 +signoff_mutant=22
+           MISMATCH case extremes bunch 0 cavity 2: estimate d 65240 b 131063, expected d 65243 b 131071
+   s2 26   test=commit,seed=4.sh +verilator+seed+1 +verilator+rand+reset+1 +test=commit +seed=4 +period_ns=7.5 +signoff_mutant=26
+           MISMATCH case commit bunch -1: setpoint amplitude 1001 phase -1501, expected amplitude 1001 phase -1500
+   s2 96   test=framing,seed=5.sh +verilator+seed+1 +verilator+rand+reset+1 +test=framing +seed=5 +period_ns=7.5 +signoff_mutant=96
+           MISMATCH edge 9232: estimate of cavity 9 loaded 2 edges after the trigger
+   s3 16   test=core_reset,seed=7.sh +verilator+seed+1 +verilator+rand+reset+1 +test=core_reset +seed=7 +period_ns=7.5 +signoff_mutant=16
+           MISMATCH trigger at the first edge after the compute reset with test_mode high was not taken
+   s3 30   test=errors,seed=9.sh +verilator+seed+1 +verilator+rand+reset+1 +test=errors +seed=9 +period_ns=7.5 +signoff_mutant=30
+           MISMATCH hrdata changed from 00000001 to 00001001 outside the end of a read
+   s3 100  test=errors,seed=9.sh +verilator+seed+1 +verilator+rand+reset+1 +test=errors +seed=9 +period_ns=7.5 +signoff_mutant=100
+           MISMATCH unmapped address:  read of 5000 ended with OKAY, expected ERROR
+
+On release 1.2's bench mutants 97 and 99 replace 96 and 100 with the same
+lines. The bench script lies in ``mutants/bench0`` of the draw's folder, and
+the ``.cmd`` file calls it under ``prlimit``.
+
+The survivors that remain have no test, for these reasons:
+
+* Seed 2, mutant 6 holds bit 3 of the step at 0 where the schedule decodes
+  step 2 for ``load_file``, so ``load_file`` is also high at step 10. Step 10
+  loads nothing, and a lane reads ``load_file`` only together with
+  ``load_enable``, so no output changes. The proof did not finish.
+* Seed 2, mutant 20 keeps ``A_REN`` of lane 1's memory high during host
+  writes, so the macro output shows the word written. Host writes happen only
+  with no pass running, the next read replaces the output before any use, and
+  the data of a write's response is not returned on the bus. It is a read that
+  no output uses, which the set-aside rule names, but the analysis did not
+  conclude.
+* Seed 2, control mutant 109 (110) removes the reset of lane 2's copy of the
+  flush. The copy is loaded at every core edge, in reset too, from the
+  registered trigger, which is then 0, so it differs only before the first
+  core edge after power-up, when no output is judged.
+* Seed 3, mutant 1 (release 1.2) inverts bit 0 of the index that a file entry
+  of lane 0 compares with on a load from memory. On release 1.1's bench the
+  same mutant was proved equivalent once and set aside once (see above).
+* Seed 3, mutant 5 marks every product of lane 0's MAC as the last of its
+  sum, so its result register also takes the partial sum after the first
+  product of the next sum. The schedule uses every result in the cycle in
+  which it appears, by bypass or write-back, and the next partial sum comes at
+  least one cycle later, so no output changes.
+* Seed 3, mutant 15 holds bit 10 of the newest bunch number at 0. It needs
+  1024 passes, 2.6 ms of simulation at the trigger spacing of 333 cycles,
+  eight times the longest run, so it is left as a long counter.
 
 Unit benches
 ------------
@@ -289,7 +511,14 @@ Check                    Bad input
 model tests              12 deliberate changes of the model, each failing a test
 testbench                corrupted case files, a tightened ``fe_ready`` guard and a
                          tightened latency limit
-testbench, new checks    mutants 0, 15, 20 and 100 above, each caught by the run named
+testbench, new checks    mutants 0, 15, 20 and 100 of the default draw and the nine
+                         survivors of seeds 2 and 3 that the bench now catches, each
+                         caught by the run named
+testbench, copies of     in run r23: lane 1 or lane 2 acting in the cycle after an
+the RTL                  abandon (``test=framing``), the reciprocal's seventh stage
+                         or its valid bits advancing without the enable
+                         (``test=scan_gates``), and the hold faults under Release 1.2.
+                         The fifth stage loading without the enable was not caught.
 testbench, axis holds    twelve patches of the hold logic (``tests/faults/hold_*``),
                          each caught by ``test=integrator``
 four-state check         ``run.sh --mutant`` removes the reset of ``hresp`` and of the
@@ -354,11 +583,55 @@ shift through every chain (chains 1 and 2 have two more registers each, 808),
 the chain trace, the four-state reset check on the patched RTL, the SRAM clock
 check and the floorplan check.
 
-Another mutant draw (``--seed 2``) on the patched bench caught 24 of 30 over
-all modules, below the bar of 26. The survivors lie outside the hold logic
-(the front end's prefix adder, the reciprocal, the schedule, the AHB reset
-synchronizer, a lane RAM and a MAC saturation constant), and the control draw
-still passed. They are listed here and have no test yet.
+With the bench described here, run r23 gave on the patched tree 99.83 % of
+lines (1185 of 1187), 99.51 % of branches (406 of 408), and 30 of 30 and 20 of
+20 mutants of the default draw. The draws of seeds 2 and 3 are given under
+Mutants.
+
+Hold write in the trigger's cycle (AH2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 24 hold writes that ``test=integrator`` races against the trigger accept
+either outcome and check it against the bits read back, so they cannot tell a
+write that lands in the trigger's cycle from one that lands a cycle later. The
+run therefore also places 18 hold writes so that each lands in the cycle
+before the trigger, in the trigger's cycle or in the cycle after it, six of
+each, two of every kind at each of the three phases that ``fabric_clk`` takes
+against ``core_clk``. The interface specification (Requests that meet) gives
+the outcome. A write that lands in the cycle before applies at that trigger.
+One that lands in the trigger's cycle or later applies at the next trigger,
+and the trigger's bunch runs with the old holds. The bench checks each bunch's
+setpoint and ENABLE bits 11:10 read after it, and then that the next trigger
+applies the new holds.
+
+The bench never reaches inside the design, which the sign-off does not allow,
+so the cycle in which a write lands is inferred from the ports. A monitor notes
+the core edge that follows the write's address phase and the delay from the
+last core edge, which takes one of three values in a run. For each of them
+the bench first sweeps a trigger over staged writes made with a commit
+pending, at 3 to 10 edges after that core edge. A staged write ends with ERROR
+when it lands at or before the trigger that applies the commit, and with OKAY
+when it lands after it (interface specification, Enables, commit and freeze),
+so the first offset with ERROR is the landing edge. This rule involves no hold
+logic, and a staged write takes the same crossing as a write of ENABLE. The
+run fails when the responses do not step once from OKAY to ERROR, when a hold
+write comes at a phase that was not swept, or when a trigger is not taken at
+its planned edge. The hold writes are then timed from the landing edge so
+found.
+
+The run prints the landing edges and the three counts, and it fails when a
+count is zero or an outcome differs from the rule. In run r23::
+
+   writes taken 3320 ps after a core edge land at the core edge 8 after it
+   writes taken 820 ps after a core edge land at the core edge 7 after it
+   writes taken 5820 ps after a core edge land at the core edge 8 after it
+   hold write against trigger: 6 landed in the cycle before, 6 in the trigger's cycle, 6 in the cycle after
+
+The same counts came with seeds 1 to 11, which move ``fabric_clk`` through
+eleven phases. Two copies of the RTL were run once and not kept. In one a hold
+bit is taken from a write in the trigger's cycle, and in the other the holds
+are taken from a copy of the request one cycle old. Both fail these checks and
+pass the race of 24 writes.
 
 Not verified
 ------------
@@ -372,3 +645,9 @@ Not verified
 * The double-precision comparison covers the ``variance`` and ``workload``
   cases, and it does not bound the gains of cavities with S of 2 or 3.
 * Power, IR drop and timing are judged by the flow and its own checks, not here.
+* The bench as described here has run on the RTL only. Its new checks, the
+  ``test_mode`` pulses among them, have not yet run at gate level, which the
+  sign-off does on both netlists.
+* The landing edge of a hold write is inferred from the staged-write rule, on
+  the assumption that every compute-side write crosses in the same number of
+  core edges at a given phase of the two clocks.
