@@ -366,7 +366,7 @@ module bbf_tb;
   integer      bunch_pass = -1;
   bit          bunch_history_on = 1'b0;
 
-  // the bunch before, whose pass can still send an estimate that is loaded at the trigger edge
+  // bunch before the last trigger
   integer      last_case = -1;
   integer      last_est_mode = EST_NONE;
   logic [15:0] last_est_mask = '0;
@@ -776,7 +776,7 @@ module bbf_tb;
       check_in_data = 1'b0;
       check_error_first = 1'b0;
     end else if (started) begin
-      // hrdata is loaded only by a read that ends with OKAY
+      // hrdata held between reads
       if (hrdata !== check_rdata && !(check_in_data && !check_write && hreadyout === 1'b1 && hresp === 1'b0))
         fail($sformatf("hrdata changed from %h to %h outside the end of a read", check_rdata, hrdata));
       if (check_in_data) begin
@@ -1587,7 +1587,7 @@ module bbf_tb;
     release_checks();
   endtask
 
-  // accesses taken k fabric edges after core_rst_n rises between two edges
+  // access after a compute reset release
   task automatic release_access(input integer edges, input bit compute, output logic [31:0] rdata, output integer resp);
     core_reset_assert();
     wait_edges(10);
@@ -1619,7 +1619,7 @@ module bbf_tb;
       wait_link_up();
     end
 
-    // test_mode hands both views of the compute reset to core_rst_n
+    // release with test_mode high
     test_mode = 1'b1;
     release_access(1, 1'b0, rdata, resp);
     if (resp != OKAY || rdata !== 32'h1)
