@@ -14,7 +14,10 @@ memories, the clocks and resets, and the physical design.
 Release 1.2 adds the axis holds of the outer loop (ENABLE bits 3:2 and
 11:10) as a functional ECO on the routed layout of release 1.1. In release 1.1
 those bits read 0 and writes to them are ignored. Everything else is the same
-in both releases.
+in both releases. Release 1.2.1 has the design and layout of release 1.2. It
+gives the estimates at an abandoning trigger by edge (Stall), where earlier
+releases spoke of the trigger cycle and the one after it, and it replaces the
+bench and the timing models.
 
 Clocks and modes
 ----------------
@@ -239,8 +242,10 @@ cycles in which the reciprocal advances.
 A pass that has not ended at the next trigger is abandoned. A trigger while a
 pass runs abandons it and sets overrun even if the observer becomes inactive
 at that trigger, and no new pass then starts. A pass that completes at the
-trigger edge is not abandoned. No estimate goes out in the trigger cycle or the
-one after it. The bank does not
+trigger edge is not abandoned. An estimate loaded at the trigger edge (edge 0)
+was chosen by the running pass before the trigger was sampled, so it is sent
+for the previous bunch. No estimate is loaded at edges 1 and 2, while the
+abandon reaches the lanes through their delay registers. The bank does not
 flip, the sticky overrun status is set, and a new pass starts for the new
 bunch from the same bank. Estimates already sent stay sent.
 

@@ -82,11 +82,16 @@ two-cycle ERROR, ``hreadyout`` high outside a data phase). ``hrdata`` must be 0
 during a fabric reset and may change only at the end of a read that ends with
 OKAY.
 
-The specification says that no estimate goes out in the trigger cycle or the
-one after it. The bench reads this as no estimate loaded at the two edges that
-follow the trigger edge. An estimate loaded at the trigger edge itself was sent
-by the running pass in the cycle before, so it is judged against the bunch
-before the trigger.
+At a trigger that abandons a running pass, an estimate loaded at the trigger
+edge is judged against the bunch before the trigger, and one loaded at edge 1
+or 2 fails the run (specification, Stall). The specification gave this rule by
+edge only from release 1.2.1. Before, it spoke of the trigger cycle and the
+one after it, and the bench first met the case when ``test=framing`` was given
+late first words in run r23: its earlier rule counted the estimate loaded at
+edge 0 against the new bunch and failed the unchanged RTL. That estimate is
+the abandoned pass's own, chosen before the trigger was sampled, as a field
+word taken at the trigger edge belongs to the previous bunch (interface
+specification, Field-error link).
 
 The master drives random bits or all ones on ``hwdata`` in the data phase of
 every read, because AHB-Lite leaves the bus undefined there and a register
