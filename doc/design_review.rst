@@ -154,10 +154,12 @@ AH1   An axis held across an inactive period     low      Specified: the setpoin
       integrator, so its setpoint steps when the
       hold ends
 AH2   A hold write cannot be placed in the       low      The same-cycle rule is checked in the control    ``tests/unit/control``
-      trigger's exact cycle from the AHB side,            unit bench at every offset from -3 to 3 cycles;  (commit bench),
-      because the crossing's wait states vary             the top-level bench races 24 writes against the  ``test=integrator``
-                                                          trigger and checks each bunch against the
-                                                          active bits that it reads back.
+      trigger's exact cycle from the AHB side,            unit bench at every offset from -3 to 3 cycles.  (commit bench),
+      because the crossing's wait states vary             From release 1.2.1 the top-level bench finds     ``test=integrator``,
+                                                          the landing edge at each clock phase and places  run r23
+                                                          six writes in each of the cycle before, the
+                                                          trigger's cycle and the cycle after (finding
+                                                          RV2).
 AH3   An added register on a full clock leaf     low      Each added register goes on the nearest leaf     sign-off ``electrical``,
       breaks the fanout limit of 8 (a leaf                beside its own that has room.                    ``frozen`` (clock tree),
       reached 10 in the first trial)                                                                       run r21
@@ -170,3 +172,41 @@ AH5   The transplanted cones route with detours  medium   The repair round of ev
       placement estimate had met the clock
 ===== ========================================== ======== ================================================ ============================
 
+Review of release 1.2
+---------------------
+
+Cases found when release 1.2's bench and hand-off views were read again. They
+are closed in release 1.2.1, which changes neither design nor layout.
+
+===== ========================================== ======== ================================================ ============================
+Item  Failing case                               Severity Fix                                              Covered by
+===== ========================================== ======== ================================================ ============================
+RV1   Other mutant draws find holes in the       medium   Better tests in the top-level bench for nine     mutant draws with seeds 2
+      top-level bench: ``--seed 2`` caught 24 of          survivors (case ``extremes``, late first words   and 3 on both benches,
+      30 on the patched bench                             in ``test=framing``, reset release and           run r23
+                                                          ``test_mode`` checks, ``hrdata`` hold, lane
+                                                          aliases, odd monitor words). The six left are
+                                                          listed with their reasons.
+RV2   A hold write in the trigger's own cycle    low      The bench reads the landing edge off the staged  ``test=integrator`` on the
+      is reached only by the control unit bench           write rule at each clock phase and places six    patched bench, run r23
+                                                          writes in each of the three cycles round a
+                                                          trigger.
+RV3   The timing models carry no on-chip         medium   Each arc is fitted to the flat block's slack     ``make views-check``,
+      variation derate: input hold reads                  with the derate, in a late and an early model    run r23
+      0.108 ns more slack than the flat block             for each corner.
+RV4   Clock-to-output arcs are written from the  medium   The early model's clock-to-output arcs are       ``make views-check``,
+      longest path, so output hold reads the              fitted to the shortest path.                     run r23
+      longest path's delay (0.060 ns optimistic)
+RV5   The reset ports' bound of 7.5 ns is not    low      Their recovery arcs are fitted to the bound and  ``make views-check``
+      judged on the views, and the writer's arc           judged with every other group.                   (maximum delay groups),
+      subtracts the insertion delay from it                                                                run r23
+      (1.969 ns optimistic)
+RV6   The specification spoke of the trigger     low      The specification gives the rule by edge: an     ``test=framing``, run r23
+      cycle for estimates at an abandoning                estimate loaded at edge 0 counts for the
+      trigger. The bench, given late first                previous bunch, none is loaded at edges 1 and 2.
+      words, counted the running pass's estimate
+      at edge 0 against the new bunch
+RV7   A bench change would rebuild release 1.2's low      The patch is split into ``rtl.patch``, which     run r23 (layouts and views
+      layout, because the whole patch was one             alone enters the layout's stage keys, and        of r22 rebuilt equal)
+      stage key                                           ``verification.patch``.
+===== ========================================== ======== ================================================ ============================

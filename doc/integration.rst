@@ -15,23 +15,26 @@ Views
 ``make views`` builds the hand-off views from the database of the repair round
 (variant ``eco``) into ``build/views/eco/``:
 
-================= ==============================================================
-File              Contents
-================= ==============================================================
-``bbf.gds``       layout, with the kit's SRAM layouts merged in
-``bbf.lef``       abstract: outline, signal pins with their antenna gate and
-                  diffusion area, supply pins on TopMetal1, obstructions over
-                  the layers that the block uses, TopMetal2 free
-``bbf_slow.lib``  timing model at 1.08 V, 125 C
-``bbf_typ.lib``   timing model at 1.20 V, 25 C
-``bbf_fast.lib``  timing model at 1.32 V, -40 C (SRAMs at -55 C, the kit's
-                  fast SRAM corner)
-``bbf.v``         netlist without fill cells
-``bbf_slow.spef`` parasitics at maximum RC (extracted capacitance x 1.12)
-``bbf_fast.spef`` parasitics at minimum RC (extracted capacitance x 0.88)
-``bbf_func.sdc``  the function-mode constraints as read
-``bbf_shift.sdc`` the shift-mode constraints as read
-================= ==============================================================
+====================== ==============================================================
+File                   Contents
+====================== ==============================================================
+``bbf.gds``            layout, with the kit's SRAM layouts merged in
+``bbf.lef``            abstract: outline, signal pins with their antenna gate and
+                       diffusion area, supply pins on TopMetal1, obstructions over
+                       the layers that the block uses, TopMetal2 free
+``bbf_slow.lib``       late timing model at 1.08 V, 125 C
+``bbf_slow_min.lib``   early timing model at the same corner
+``bbf_typ.lib``        late timing model at 1.20 V, 25 C
+``bbf_typ_min.lib``    early timing model at the same corner
+``bbf_fast.lib``       late timing model at 1.32 V, -40 C (SRAMs at -55 C, the kit's
+                       fast SRAM corner)
+``bbf_fast_min.lib``   early timing model at the same corner
+``bbf.v``              netlist without fill cells
+``bbf_slow.spef``      parasitics at maximum RC (extracted capacitance x 1.12)
+``bbf_fast.spef``      parasitics at minimum RC (extracted capacitance x 0.88)
+``bbf_func.sdc``       the function-mode constraints as read
+``bbf_shift.sdc``      the shift-mode constraints as read
+====================== ==============================================================
 
 Each timing model is written in a session with only its corner loaded, because
 with several corners loaded the fast model would take the slow clock-to-output
@@ -43,9 +46,56 @@ so that the chip's drivers are counted once. The kit's extraction rules are
 nominal, and the two SPEF files scale their capacitance as the sign-off does,
 with the resistance unchanged.
 
-The LEF and the three timing models of the release are also kept in the
+Timing models
+~~~~~~~~~~~~~
+
+OpenROAD's ``write_timing_model`` takes no account of ``set_timing_derate``,
+and it writes each clock-to-output arc from the longest path alone, so the
+same table serves setup and hold. ``make views-writer-derate`` shows both on a
+block of a few cells (``tests/views``): the models written with and without
+the derate are the same file, and read in the chip's constraints they give the
+flat block's slack without the derate on inputs and the longest path's delay
+for output hold. On release 1.1's layout the writer's slow model was more
+optimistic than the flat block by 0.108 ns in ``core_clk`` input hold,
+0.104 ns in input setup, 0.060 ns in output hold and, for the reset ports'
+bound, by the 1.969 ns of ``core_clk`` insertion delay (run r23).
+
+Each corner therefore has two models, which ``scripts/views_models.sh`` makes
+from the writer's one. The late model (``bbf_CORNER.lib``) times setup and
+the early model (``bbf_CORNER_min.lib``) times hold. Both are timed in a
+wrapper of the block's ports with the block's own function-mode constraints,
+and the worst slack of every port, clock, edge and analysis (987 in all) is
+compared with the flat block's. Each arc is then moved by its difference:
+
+* setup, hold and reset arcs by the difference itself, in both models,
+  because the chip's derate does not touch a check,
+* clock-to-output arcs by the difference over the derate (1.05 late, 0.95
+  early), because the chip derates them as it derates its own cells,
+* the early model's clock-to-output arcs down to the shortest path.
+
+One round brings every port within 0.01 ps. A chip reads the pair with
+``read_liberty -max`` and ``read_liberty -min`` and must apply the sign-off's
+derate, 0.95 early and 1.05 late on cell and net delays and none on checks, to
+the block as to its own cells. The check arcs already hold the block's
+internal derate. A chip that times without a derate sees the block's
+clock-to-output 5% short at the late corner and 5% long at the early one, and
+must then add that margin itself (up to 0.22 ns on the slow corner's late
+outputs, for ``est_detuning[17]``).
+
+The correction is a constant for each arc, taken at the load of the port
+budgets (10 fF on every output), so at another load the slope of each table is
+the writer's. The reset ports' recovery arcs are fitted to their bound of
+7.5 ns from the port, which ignores clock latency, so they hold no insertion
+delay. A chip that times ``core_rst_n`` or ``fabric_rst_n`` against the clock
+at the block's pin sees them pessimistic by that delay (1.97 ns for
+``core_clk`` and 0.48 ns for ``fabric_clk`` at the slow corner). Their removal
+arcs are the writer's, because the block sets no hold requirement on them.
+
+The LEF and the six timing models of the release are also kept in the
 repository under ``views/``. The sign-off compares each with the one that
 ``make views`` builds from the released layout and fails on any difference.
+The LEF, GDS, netlist and SPEF of both releases are the same as in release
+1.2 (run r22), and only the timing models changed in release 1.2.1.
 
 Release 1.2 is release 1.1 with the outer loop's axis holds (ENABLE bits 3:2
 and 11:10), built as a functional ECO on release 1.1's routed layout.
@@ -55,38 +105,59 @@ keeps its LEF and timing models under the same rule. The ECO's sign-off holds
 the ports, pin shapes and order, the outline, the TopMetal1 straps and the
 clock tree of release 1.1 unchanged, so the LEF of release 1.2 differs only
 where the antenna area of a pin's net changed, and a chip can take either
-release in the same place. ``make views-check`` reads release 1.1's views
-only.
+release in the same place.
 
-``make views-check`` reads the views as the chip would. For each corner it
-times the flat block (the final netlist with its SPEF) and then the abstract
-with its timing model alone, both with the same port budgets, and compares the
-worst slack of each group of boundary paths. On the released layout (run r16)
-they differ by at most 0.108 ns, at the slow corner on ``core_clk`` input hold,
-and the model is the more optimistic side in every group. The models carry no
-on-chip variation derate, and 5% of the slow ``core_clk`` insertion delay
-(0.107 ns) accounts for the largest difference. The reset ports' maximum
-delays are not represented in the models and are not compared.
+Views check
+~~~~~~~~~~~
 
-.. table:: Boundary slack in ns, flat block / views, run r16
+``make views-check`` reads both releases' views as the chip would. For each
+corner it times the flat block (the final netlist with its SPEF) and then the
+abstract with its two timing models alone, both with the same port budgets,
+and compares the worst slack of each group of boundary paths. It fails a group
+in which the models are more than 5 ps more optimistic than the flat block, or
+more pessimistic by over 2% of the period. In run r23 every group of both
+releases agreed within 0.5 ps at every corner, so the tables give one figure
+for both sides.
 
-   ============================= ================= ================= =================
-   Group                         slow              typ               fast
-   ============================= ================= ================= =================
-   ``core_clk`` input setup      2.562 / 2.667     3.082 / 3.150     3.375 / 3.421
-   ``core_clk`` input hold       -1.700 / -1.592   -1.130 / -1.060   -0.822 / -0.772
-   ``core_clk`` output setup     -1.439 / -1.435   0.418 / 0.421     1.440 / 1.443
-   ``core_clk`` output hold      2.362 / 2.422     1.486 / 1.533     1.001 / 1.039
-   ``fabric_clk`` input setup    8.946 / 9.044     9.523 / 9.584     9.827 / 9.869
-   ``fabric_clk`` input hold     -0.128 / -0.094   -0.116 / -0.094   -0.104 / -0.089
-   ``fabric_clk`` output setup   8.931 / 8.931     9.510 / 9.510     9.823 / 9.824
-   ``fabric_clk`` output hold    0.862 / 0.886     0.525 / 0.542     0.339 / 0.351
-   ============================= ================= ================= =================
+.. table:: Boundary slack in ns, release 1.1, flat block and views alike, run r23
+
+   =========================== ======== ======== ========
+   Group                       slow     typ      fast
+   =========================== ======== ======== ========
+   ``core_clk`` input setup    2.562    3.082    3.375
+   ``core_clk`` input hold     -1.700   -1.130   -0.822
+   ``core_clk`` reset bound    6.997    7.182    7.279
+   ``core_clk`` output setup   -1.439   0.418    1.440
+   ``core_clk`` output hold    2.362    1.486    1.001
+   ``fabric_clk`` input setup  8.946    9.523    9.827
+   ``fabric_clk`` input hold   -0.128   -0.116   -0.104
+   ``fabric_clk`` reset bound  6.887    7.136    7.271
+   ``fabric_clk`` output setup 8.931    9.510    9.823
+   ``fabric_clk`` output hold  0.862    0.525    0.339
+   =========================== ======== ======== ========
+
+.. table:: Boundary slack in ns, release 1.2, flat block and views alike, run r23
+
+   =========================== ======== ======== ========
+   Group                       slow     typ      fast
+   =========================== ======== ======== ========
+   ``core_clk`` input setup    2.504    3.053    3.359
+   ``core_clk`` input hold     -1.705   -1.133   -0.824
+   ``core_clk`` reset bound    6.998    7.182    7.279
+   ``core_clk`` output setup   -1.396   0.451    1.459
+   ``core_clk`` output hold    2.373    1.491    1.003
+   ``fabric_clk`` input setup  8.946    9.523    9.827
+   ``fabric_clk`` input hold   -0.128   -0.116   -0.104
+   ``fabric_clk`` reset bound  6.887    7.136    7.271
+   ``fabric_clk`` output setup 8.884    9.489    9.815
+   ``fabric_clk`` output hold  0.862    0.525    0.339
+   =========================== ======== ======== ========
 
 In this comparison the port budgets count from the clock edge at the block's
 pin, without the insertion delay that the budgets below add, so the negative
 figures show that delay and not a miss. The sign-off, which counts the budgets
-from the mean register arrival, meets every port at every corner.
+from the mean register arrival, meets every port at every corner. The maximum
+delay groups are the reset ports' bound of 7.5 ns.
 
 Outline, pins and layers
 ------------------------
