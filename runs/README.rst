@@ -37,6 +37,7 @@ r19   release 1.1      3       +0.469    0.00      +0.047       0        0      
 r20   IR, chip feeds   3       --        --        not measured --       --        --    not measured --
 r21   ECO trials       3       +0.029    0.00      +0.041       0        0         64%   2,020,314    not measured
 r22   release 1.2      3       +0.063    0.00      +0.047       0        0         64%   2,020,314    not measured
+r23   release 1.2.1    3       +0.063    0.00      +0.047       0        0         64%   2,020,314    not measured
 ===== ================ ======= ========= ========= ============ ======== ========= ===== ============ ================
 
 Utilization counts cells and macros over the core. r02's figures come from
@@ -67,3 +68,6 @@ Their cell count is not given, because the ECO replaces cones of the
 synthesized netlist with the patched netlist's, buffers included; the frozen
 check's counts of added, removed and resized cells are in r22's record.
 
+r23 rebuilt r22's two layouts from an empty build folder on a new machine and
+signed off release 1.2.1, which changes only the bench and the timing models.
+Its row gives release 1.2's figures, and release 1.1's equal r19's.

@@ -11,55 +11,72 @@ asynchronous clock. The block is hardened flat on IHP SG13G2 as the level
 
 ![Routed layout, signal metals (run r16; r18 rebuilt the same layout)](runs/r16_routed.png)
 
-## Release 1.2
+## Release 1.2.1
 
-Release 1.2 adds the outer loop's axis holds to release 1.1: ENABLE bits 2
-and 3 hold the amplitude or the phase axis (integrator and setpoint), so that
-commissioning can set up each axis alone, and bits 11:10 read their active
-copies (interface specification, Setpoint link). It is built as a functional
-ECO on release 1.1's routed database. The RTL, model, bench and fault changes
-are two patches, `eco/axishold/rtl.patch` and `eco/axishold/verification.patch`
-(model, bench, cases, unit benches and fault patches), that `make` applies to a copy of
-the tree in `build/axishold/tree`, so `rtl/`, `tb/`, `constraints/` and
-`flow/` stay release 1.1's. The patched RTL is synthesized with the flow's
-settings, and the cones of the 112 registers that it changes or adds (1,722
-cells) are copied into the routed block with every other cell locked
-(`scripts/cone_transplant.py`, `scripts/functional_eco.tcl`). The repair round
-of every build then runs twice on the ECO's extraction, again with unresized
-cells locked (`scripts/functional_eco_repair.tcl`). The ECO has its own
-sign-off configuration, `signoff/bbf_axishold.toml`, with the same locked
-limits, a `[frozen]` table and bounds on the cells and nets that it changes.
+Release 1.2.1 is the current release. It has the design and the layouts of
+release 1.2 and changes three things:
 
-Release 1.2 is **signed off**: in run r22, one clean clone with an empty build
-folder and an empty HOME built release 1.1 and then the ECO, and `make signoff
-SIGNOFF_RUN_ARGS=--release` at commit 4099ad2 gave SIGNOFF PASS for both
-(`signoff` 1.6d): `signoff/bbf.toml` with 31 checks passed and
-`signoff/bbf_axishold.toml` with 32, `frozen` among them. The project's own
-checks (scan shift through every chain, chain trace, four-state reset, SRAM
-clock, floorplan) passed on both databases. `lock` has nothing to compare in a
-clone without the locked folder beside it; `signoff lock` in the working tree
-gives LOCK PASS. `signoff/pending` is empty. `.ci/run` (`make ci`) passed in a
-clean clone with an empty HOME in 12 minutes at commit 5c5d840; later
-commits change only documents.
+- The top-level bench and its cases. Nine survivors of the mutant draws with
+  seeds 2 and 3 are now caught (case `extremes`, late first words in
+  `test=framing`, reset release and `test_mode` checks, `hrdata` hold, lane
+  aliases, odd monitor words), and the patched bench places six hold writes in
+  each of the cycle before a trigger, the trigger's own cycle and the cycle
+  after (review finding AH2, verification document).
+- The timing models. `write_timing_model` ignores the sign-off's 5% derate
+  and writes clock-to-output from the longest path, so each corner now has a
+  late model (`bbf_CORNER.lib`, read with `-max`) and an early one
+  (`bbf_CORNER_min.lib`, `-min`), fitted port by port to the flat block with
+  the derate (`scripts/views_models.sh`). `make views-check` reads both
+  releases and finds every boundary group within 0.5 ps of the flat block;
+  the writer's models were up to 0.108 ns optimistic, and 1.969 ns on the
+  reset ports' bound (integration notes, Views).
+- The specification gives the estimates at a trigger that abandons a running
+  pass by edge: one loaded at edge 0 counts for the previous bunch, and none
+  is loaded at edges 1 and 2 (specification, Stall). The earlier text spoke
+  of the trigger cycle and the one after it, and the bench met the case only
+  with its new framing stimulus.
 
-| Target | Limit | Release 1.2 | Release 1.1 | Run | State |
+The ECO's patch is now two files, `eco/axishold/rtl.patch`, which alone
+enters the layout's stage keys, and `eco/axishold/verification.patch` (model,
+bench, cases, unit benches, fault patches), so a bench change rebuilds no
+layout. `make` applies both to a copy of the tree in `build/axishold/tree`.
+
+Release 1.2.1 is **signed off** in run r23. On a new machine, where run r22's
+build folder no longer existed, a clean clone with an empty build folder and
+an empty HOME rebuilt both layouts (80 minutes at eight threads). The views
+that they gave with r22's views script were the same byte for byte as r22's
+committed LEF and models of both releases; r22 recorded no GDS checksum, so
+r23's are given in its record. `make signoff SIGNOFF_RUN_ARGS=--release` at
+commit a3c3c49 found every layout and view stage up to date and gave SIGNOFF
+PASS for both configurations (`signoff` 1.6d): `signoff/bbf.toml` with 31
+checks passed and `signoff/bbf_axishold.toml` with 32, `frozen` among them.
+The project's own checks (scan shift through every chain, chain trace,
+four-state reset, SRAM clock, floorplan) passed on both databases. `lock` has
+nothing to compare in a clone without the locked folder beside it; `signoff
+lock` in the working tree gives LOCK PASS. `signoff/pending` is empty.
+CI_LINE
+
+| Target | Limit | Release 1.2.1 (1.2 layout) | Release 1.1 | Run | State |
 |---|---|---|---|---|---|
-| `core_clk` setup, slow corner | 7.5 ns | +0.063 ns slack | +0.469 ns slack | r22 | met |
-| hold, every corner and mode | 0 ns | +0.047 ns (fast corner) | +0.047 ns | r22 | met |
-| outer-loop latency | 17 cycles | 14 cycles | 14 cycles | r22, `test=workload` | met |
-| observer pass | 332 cycles | 245 cycles | 245 cycles | r22, `test=workload` | met |
-| die area (locked at RTL freeze) | 2,020,315 um2 | 2,020,314 um2 | 2,020,314 um2 | r22 | met |
-| static IR drop per rail, fed at the chip grid's crossings | 3% | 0.112% VSS, 0.080% VDD | the same | r22 | met |
-| slew, capacitance, fanout | Liberty, SDC | no pin over | no pin over | r22 | met |
-| antenna | kit rules | no net over | no net over | r22 | met |
-| netlist against RTL (`equiv`, `rtl`) | equal | pass (patched RTL) | pass | r22 | met |
-| DRC and LVS | clean | clean | clean | r22 | met |
-| mutants, coverage | 85%, 90% | 30 of 30, 99.83% lines, 99.26% branches | 30 of 30, 99.83%, 99.25% | r22 | met |
-| hold-logic faults caught by the bench | all | 12 of 12 | -- | r22 | met |
-| frozen: ports, pins, outline, supply straps, clock tree, placement | unchanged | unchanged but the listed cells | -- | r22 | met |
-| cells added, removed, resized; nets rerouted | 2,160, 2,160, 86; 6,900 | 1,894, 1,388, 9; 4,676 | -- | r22 | met |
-| own checks | pass | pass | pass | r22 | met |
-| power, workload | none | 41.13 mW | 41.09 mW | r22 | figure |
+| `core_clk` setup, slow corner | 7.5 ns | +0.063 ns slack | +0.469 ns slack | r23 | met |
+| hold, every corner and mode | 0 ns | +0.047 ns (fast corner) | +0.047 ns | r23 | met |
+| outer-loop latency | 17 cycles | 14 cycles | 14 cycles | r23, `test=workload` | met |
+| observer pass | 332 cycles | 245 cycles | 245 cycles | r23, `test=workload` | met |
+| die area (locked at RTL freeze) | 2,020,315 um2 | 2,020,314 um2 | 2,020,314 um2 | r23 | met |
+| static IR drop per rail, fed at the chip grid's crossings | 3% | 0.112% VSS, 0.080% VDD | the same | r23 | met |
+| slew, capacitance, fanout | Liberty, SDC | no pin over | no pin over | r23 | met |
+| antenna | kit rules | no net over | no net over | r23 | met |
+| netlist against RTL (`equiv`, `rtl`) | equal | pass (patched RTL) | pass | r23 | met |
+| DRC and LVS | clean | clean | clean | r23 | met |
+| mutants, default draw | 85%, 70% control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | r23 | met |
+| mutants, draws with seeds 2 and 3 | 85%, 70% control | 28 and 27 of 30; 19 and 20 of 20 | 28 and 28 of 30; 19 and 20 of 20 | r23 | met |
+| coverage | 90% | 99.83% lines, 99.51% branches | 99.83%, 99.50% | r23 | met |
+| hold-logic faults caught by the bench | all | 12 of 12 | -- | r23 | met |
+| frozen: ports, pins, outline, supply straps, clock tree, placement | unchanged | unchanged but the listed cells | -- | r23 | met |
+| cells added, removed, resized; nets rerouted | 2,160, 2,160, 86; 6,900 | 1,894, 1,388, 9; 4,676 | -- | r23 | met |
+| timing models against the flat block, every group and corner | 5 ps more optimistic | within 0.5 ps | within 0.5 ps | r23, `make views-check` | met |
+| own checks | pass | pass | pass | r23 | met |
+| power, workload | none | 41.13 mW | 41.09 mW | r23 | figure |
 
 The frozen check compares the ECO's final database with release 1.1's. The
 ports, pin shapes and order, outline, TopMetal1 straps and vias, clock tree
@@ -67,6 +84,20 @@ and placement are unchanged except for the ECO's own list: the 1,388 cells of
 the old cones that it removed, its four added registers on existing clock
 leaves, and three cells that its repairs resized and moved (run record r22,
 with a picture of the added cells, `runs/r22_added_cells.png`).
+
+Release 1.2 adds the outer loop's axis holds to release 1.1: ENABLE bits 2
+and 3 hold the amplitude or the phase axis (integrator and setpoint), so that
+commissioning can set up each axis alone, and bits 11:10 read their active
+copies (interface specification, Setpoint link). It is built as a functional
+ECO on release 1.1's routed database. The patched RTL is synthesized with the
+flow's settings, and the cones of the 112 registers that it changes or adds
+(1,722 cells) are copied into the routed block with every other cell locked
+(`scripts/cone_transplant.py`, `scripts/functional_eco.tcl`). The repair round
+of every build then runs twice on the ECO's extraction, again with unresized
+cells locked (`scripts/functional_eco_repair.tcl`). The ECO has its own
+sign-off configuration, `signoff/bbf_axishold.toml`, with the same locked
+limits, a `[frozen]` table and bounds on the cells and nets that it changes.
+Release 1.2 was signed off in run r22 at commit 4099ad2.
 
 Release 1.1 stays buildable: `make signoff` builds it first (variant `eco`,
 views in `build/views/eco/`, committed in `views/`) and signs it off with
@@ -89,23 +120,31 @@ Known weaknesses that no check fails on:
 - The frozen check's exceptions are the ECO's own lists of the cells that it
   removed, added to the clock tree or moved, included from the build
   (`build/axishold_frozen.toml`), so the check holds every other cell.
-- The top-level bench cannot put a hold write exactly in a trigger's cycle;
-  the control unit bench checks that rule (review finding AH2). Another mutant
-  draw (`--seed 2`) caught 24 of 30 on the patched bench, below the bar of 26,
-  with survivors outside the hold logic (the front end's adder, the reciprocal,
-  the schedule, a reset synchronizer, a lane RAM and a MAC constant).
+- Six mutants of the draws with seeds 2 and 3 survive, each with its reason
+  in the verification document: four change no output (a schedule decode at a
+  step that loads nothing, a read that no output uses, a flush copy without
+  reset that is reloaded at every edge, a MAC's last flag whose extra result
+  is never used), one was proved equivalent in another draw, and one is bit 10
+  of the bunch counter, which needs 1,024 passes.
+- The hold-write check of the patched bench infers where a write lands from
+  the staged-write rule, assuming that every compute-side write crosses in the
+  same number of core edges at a given clock phase.
+- The timing models are fitted with a constant for each arc at the port
+  budgets' 10 fF load, so at another load each table's slope is the writer's.
+  The reset ports' recovery arcs are fitted to their bound, which ignores
+  clock latency, so a chip that times them against the clock sees them
+  pessimistic by the insertion delay (1.97 ns for `core_clk` at the slow
+  corner). The fitted models were read by OpenSTA only.
 - `flow/scripts/bbf_rc.tcl`, `clock_fanout.tcl`, `final_corners.tcl`,
   `layer_rc.tcl` and `synth_canonicalize.tcl` still open with a summary of
   their steps: `flow/` is frozen for release 1.1, so only `scripts/` and the
   test scripts were restyled.
 - From release 1.1: the base flow leaves 32 ps of fast-corner hold, one buffer
   over the fanout limit through antenna diodes, and two nets just over 300 fF
-  to the repair round (run records r16 and r18); the timing models carry no
-  derate, so they read up to 0.108 ns more slack at the boundary than the flat
-  block (integration notes, Views); the abstract LEF gives no partial metal
-  area, and the layout has no density fill (integration notes, Outline, pins
-  and layers); the scan shift simulation does not simulate capture or the
-  SRAMs. `make views-check` reads release 1.1's views only.
+  to the repair round (run records r16 and r18); the abstract LEF gives no
+  partial metal area, and the layout has no density fill (integration notes,
+  Outline, pins and layers); the scan shift simulation does not simulate
+  capture or the SRAMs.
 
 ## Release 1.1
 
@@ -137,12 +176,13 @@ the ECO (patched tree, synthesis of the patch, transplant, two repair rounds,
 GDS and views) with its own `signoff run` and own checks for release 1.2.
 `make views` and `make axishold-views` build each release's views alone (GDS,
 abstract LEF, Liberty and SPEF for each corner, netlist, SDC of each mode),
-and `make views-check` reads release 1.1's as the chip would. Each stage saves
+and `make views-check` reads both releases' as the chip would. Each stage saves
 its database under `build/flow/` (the ECO's under
 `build/axishold/tree/build/flow/`) and reruns only when the content of its
 inputs changes. Every stage runs at eight threads (`NUM_CORES` in the
 Makefile), so that a run repeats exactly. From a clean checkout release 1.1
-took 44 minutes and the ECO 29 minutes on a 15-core machine (run r22), and
+took 44 minutes and the ECO 29 minutes on a 15-core machine (run r22; both
+together 80 minutes in run r23), and
 `make signoff SIGNOFF_RUN_ARGS=--release` gives the release run.
 
 Tools the project needs: `signoff` (the project's sign-off command; only
@@ -158,4 +198,4 @@ patch, and the IHP SG13G2 kit in `$PDK_ROOT`.
 - doc/verification.rst: model, testbench, coverage, mutants, own checks
 - doc/design_review.rst: review findings and what covers each
 - runs/: the run table and records
-- eco/axishold/: the patch of release 1.2 and the registers that it changes
+- eco/axishold/: the patches of release 1.2 and the registers that it changes
