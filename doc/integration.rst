@@ -94,8 +94,10 @@ arcs are the writer's, because the block sets no hold requirement on them.
 The LEF and the six timing models of the release are also kept in the
 repository under ``views/``. The sign-off compares each with the one that
 ``make views`` builds from the released layout and fails on any difference.
-The LEF, GDS, netlist and SPEF of both releases are the same as in release
-1.2 (run r22), and only the timing models changed in release 1.2.1.
+In release 1.2.1 only the timing models changed. The other views come from
+release 1.2's layouts, which run r23 rebuilt from an empty build folder: the
+LEF and the writer's models that it gave were the same byte for byte as run
+r22's, and its GDS checksums are in its record.
 
 Release 1.2 is release 1.1 with the outer loop's axis holds (ENABLE bits 3:2
 and 11:10), built as a functional ECO on release 1.1's routed layout.

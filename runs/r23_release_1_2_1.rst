@@ -96,7 +96,9 @@ and 2.7 s (release 1.2) of simulation.
    PASS  gatesim      24 of 24 items passed                                          both
    PASS  faults       18 of 18 items passed                                          release 1.2
    PASS  record       20 of 20 items passed                                          both
+   hold write against trigger: 6 landed in the cycle before, 6 in the trigger's cycle, 6 in the cycle after
 
+The last line is from ``test=integrator`` of release 1.2's bench run.
 The project's own checks (four-state reset, scan shift through every chain,
 chain trace, SRAM clock and floorplan) passed on both databases. ``lock`` had
 nothing to compare in the clone.
