@@ -54,7 +54,8 @@ The project's own checks (scan shift through every chain, chain trace,
 four-state reset, SRAM clock, floorplan) passed on both databases. `lock` has
 nothing to compare in a clone without the locked folder beside it; `signoff
 lock` in the working tree gives LOCK PASS. `signoff/pending` is empty.
-CI_LINE
+`.ci/run` (`make ci`) passed in a clean clone with an empty HOME in 11
+minutes at commit 59e348d; later commits change only documents.
 
 | Target | Limit | Release 1.2.1 (1.2 layout) | Release 1.1 | Run | State |
 |---|---|---|---|---|---|
