@@ -107,8 +107,12 @@ xcheck:
 function:
 	signoff run signoff/bbf.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/bbf.function
 
-# the pull-request gate: function checks, then the flow through placement with its own checks
-ci: model unit xcheck function axishold-function place early check-floorplan
+# The pull-request gate: function checks of both RTL versions, then release 2.0's flow
+# through placement with the early sign-off and the floorplan check. Releases 1.1 and
+# 1.2 are frozen layouts whose flow settings release 2.0 shares, and placing release
+# 1.1 beside it would take CI past its 20 minutes; make place early check-floorplan
+# still places it.
+ci: model unit xcheck function axishold-function compact-place compact-early compact-check-floorplan
 
 # repair round on the routed flow result, a scripted stage: the flow's own extraction at
 # the sign-off's corners, repair and reroute of the touched nets (scripts/eco.tcl), then
@@ -145,10 +149,11 @@ $(ECO_STAMPS)/gds-$(ECO_KEY): $(ECO_STAMPS)/eco-$(ECO_KEY)
 	touch $@
 
 # sign-off of release 1.1: synthesis to GDS, the repair round, signoff's own run on its
-# result, then the project's own checks; and the same for the functional ECO below.
+# result, then the project's own checks; and the same for the functional ECO and the
+# compact derivative below.
 # Every check runs even when an earlier one fails, and the target fails if any did.
 SIGNOFF_RUN_ARGS ?=
-signoff: eco-gds views axishold-gds axishold-views
+signoff: eco-gds views axishold-gds axishold-views compact-eco-gds compact-views
 	status=0; \
 	signoff run signoff/bbf.toml -D variant=$(ECO_VARIANT) $(SIGNOFF_RUN_ARGS) --out $(SIGNOFF_OUT)/bbf.$(ECO_VARIANT) || status=1; \
 	bash tests/xcheck/run.sh || status=1; \
@@ -160,6 +165,7 @@ signoff: eco-gds views axishold-gds axishold-views
 		BBF_SIZING_REPORT=$(WORK)/reports/ihp-sg13g2/bbf/$(VARIANT)/floorplan_size.rpt \
 		openroad -no_init -exit -threads $(NUM_CORES) scripts/check_floorplan.tcl || status=1; \
 	$(MAKE) --no-print-directory axishold-signoff || status=1; \
+	$(MAKE) --no-print-directory compact-signoff || status=1; \
 	exit $$status
 
 # hand-off views of the signed-off database: GDS, abstract LEF, Liberty and SPEF for
@@ -188,9 +194,9 @@ $(ECO_STAMPS)/views-$(VIEWS_KEY): $(ECO_STAMPS)/gds-$(ECO_KEY)
 views-writer-derate:
 	bash tests/views/writer_derate.sh build/views/writer_derate
 
-# both releases' views, each against its own flat block
+# every release's views, each against its own flat block
 views-check:
-	for release in $(VIEWS),$(ECO_RESULTS) $(AXH_VIEWS),$(AXH_RESULTS); do \
+	for release in $(VIEWS),$(ECO_RESULTS) $(AXH_VIEWS),$(AXH_RESULTS) $(CMP_VIEWS),$(CMP_ECO_RESULTS); do \
 		views=$${release%,*}; results=$${release#*,}; \
 		for corner in slow typ fast; do \
 			for side in flat view; do \
@@ -199,7 +205,7 @@ views-check:
 			done; \
 		done; \
 	done
-	for views in $(VIEWS) $(AXH_VIEWS); do \
+	for views in $(VIEWS) $(AXH_VIEWS) $(CMP_VIEWS); do \
 		echo "== $$views"; cat $$views/check/compare_slow.txt $$views/check/compare_typ.txt $$views/check/compare_fast.txt; \
 	done | tee build/views/boundary.txt
 
@@ -350,5 +356,141 @@ axishold-signoff: axishold-tree
 	BBF_ODB=$(AXH_IN_TREE_RESULTS)/6_final.odb openroad -no_init -exit -threads $(NUM_CORES) scripts/sram_clock.tcl || status=1; \
 	BBF_ODB=$(AXH_IN_TREE_RESULTS)/6_final.odb BBF_CONFIG=flow/config.mk \
 		BBF_SIZING_REPORT=$(AXH_IN_TREE_REPORTS)/floorplan_size.rpt \
+		openroad -no_init -exit -threads $(NUM_CORES) scripts/check_floorplan.tcl || status=1; \
+	exit $$status
+
+# Release 2.0, the compact derivative: release 1.2's RTL (the patched copy in
+# build/axishold/tree) synthesized anew with the flow's settings and implemented from
+# floorplan to GDS in a smaller outline (flow/compact). Its flow variant is compact_base
+# and the repair round's variant compact, both in the copy's build folder, so that its
+# sign-off and own checks run from the copy's root as release 1.2's do.
+CMP = compact
+CMP_BASE = compact_base
+CMP_CONFIG = flow/compact/config.mk
+CMP_RESULTS = $(AXH_WORK)/results/ihp-sg13g2/bbf/$(CMP_BASE)
+CMP_REPORTS = $(AXH_WORK)/reports/ihp-sg13g2/bbf/$(CMP_BASE)
+CMP_ECO_RESULTS = $(AXH_WORK)/results/ihp-sg13g2/bbf/$(CMP)
+CMP_ECO_REPORTS = $(AXH_WORK)/reports/ihp-sg13g2/bbf/$(CMP)
+CMP_ECO_LOGS = $(AXH_WORK)/logs/ihp-sg13g2/bbf/$(CMP)
+CMP_STAMPS = build/$(CMP)/stamps
+CMP_VIEWS = $(AXH_TREE)/build/views/$(CMP)
+CMP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CMP_CONFIG) \
+	WORK_HOME=$(AXH_WORK) NUM_CORES=$(NUM_CORES) VERILOG_FILES="$(AXH_VERILOG)"
+CMP_SYNTH_KEY := $(shell echo $(AXH_SYNTH_KEY) $(call hash,$(CMP_CONFIG)) | sha256sum | cut -c1-16)
+CMP_FLOW_KEY := $(shell echo $(CMP_SYNTH_KEY) $(call hash,$(wildcard flow/scripts/*.tcl) $(wildcard flow/compact/*.tcl)) | sha256sum | cut -c1-16)
+CMP_ECO_KEY := $(shell echo $(CMP_FLOW_KEY) $(call hash,scripts/eco.tcl) | sha256sum | cut -c1-16)
+CMP_VIEWS_KEY := $(shell echo $(CMP_ECO_KEY) $(call hash,$(VIEWS_SCRIPTS)) | sha256sum | cut -c1-16)
+CMP_CHECK_FLOORPLAN = BBF_CONFIG=$(CMP_CONFIG) BBF_SIZING_REPORT=$(CMP_REPORTS)/floorplan_size.rpt \
+	openroad -no_init -exit -threads $(NUM_CORES) scripts/check_floorplan.tcl
+
+.PHONY: compact-synth compact-floorplan compact-place compact-early compact-check-floorplan compact-cts \
+	compact-route compact-gds compact compact-eco-gds compact-views compact-signoff compact-picture
+
+compact-synth: $(CMP_STAMPS)/synth-$(CMP_SYNTH_KEY)
+compact-floorplan: $(CMP_STAMPS)/floorplan-$(CMP_FLOW_KEY)
+compact-place: $(CMP_STAMPS)/place-$(CMP_FLOW_KEY)
+compact-cts: $(CMP_STAMPS)/cts-$(CMP_FLOW_KEY)
+compact-route: $(CMP_STAMPS)/route-$(CMP_FLOW_KEY)
+compact-gds: $(CMP_STAMPS)/gds-$(CMP_FLOW_KEY)
+compact: $(CMP_STAMPS)/eco-$(CMP_ECO_KEY)
+compact-eco-gds: $(CMP_STAMPS)/ecogds-$(CMP_ECO_KEY)
+compact-views: $(CMP_STAMPS)/views-$(CMP_VIEWS_KEY)
+
+$(CMP_STAMPS)/synth-$(CMP_SYNTH_KEY): | axishold-tree
+	rm -f $(CMP_STAMPS)/synth-*
+	$(CMP_ORFS) FLOW_VARIANT=$(CMP_BASE) clean_synth
+	$(CMP_ORFS) FLOW_VARIANT=$(CMP_BASE) do-yosys-canonicalize do-yosys do-1_synth
+	mkdir -p $(CMP_STAMPS)
+	touch $@
+
+# each stage starts from the database that the one before it saved
+$(CMP_STAMPS)/floorplan-$(CMP_FLOW_KEY): $(CMP_STAMPS)/synth-$(CMP_SYNTH_KEY)
+	rm -f $(CMP_STAMPS)/floorplan-*
+	$(CMP_ORFS) FLOW_VARIANT=$(CMP_BASE) clean_floorplan
+	$(CMP_ORFS) FLOW_VARIANT=$(CMP_BASE) do-floorplan
+	touch $@
+
+$(CMP_STAMPS)/place-$(CMP_FLOW_KEY): $(CMP_STAMPS)/floorplan-$(CMP_FLOW_KEY)
+	rm -f $(CMP_STAMPS)/place-*
+	$(CMP_ORFS) FLOW_VARIANT=$(CMP_BASE) clean_place
+	$(CMP_ORFS) FLOW_VARIANT=$(CMP_BASE) do-place
+	touch $@
+
+$(CMP_STAMPS)/cts-$(CMP_FLOW_KEY): $(CMP_STAMPS)/place-$(CMP_FLOW_KEY)
+	rm -f $(CMP_STAMPS)/cts-*
+	$(CMP_ORFS) FLOW_VARIANT=$(CMP_BASE) clean_cts
+	$(CMP_ORFS) FLOW_VARIANT=$(CMP_BASE) do-cts
+	touch $@
+
+$(CMP_STAMPS)/route-$(CMP_FLOW_KEY): $(CMP_STAMPS)/cts-$(CMP_FLOW_KEY)
+	rm -f $(CMP_STAMPS)/route-*
+	$(CMP_ORFS) FLOW_VARIANT=$(CMP_BASE) clean_route
+	$(CMP_ORFS) FLOW_VARIANT=$(CMP_BASE) do-route
+	touch $@
+
+$(CMP_STAMPS)/gds-$(CMP_FLOW_KEY): $(CMP_STAMPS)/route-$(CMP_FLOW_KEY)
+	rm -f $(CMP_STAMPS)/gds-*
+	$(CMP_ORFS) FLOW_VARIANT=$(CMP_BASE) clean_finish
+	$(CMP_ORFS) FLOW_VARIANT=$(CMP_BASE) do-finish
+	touch $@
+
+# the repair round on the routed derivative, as for release 1.1
+$(CMP_STAMPS)/eco-$(CMP_ECO_KEY): $(CMP_STAMPS)/gds-$(CMP_FLOW_KEY)
+	rm -rf $(CMP_STAMPS)/eco-* $(CMP_STAMPS)/ecogds-* $(CMP_ECO_RESULTS) $(CMP_ECO_REPORTS) $(CMP_ECO_LOGS)
+	mkdir -p $(CMP_ECO_RESULTS) $(CMP_ECO_REPORTS) $(CMP_ECO_LOGS)
+	cp $(CMP_RESULTS)/1_2_yosys.v $(CMP_RESULTS)/6_1_fill.sdc $(CMP_ECO_RESULTS)/
+	cp $(CMP_REPORTS)/floorplan_size.rpt $(CMP_REPORTS)/scan_chains.txt $(CMP_ECO_REPORTS)/
+	MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
+		BBF_ECO_IN=$(CMP_RESULTS)/6_1_fill.odb BBF_ECO_SPEF=$(CMP_RESULTS)/6_final.spef \
+		BBF_ECO_OUT=$(CMP_ECO_RESULTS)/6_1_fill.odb BBF_ECO_REPORTS=$(CMP_ECO_REPORTS) \
+		openroad -no_init -exit -threads $(NUM_CORES) scripts/eco.tcl \
+		2>&1 | tee $(CMP_ECO_LOGS)/6_0_eco.log; \
+		test $${PIPESTATUS[0]} -eq 0
+	touch $@
+
+$(CMP_STAMPS)/ecogds-$(CMP_ECO_KEY): $(CMP_STAMPS)/eco-$(CMP_ECO_KEY)
+	rm -f $(CMP_STAMPS)/ecogds-*
+	$(CMP_ORFS) FLOW_VARIANT=$(CMP) do-6_report do-gds
+	touch $@
+
+# the derivative's flow to global placement with the early sign-off and the floorplan check
+compact-early: compact-place
+	cd $(AXH_TREE) && signoff run signoff/bbf_$(CMP).toml --early build/flow/results/ihp-sg13g2/bbf/$(CMP_BASE)/3_place.odb \
+		--out build/signoff/bbf_$(CMP).early
+
+compact-check-floorplan: compact-place
+	BBF_ODB=$(CMP_RESULTS)/3_place.odb $(CMP_CHECK_FLOORPLAN)
+
+compact-views: $(CMP_STAMPS)/views-$(CMP_VIEWS_KEY)
+
+$(CMP_STAMPS)/views-$(CMP_VIEWS_KEY): $(CMP_STAMPS)/ecogds-$(CMP_ECO_KEY)
+	rm -rf $(CMP_STAMPS)/views-* $(CMP_VIEWS)
+	mkdir -p $(CMP_VIEWS)
+	for corner in slow typ fast; do \
+		BBF_CORNER=$$corner BBF_VIEWS_DIR=$(CMP_VIEWS) BBF_ODB=$(CMP_ECO_RESULTS)/6_final.odb BBF_SPEF=$(CMP_ECO_RESULTS)/6_final.spef \
+			openroad -no_init -exit -threads $(NUM_CORES) scripts/views.tcl || exit 1; \
+		bash scripts/views_models.sh $$corner $(CMP_VIEWS) $(CMP_ECO_RESULTS)/6_final.odb $(CMP_ECO_RESULTS)/6_final.spef $(NUM_CORES) || exit 1; \
+	done
+	cp $(CMP_ECO_RESULTS)/6_final.gds $(CMP_VIEWS)/bbf.gds
+	touch $@
+
+# layout picture of the derivative
+compact-picture: $(CMP_STAMPS)/ecogds-$(CMP_ECO_KEY)
+	mkdir -p build/$(CMP)
+	klayout -zz -rd layout=$(CMP_ECO_RESULTS)/6_final.def -rd out=build/$(CMP)/routed.png -rd width=900 -r scripts/layout_picture.py
+
+# sign-off of the derivative and the project's own checks on its database, from the copy's root
+CMP_IN_TREE_RESULTS = build/flow/results/ihp-sg13g2/bbf/$(CMP)
+CMP_IN_TREE_REPORTS = build/flow/reports/ihp-sg13g2/bbf/$(CMP)
+compact-signoff: axishold-tree
+	cd $(AXH_TREE) && status=0; \
+	signoff run signoff/bbf_$(CMP).toml $(SIGNOFF_RUN_ARGS) --out build/signoff/bbf_$(CMP) || status=1; \
+	bash tests/xcheck/run.sh || status=1; \
+	bash tests/scan/run.sh $(CMP_IN_TREE_RESULTS)/6_final.odb $(CMP_IN_TREE_REPORTS)/scan_chains.txt || status=1; \
+	BBF_ODB=$(CMP_IN_TREE_RESULTS)/6_final.odb BBF_CHAINS=$(CMP_IN_TREE_REPORTS)/scan_chains.txt \
+		openroad -no_init -exit -threads $(NUM_CORES) flow/scripts/scan_check.tcl || status=1; \
+	BBF_ODB=$(CMP_IN_TREE_RESULTS)/6_final.odb openroad -no_init -exit -threads $(NUM_CORES) scripts/sram_clock.tcl || status=1; \
+	BBF_ODB=$(CMP_IN_TREE_RESULTS)/6_final.odb BBF_CONFIG=$(CMP_CONFIG) \
+		BBF_SIZING_REPORT=$(CMP_IN_TREE_REPORTS)/floorplan_size.rpt \
 		openroad -no_init -exit -threads $(NUM_CORES) scripts/check_floorplan.tcl || status=1; \
 	exit $$status

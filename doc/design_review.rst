@@ -210,3 +210,44 @@ RV7   A bench change would rebuild release 1.2's low      The patch is split int
       layout, because the whole patch was one             alone enters the layout's stage keys, and        of r22 rebuilt equal)
       stage key                                           ``verification.patch``.
 ===== ========================================== ======== ================================================ ============================
+
+Review of release 2.0's floorplan
+---------------------------------
+
+Cases worked through the specification's Release 2.0 floorplan and its scripts
+before the first placement, with figures from the kit's LEF and Liberty files.
+Nothing was run on the design for them. Outline, macro places, pin stretches,
+the grid's straps and drop, the SRAM read paths, the port budgets, the
+``fe_ready`` path and the accumulator loop were also worked and passed.
+
+===== ========================================== ======== ================================================ ============================
+Item  Failing case                               Severity Fix                                              Covered by
+===== ========================================== ======== ================================================ ============================
+CR1   The strip between the south lanes is a     medium   A partial blockage holds the strip to 50% in     global route of the
+      dead end: 250 to 350 nets of about 700              global placement, and global routing judges      derivative, run r24
+      cells cross its 163 um mouth (407                   its mouth before detailed routing.
+      tracks, 60 to 86%)
+CR2   One delay cell per SRAM input is two to    medium   The budget is three cells per input and the tie  hold at every corner in the
+      three times short of the kit's hold times,          cells are counted. Partial blockages hold the    derivative's sign-off, run
+      and the pins' tie cells were not counted            first four rows beyond each lane's used pins     r24; floorplan check of
+      (about 19,300 um2 in all)                           to 50% in global placement.                      placed and routed fill
+CR3   The routing-use factor was the wrong way   low      Corrected to 0.92 x 1.24 = 1.14 (62% and 63%),   global route, run r24
+      round (1.27), and the history mouth                 and the mouth to about 110 nets (30%).
+      counted the 152 macro nets that stay in
+      the channel
+CR4   The sequencer's hop to the lanes was a     low      Given as 800 to 870 um routed, 0.5 to 0.7 ns,    setup at the slow corner,
+      straight-line 550 um, and the centroid              and the centroid as west of the strip.           run r24
+      lies west of the strip, not above it
+CR5   Tie cells and hold buffers were placed in  low      The text puts them in the rows beyond the halo.  text only
+      the halo, which keeps cells out
+CR6   The history macros' short ``VDD!`` pins    low      The straps over them were read on the            power grid and IR drop in
+      end 38.8 um from the pin edge, so the               floorplan: two VDD straps over each history      the derivative's sign-off,
+      20 um strap pitch does not guarantee two            macro's pins, two or three over each lane's.     run r24
+      VDD straps over them
+CR7   The history macros' halos cut two rows of  low      The channel widens from 110 um until the halos   floorplan, run r24
+      the channel (23 whole rows)                         end on row edges: 114.5 um, 25 whole rows.
+CR8   The north pin stretch ends two halos from  low      Text corrected.                                  text only
+      the corner, not one, and the clock trunk
+      was given as the core width (1,570 um)
+      rather than the path (about 2,100 um)
+===== ========================================== ======== ================================================ ============================

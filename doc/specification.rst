@@ -690,3 +690,306 @@ global routing had about 600 um, and its slew reached 4.41 ns against a limit
 of 2.507 ns. Antenna diodes are placed against ratios 20% under the limits for
 the same reason, and setup and hold are repaired with 0.05 ns to spare
 (``SETUP_SLACK_MARGIN``, ``HOLD_SLACK_MARGIN``).
+
+Release 2.0 floorplan
+---------------------
+
+Release 2.0 is a derivative of release 1.2 in a smaller outline. It has release
+1.2's RTL, function, pin sides, clocks, modes and limits, and a die of at most
+1,717,267 um2, 15% under release 1.2's 2,020,314 um2. Its netlist is a new
+synthesis of release 1.2's RTL with the flow's settings, and its layout is
+made from the floorplan to the GDS for the outline below
+(``flow/compact/config.mk``, the flow variants ``compact_base`` and, after
+the repair round, ``compact``). Synthesis, the parasitics and repair margins,
+scan, the clock tree, the power grid and routing take release 1.1's settings,
+which the sections above give. The outline, the macro places, the pins and the
+placement density are derived here.
+
+Outline
+~~~~~~~
+
+The die is the largest 3:2 rectangle within the die area goal whose core,
+inside release 1.1's margins, is whole rows high and whole tracks wide
+(``flow/compact/floorplan_size.tcl``). The rows are counted down from the
+height that the goal allows at the ratio, and the tracks down from 1.5 times
+the die height that follows, so the die cannot exceed the goal. Release 1.2's
+synthesized netlist then fills the core as follows:
+
+.. code-block:: none
+
+   standard cells      40,826 without synthesis buffers and ties (5,778 flip-flops)
+   their area          605,394.5 um2
+   scan twins          83,868.8 um2 more
+   SRAM macros         387,776.9 um2
+   die area goal       1,717,267 um2
+   die height at goal  sqrt(1,717,267 / 1.5) = 1069.97 um
+   core height         floor((1069.97 - 2 x 18.90) / 3.78) = 273 rows = 1031.94 um
+   die height          1031.94 + 37.80 = 1069.74 um
+   core width          floor((1.5 x 1069.74 - 2 x 17.76) / 0.48) = 3,268 tracks = 1568.64 um
+   die width           1568.64 + 35.52 = 1604.16 um
+   die area            1604.16 x 1069.74 = 1,716,034 um2, 1,233 um2 under the goal
+   starting fill       (605,394.5 + 83,868.8 + 387,776.9) / 1,618,742 = 66.54%
+
+============ ===============================================
+Result       Value
+============ ===============================================
+die          1604.16 x 1069.74 um (ratio 1.4996)
+core         1568.64 x 1031.94 um at (17.76, 18.90)
+core area    1,618,742 um2, 66.54% filled at sizing
+============ ===============================================
+
+``BBF_CORE_UTILIZATION`` is 66 in this configuration. It sizes nothing here
+and is only the figure that the floorplan check holds the starting fill to
+(66 within 2 points). The core edges are 17.76 and 1586.40 um in x and 18.90
+and 1050.84 um in y, and the core's middle is at y = 534.87 um.
+
+Where the logic goes
+~~~~~~~~~~~~~~~~~~~~
+
+The places follow the data flow. The front end takes its inputs at the west
+edge. The three lanes work from their RAMs with the shared sequencer and
+reciprocal between them. The outer loop runs from the west inputs to the
+setpoint registers at the east edge. The estimates go to the history RAMs and
+out of the estimate link at the east edge, and the AHB-Lite slave is at the
+north edge. The areas below come from Yosys's generic mapping of the RTL
+units, so they are shares, not the placed area:
+
+* A lane's MAC is about 22,000 um2, of which the Booth compressor tree is
+  15,300. The operand register takes the SRAM read data from the output
+  register beside the macro's pins, and the accumulator feedback (3:2
+  compressor and 48-bit prefix adder) closes inside the MAC in one cycle.
+  Each lane's MAC cone therefore sits in front of the used 453 um of its own
+  macro's pin edge, within about 250 um of the read port, and its feedback
+  loop stays inside that cluster.
+* The reciprocal (about 28,000 um2) and the sequencer (about 8,000 um2) serve
+  all three lanes. They sit near the centroid of the three lanes' used pin
+  midpoints, about (699, 409) um, just west of the strip between the south
+  lanes. From there the sequencer's control word and the registered trigger
+  and stall reach each lane's own delay registers. The longest of these hops
+  runs about 800 to 870 um of routed wire, to lane 2's address and control
+  pins, one register to the next. With one repeater that costs 0.5 to 0.7 ns
+  at the slow corner against a 7.5 ns period.
+* The front end (about 55,000 um2) sits at the west edge between the two west
+  lanes, beside its inputs.
+* The outer loop (two MACs, about 44,000 um2) lies across the lower middle of
+  the die, from the west inputs to the setpoint pins. Those pins are on the
+  east edge between the south-east lane and the lower history macro.
+* The configuration registers (the largest unit, about 5,000 cells) and the
+  AHB-Lite slave take the north-east part of the core. Their region is 856
+  um wide and 332 um high, east of lane 2 and above the upper history macro.
+* The estimate logic sits in the channel between the history macros, and the
+  estimate pins are on the east edge at the channel's mouth.
+
+Macros
+~~~~~~
+
+``flow/compact/macro_place.tcl`` finds the macros by master and places them
+exactly, as in release 1.1:
+
+==================== ============ ================== ======
+Memory               Place        Lower-left (um)    Orient
+==================== ============ ================== ======
+lane 0               south-west   (17.76, 18.90)     R180
+lane 1               south-east   (883.57, 18.90)    MX
+lane 2               north-west   (17.76, 913.87)    MY
+beam-loading history east, lower  (1169.76, 358.84)  MX
+detuning history     east, upper  (1169.76, 592.12)  R0
+==================== ============ ================== ======
+
+.. code-block:: none
+
+   lane 1 x            1586.40 - 702.83 = 883.57 um          (flush with the east core edge)
+   strip between lanes 883.57 - 720.59 = 162.98 um, 142.98 um between halos
+   lane 2 y            1050.84 - 136.97 = 913.87 um
+   history x           1586.40 - 416.64 = 1169.76 um
+   channel halo edges  534.87 - 110 / 2 + 10 = 489.87 um, down to the row edge 487.62 um
+                       534.87 + 110 / 2 - 10 = 579.87 um, up to the row edge 582.12 um
+   lower history y     487.62 - 10 - 118.78 = 358.84 um      (BBF_HISTORY_CHANNEL 110)
+   upper history y     582.12 + 10 = 592.12 um
+   channel             592.12 - 477.62 = 114.50 um, 25 whole rows between the halos
+
+The orientations are release 1.1's and for the same reasons. The south lanes
+face north and lane 2 faces south. Lanes 0 and 2 are mirrored so that the used
+pins of every lane lie toward the middle. No macro is turned by 90 degrees, so
+the Metal4 supply pins stay vertical under the Metal5 straps. Every macro has
+a halo of 10 um (``BBF_MACRO_HALO``), which keeps cells out and leaves 23
+Metal3 tracks for the pin escapes. The tie cells and hold buffers of the pins
+go into the rows beyond it. The history channel is widened from its nominal
+110 um until the outer edges of the halos lie on row edges, so that no row in
+it is cut by a halo.
+
+Two places differ from release 1.1, and each has a reason in the data flow:
+
+* Lane 1 sits flush with the south-east corner rather than 20 um east of
+  lane 0. In release 1.1 the south-east corner east of lane 1 held no cells in
+  the placed layout (run r16): nothing in the design pulls logic toward the
+  far end of a lane's unused pins. Here the 163 um between the south lanes
+  lies beside the used pin ends of both lanes instead, and it is left open to
+  placement without a soft blockage. It is 143 um wide between the halos and
+  137 um deep. Every wire of its cells leaves through its 163 um mouth, so
+  global placement holds it to half density (about 9,800 um2 of cells, see
+  Routing demand).
+* The estimate pins sit on the east edge at the mouth of the history channel,
+  not above the upper history macro. The estimate registers drive them
+  straight west to east along the channel, where in release 1.1 those wires
+  went round the upper macro. The channel is 114.5 um rather than 90 um (see
+  Routing demand).
+
+Pins
+~~~~
+
+``flow/compact/pin_place.tcl`` finds the stretches from the placed macros.
+Each stretch keeps one halo (10 um) from a macro and from the die corners,
+and the north stretch two halos from the north-east corner, as in release
+1.1.
+
+============================ ====================== ================================
+Edge                         Stretch (um)           Ports
+============================ ====================== ================================
+west, between lanes 0 and 2  y = 165.87 to 903.87   ``core_clk``, ``core_rst_n``,
+                                                    ``bm_*``, ``fe_valid``,
+                                                    ``fe_data``, ``scan_en``,
+                                                    ``test_mode``, ``scan_in`` (86)
+east, lane 1 to the lower    y = 165.87 to 348.84   ``fe_ready``, ``sp_*``,
+history                                             ``scan_out`` (46)
+east, history channel        y = 487.62 to 582.12   ``est_*`` (41)
+north, east of lane 2        x = 730.59 to 1584.16  ``fabric_clk``,
+                                                    ``fabric_rst_n`` and the
+                                                    AHB-Lite port (92)
+============================ ====================== ================================
+
+The west pins no longer take the whole edge. A pin beside a west lane would
+have to route round the macro through the die margin, so the stretch ends one
+halo from each west lane (8.6 um a pin). The east stretches give 4.0 um and
+2.3 um a pin and the north stretch 9.3 um.
+
+Routing demand
+~~~~~~~~~~~~~~
+
+Signals use Metal2 to Metal5. Metal2 and Metal4 run vertically on a 0.48 um
+pitch and Metal3 and Metal5 horizontally on 0.42 um. Global routing keeps
+0.35, 0.5, 0.85 and 0.85 of their tracks (the adjustments of 0.65, 0.5, 0.15
+and 0.15 in ``fastroute.tcl``). A vertical cut is therefore crossed by
+1/0.42 x (0.5 + 0.85) = 3.21 horizontal tracks per um, and a horizontal cut
+by 1/0.48 x (0.35 + 0.85) = 2.50 vertical tracks per um. The SRAMs block
+Metal1 to Metal4 over their whole area, so only Metal5 crosses a macro, east
+to west. Release 1.1 used 54% and 55% of Metal2's and Metal3's kept tracks
+and 13% and 15% of Metal4's and Metal5's, without overflow (release 1.1's layout as
+rebuilt in run r23).
+
+* History channel: the two macros' used signals are 8 address bits, 32
+  write data bits (18 value bits and 14 bunch bits), 32 read data bits and
+  4 controls each, 152 nets. They end on the history unit and the estimate
+  registers inside the channel. The nets that cross its west mouth are the 41
+  estimate sources from the lanes, the configuration side's address, read
+  data and handshake (about 45), the bunch number (14) and the clocks, resets
+  and scan, about 110 in all. The 114.5 um mouth has 368 tracks, 30% used, and
+  along the channel about 150 nets use 43% of its tracks. The channel was 90
+  um in release 1.1, where it overflowed at 60 um (run r06). The wider channel
+  keeps that margin at the higher density and gives 25 rows, 39,400 um2
+  between the halos, for the history unit (about 7,500 um2), the estimate
+  registers and the pins' hold buffers and tie cells (about 5,800 um2).
+* Strip between the south lanes: 407 tracks cross its 163 um mouth, and
+  every wire of the strip's cells goes through it. At the full placement
+  density it would hold about 700 cells with 180 to 340 external nets (Rent's
+  rule, p = 0.6 to 0.7), most of them registers and hold buffers of the
+  lanes' pin ends whose nets cross the mouth twice, 250 to 350 wires, 60 to
+  86% of the tracks. A partial blockage holds the strip to 50% in global
+  placement (``BBF_PIN_EDGE_DENSITY``), about 480 cells. Global routing
+  judges the mouth before detailed routing starts.
+* Lane pin edges: 453 um of used pins at a 0.51 um pitch each, about 66
+  signal nets and 180 tie cells, against 1,132 kept vertical tracks across
+  the halo (22%).
+* The lower east stretch carries the 46 setpoint, ready and scan-out wires
+  over 183 um of edge (587 tracks). The estimate stretch carries 41 wires over
+  94.5 um (303 tracks).
+* Over the whole core the wire length is expected to shrink by about 8%, the
+  square root of the 15% smaller die, while the routable area outside the
+  macros shrinks from 1,526,852 to 1,230,965 um2. Each layer's use then rises
+  by about 0.92 x 1.24 = 1.14 over release 1.1's, to about 62% and 63% on
+  Metal2 and Metal3.
+
+Placement density
+~~~~~~~~~~~~~~~~~
+
+The macros and their halos take 432,712 um2 of the core, which leaves
+1,186,030 um2 for standard cells. The netlist after scan replacement, with
+tap and tie cells, is 722,307 um2, 60.9% of that room. Release 1.1's repair in
+placement added 5.4% of area (720,765 to 759,972 um2, release 1.1's layout as
+rebuilt in run r23), which brings it to about 64%. The
+placement density is set to 0.68 (``PLACE_DENSITY``). That is 4 points above
+the placed fill, so the placer spreads the cells over nearly all the free area
+and does not pack clusters to a density that leaves no room for the clock
+tree's buffers and hold repair. Release 1.1 set 0.62 against its 49% and left
+the south-east corner empty.
+
+Partial blockages hold two kinds of place to half density in global placement
+(``flow/compact/macro_place.tcl``): the strip between the south lanes (above),
+and the first four rows (15.12 um, ``BBF_PIN_EDGE_DEPTH``) beyond the halo of
+each lane's used pins, which the script finds as the pins on nets to logic.
+Those rows must keep room for the pins' tie cells and hold buffers (see Clock
+tree and hold at the higher density). The detailed placer and the repair steps
+do not read the blockages.
+
+After placement, release 1.1 grew by the clock tree, the repair rounds and
+hold buffers to 64% of its core. The same absolute growth, 117,000 um2, brings
+this core to about 71% of the free area and 76% of the core with the macros.
+The floorplan check holds the placed cells and macros to at most 78% of the
+core, 2 points over that estimate, as release 1.1's check held 66% over its
+64%.
+
+Power grid and drop
+~~~~~~~~~~~~~~~~~~~
+
+The grid is release 1.1's (``pdn.tcl``): 21 VDD and 21 VSS TopMetal1 straps,
+2.2 um wide at a 75.6 um pitch, and Metal5 straps over the SRAMs. The chip's
+TopMetal2 straps, one VDD and one VSS every 100 um from y = 80 and 30 um, cross
+them at 210 VDD and 231 VSS feed points
+(``signoff/bbf_compact_power_sources.toml``, written by
+``scripts/power_sources.tcl``). With release 1.1's workload current on the
+smaller core:
+
+.. code-block:: none
+
+   workload current    41.1 mW / 1.2 V = 34.3 mA                         (release 1.1, run r16)
+   current density     34.3 mA / 1,618,742 um2 = 21.2 nA/um2 (1.18 times release 1.1's)
+   rail between straps 75.6 um x 7.56 um x 21.2 nA/um2 = 12.1 uA
+                       rail 23.2 ohm, drop 12.1 uA x 23.2 ohm / 8 = 0.04 mV
+   via stack           18 ohm, drop 12.1 uA x 18 ohm = 0.22 mV
+   strap               34.3 mA / 21 straps = 1.63 mA, 0.158 mA per 100 um between feed points
+                       0.021 ohm/sq x 100 um / 2.2 um = 0.95 ohm, drop 0.158 mA x 0.95 / 8 = 0.02 mV
+   estimate            0.28 mV, 0.02% of 1.2 V
+
+Release 1.1 measured a worst drop of 0.112% on VSS with its feed points (run
+r20). Scaled by the current density, release 2.0 should read about 0.13%,
+against the 3% limit.
+
+The short ``VDD!`` pins of a history macro end 38.8 um from its pin edge, not
+47 um as on a lane macro, so the 20 um pitch of the Metal5 straps does not by
+itself put two VDD straps over them. At the places above it does: the
+floorplan has VDD straps at y = 453.84 and 473.84 um over the lower macro's
+pins (438.80 to 477.62 um) and at 607.12 and 627.12 um over the upper one's
+(592.12 to 630.95 um). Each lane macro has two or three.
+
+Clock tree and hold at the higher density
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree settings are release 1.1's. From the west clock pin to the farthest
+leaves in the north-east the tree runs about 2,100 um of Manhattan path, where
+release 1.1's ran about 2,300 um, so the insertion delay should fall a
+little. The leaf buffers (871 ``sg13g2_buf_16`` in release 1.1, 39,500 um2)
+are part of the growth counted under Placement density.
+
+The hold buffers of the SRAM inputs must find room among denser cells. The
+kit's hold times at the address and data inputs are 0.34 to 0.40 ns at the
+fast corner and 0.85 to 1.03 ns at the slow one. With the 0.3 ns of hold
+uncertainty at the SRAM clock pins, the 0.05 ns margin and the pins' clock
+arriving up to 0.1 ns after their registers, an input needs 0.7 to 1.25 ns
+more than a scan flip-flop gives, about three ``sg13g2_dlygate4sd3_1`` cells.
+The about 240 timed SRAM inputs then take about 730 delay cells (11,900 um2),
+and the tied pins about 1,020 tie cells (7,400 um2). In front of a lane's used
+pins that is about 7,900 um2, about seven rows of its 453 um at the placement
+density, and in the history channel about 5,800 um2. The partial blockages of
+the first four rows beyond each lane's used pins keep that room during global
+placement. The extra 8,000 um2 over release 1.1's growth brings the routed
+fill to about 76.3% of the core.

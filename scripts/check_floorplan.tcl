@@ -16,15 +16,23 @@ proc um {value} {
   return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
-# flow settings
-set settings {}
-set config [open $::env(BBF_CONFIG)]
-while {[gets $config line] >= 0} {
-  if {[regexp {^\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
-    dict set settings $name $value
+# flow settings: a configuration's includes are read first, then its own lines, so that a
+# later setting overrides an earlier one and 'unexport' drops it
+proc read_settings {path settings} {
+  set config [open $path]
+  while {[gets $config line] >= 0} {
+    if {[regexp {^\s*include\s+(\S+)\s*$} $line -> included]} {
+      set settings [read_settings $included $settings]
+    } elseif {[regexp {^\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
+      dict set settings $name $value
+    } elseif {[regexp {^\s*unexport\s+(\w+)\s*$} $line -> name]} {
+      dict unset settings $name
+    }
   }
+  close $config
+  return $settings
 }
-close $config
+set settings [read_settings $::env(BBF_CONFIG) {}]
 foreach name {BBF_LANES BBF_CORE_UTILIZATION BBF_ASPECT_RATIO MIN_ROUTING_LAYER MAX_ROUTING_LAYER IO_PLACER_H IO_PLACER_V} {
   if {![dict exists $settings $name]} {
     puts "  MISS  $name is not set in $::env(BBF_CONFIG)"
@@ -42,8 +50,14 @@ set die_height [um [$die dy]]
 set die_middle_x [um [expr {([$die xMin] + [$die xMax]) / 2}]]
 set die_middle_y [um [expr {([$die yMin] + [$die yMax]) / 2}]]
 
+# Targets: release 1.1's unless its configuration names the derivative's outline
+# (BBF_DIE_AREA_MAX), whose targets the specification gives in Release 2.0 floorplan.
+set compact [dict exists $settings BBF_DIE_AREA_MAX]
+set target_utilization [expr {$compact ? 66 : 56}]
+set target_placed [expr {$compact ? 78.0 : 66.0}]
+
 puts "settings"
-result [expr {[dict get $settings BBF_CORE_UTILIZATION] == 56}] "starting utilization [dict get $settings BBF_CORE_UTILIZATION]% (56%)"
+result [expr {[dict get $settings BBF_CORE_UTILIZATION] == $target_utilization}] "starting utilization [dict get $settings BBF_CORE_UTILIZATION]% ($target_utilization%)"
 result [expr {[dict get $settings BBF_ASPECT_RATIO] == 1.5}] "die aspect setting [dict get $settings BBF_ASPECT_RATIO] (3:2)"
 result [expr {[dict get $settings MIN_ROUTING_LAYER] eq "Metal2" && [dict get $settings MAX_ROUTING_LAYER] eq "Metal5"}] \
   "signal layers [dict get $settings MIN_ROUTING_LAYER] to [dict get $settings MAX_ROUTING_LAYER] (Metal2 to Metal5 above the Metal1 pins)"
@@ -104,10 +118,15 @@ if {[file exists $sizing_report]} {
 if {$starting eq ""} {
   result 0 "starting utilization not read from $sizing_report"
 } else {
-  result [expr {abs($starting - 56.0) <= 2.0}] [format "synthesized cells and macros %.2f%% of the core at sizing (56 within 2)" $starting]
+  result [expr {abs($starting - $target_utilization) <= 2.0}] [format "synthesized cells and macros %.2f%% of the core at sizing (%d within 2)" $starting $target_utilization]
 }
 puts [format "  note  cells without flow buffers plus macros %.1f%% of the core in this layout" $sized]
-result [expr {$placed <= 66.0}] [format "all placed cells plus macros %.1f%% of the core (at most 66)" $placed]
+result [expr {$placed <= $target_placed}] [format "all placed cells plus macros %.1f%% of the core (at most %.0f)" $placed $target_placed]
+if {$compact} {
+  set die_area [expr {$die_width * $die_height}]
+  set goal [dict get $settings BBF_DIE_AREA_MAX]
+  result [expr {$die_area <= $goal}] [format "die area %.1f um2 (at most %s)" $die_area $goal]
+}
 
 # macros: inside the core, legal, mirrored but never rotated, pins facing the logic
 puts "macros"
@@ -141,6 +160,11 @@ foreach inst $macros {
     result [expr {$flush >= 0 && [um $flush] <= 1.0}] [format "%s flush with the %s core edge (%.2f um)" $name [expr {$south ? "south" : "north"}] [um $flush]]
     set used_east [expr {$orientation in {MY R180}}]
     result [expr {$used_east == ($centre_x < $die_middle_x)}] "$name used pins toward the middle ([expr {$used_east ? "east" : "west"}] end)"
+    if {$compact} {
+      set west [expr {$centre_x < $die_middle_x}]
+      set side_flush [expr {$west ? [$box xMin] - [$core xMin] : [$core xMax] - [$box xMax]}]
+      result [expr {$side_flush >= 0 && [um $side_flush] <= 1.0}] [format "%s flush with the %s core edge (%.2f um)" $name [expr {$west ? "west" : "east"}] [um $side_flush]]
+    }
   } else {
     set south [expr {$centre_y < $die_middle_y}]
     result [expr {$faces_north == $south}] "$name pin edge faces the other history macro ([expr {$faces_north ? "north" : "south"}])"
@@ -190,8 +214,13 @@ foreach blockage [$block getBlockages] {
   }
   incr soft $between
 }
-set channels [expr {$lane_count / 2}]
-result [expr {$soft >= $channels}] "soft blockages in the channels between lane macros ($soft, at least $channels)"
+if {$compact} {
+  # the strip between the south lanes is placement room beside their used pins
+  result [expr {$soft == 0}] "soft blockages between lane macros: $soft (none: the strip between the south lanes is open)"
+} else {
+  set channels [expr {$lane_count / 2}]
+  result [expr {$soft >= $channels}] "soft blockages in the channels between lane macros ($soft, at least $channels)"
+}
 set intruders 0
 foreach inst $core_insts {
   set box [$inst getBBox]
