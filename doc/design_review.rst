@@ -223,26 +223,28 @@ the grid's straps and drop, the SRAM read paths, the port budgets, the
 ===== ========================================== ======== ================================================ ============================
 Item  Failing case                               Severity Fix                                              Covered by
 ===== ========================================== ======== ================================================ ============================
-CR1   The strip between the south lanes is a     medium   A partial blockage holds the strip to 50% in     global route of the
-      dead end: 250 to 350 nets of about 700              global placement, and global routing judges      derivative, run r24
-      cells cross its 163 um mouth (407                   its mouth before detailed routing.
-      tracks, 60 to 86%)
+CR1   The strip between the south lanes is a     medium   A partial blockage held the strip to 50% in run  global route, runs r24
+      dead end: 250 to 350 nets of about 700              r24. The strip stayed lightly used while the     and r25
+      cells cross its 163 um mouth (407                   region above it, where both south lanes' used
+      tracks, 60 to 86%)                                  pins met, made global routing go round. Run r25
+                                                          mirrors lane 1 so that its used pins lie 430 um
+                                                          from lane 0's, and the strip has no blockage.
 CR2   One delay cell per SRAM input is two to    medium   The budget is three cells per input and the tie  hold at every corner in the
       three times short of the kit's hold times,          cells are counted. Partial blockages hold the    derivative's sign-off, run
-      and the pins' tie cells were not counted            first four rows beyond each lane's used pins     r24; floorplan check of
+      and the pins' tie cells were not counted            first four rows beyond each lane's used pins     r25; floorplan check of
       (about 19,300 um2 in all)                           to 50% in global placement.                      placed and routed fill
 CR3   The routing-use factor was the wrong way   low      Corrected to 0.92 x 1.24 = 1.14 (62% and 63%),   global route, run r24
       round (1.27), and the history mouth                 and the mouth to about 110 nets (30%).
       counted the 152 macro nets that stay in
       the channel
 CR4   The sequencer's hop to the lanes was a     low      Given as 800 to 870 um routed, 0.5 to 0.7 ns,    setup at the slow corner,
-      straight-line 550 um, and the centroid              and the centroid as west of the strip.           run r24
+      straight-line 550 um, and the centroid              and the centroid's position corrected.           run r25
       lies west of the strip, not above it
 CR5   Tie cells and hold buffers were placed in  low      The text puts them in the rows beyond the halo.  text only
       the halo, which keeps cells out
 CR6   The history macros' short ``VDD!`` pins    low      The straps over them were read on the            power grid and IR drop in
       end 38.8 um from the pin edge, so the               floorplan: two VDD straps over each history      the derivative's sign-off,
-      20 um strap pitch does not guarantee two            macro's pins, two or three over each lane's.     run r24
+      20 um strap pitch does not guarantee two            macro's pins, two or three over each lane's.     run r25
       VDD straps over them
 CR7   The history macros' halos cut two rows of  low      The channel widens from 110 um until the halos   floorplan, run r24
       the channel (23 whole rows)                         end on row edges: 114.5 um, 25 whole rows.

@@ -763,20 +763,20 @@ units, so they are shares, not the placed area:
   loop stays inside that cluster.
 * The reciprocal (about 28,000 um2) and the sequencer (about 8,000 um2) serve
   all three lanes. They sit near the centroid of the three lanes' used pin
-  midpoints, about (699, 409) um, just west of the strip between the south
-  lanes. From there the sequencer's control word and the registered trigger
+  midpoints, about (782, 409) um, above the strip between the south lanes.
+  From there the sequencer's control word and the registered trigger
   and stall reach each lane's own delay registers. The longest of these hops
-  runs about 800 to 870 um of routed wire, to lane 2's address and control
-  pins, one register to the next. With one repeater that costs 0.5 to 0.7 ns
-  at the slow corner against a 7.5 ns period.
+  runs about 800 to 900 um of routed wire, to lane 2's and lane 1's address
+  and control pins, one register to the next. With one repeater that costs
+  0.5 to 0.7 ns at the slow corner against a 7.5 ns period.
 * The front end (about 55,000 um2) sits at the west edge between the two west
   lanes, beside its inputs.
-* The outer loop (two MACs, about 44,000 um2) lies across the lower middle of
-  the die, from the west inputs to the setpoint pins. Those pins are on the
-  east edge between the south-east lane and the lower history macro.
-* The configuration registers (the largest unit, about 5,000 cells) and the
-  AHB-Lite slave take the north-east part of the core. Their region is 856
-  um wide and 332 um high, east of lane 2 and above the upper history macro.
+* The outer loop (two MACs, about 44,000 um2) runs from the west inputs to
+  the setpoint pins on the east edge above the upper history macro.
+* The configuration registers (the largest unit, about 5,000 cells), which
+  hold the outer loop's gains and limits, and the AHB-Lite slave take the
+  north-east part of the core. Their region is 856 um wide and 330 um high,
+  east of lane 2 and above the upper history macro.
 * The estimate logic sits in the channel between the history macros, and the
   estimate pins are on the east edge at the channel's mouth.
 
@@ -790,7 +790,7 @@ exactly, as in release 1.1:
 Memory               Place        Lower-left (um)    Orient
 ==================== ============ ================== ======
 lane 0               south-west   (17.76, 18.90)     R180
-lane 1               south-east   (883.57, 18.90)    MX
+lane 1               south-east   (883.57, 18.90)    R180
 lane 2               north-west   (17.76, 913.87)    MY
 beam-loading history east, lower  (1169.76, 358.84)  MX
 detuning history     east, upper  (1169.76, 592.12)  R0
@@ -808,32 +808,39 @@ detuning history     east, upper  (1169.76, 592.12)  R0
    upper history y     582.12 + 10 = 592.12 um
    channel             592.12 - 477.62 = 114.50 um, 25 whole rows between the halos
 
-The orientations are release 1.1's and for the same reasons. The south lanes
-face north and lane 2 faces south. Lanes 0 and 2 are mirrored so that the used
-pins of every lane lie toward the middle. No macro is turned by 90 degrees, so
-the Metal4 supply pins stay vertical under the Metal5 straps. Every macro has
+The south lanes face north and lane 2 faces south. Each lane macro has its
+pins on one long edge, with the used data and control pins in 453 um of it,
+and every lane is mirrored so that this part lies at its east end: x = 274.6
+to 711.3 um for lanes 0 and 2, and 1140.7 to 1577.1 um for lane 1. No macro is
+turned by 90 degrees, so the Metal4 supply pins stay vertical under the Metal5
+straps. Every macro has
 a halo of 10 um (``BBF_MACRO_HALO``), which keeps cells out and leaves 23
 Metal3 tracks for the pin escapes. The tie cells and hold buffers of the pins
 go into the rows beyond it. The history channel is widened from its nominal
 110 um until the outer edges of the halos lie on row edges, so that no row in
 it is cut by a halo.
 
-Two places differ from release 1.1, and each has a reason in the data flow:
+Three places differ from release 1.1, and each has a reason in the data flow
+or in a run:
 
 * Lane 1 sits flush with the south-east corner rather than 20 um east of
   lane 0. In release 1.1 the south-east corner east of lane 1 held no cells in
   the placed layout (run r16): nothing in the design pulls logic toward the
-  far end of a lane's unused pins. Here the 163 um between the south lanes
-  lies beside the used pin ends of both lanes instead, and it is left open to
-  placement without a soft blockage. It is 143 um wide between the halos and
-  137 um deep. Every wire of its cells leaves through its 163 um mouth, so
-  global placement holds it to half density (about 9,800 um2 of cells, see
-  Routing demand).
+  far end of a lane's unused pins. Here the 163 um between the south lanes is
+  open to placement beside lane 0's used pin end.
+* Lane 1's used pins lie at its east end. In run r24 they faced lane 0's
+  across the strip, as in release 1.1, and both lanes' pin-end logic, register
+  files and MACs crowded the region above the strip, where the sequencer and
+  the reciprocal also sit. Global routing went round it (338 nets over three
+  times their length) and setup missed by 3.2 ns. With lane 1 mirrored the
+  two south lanes' used pins are 430 um apart.
 * The estimate pins sit on the east edge at the mouth of the history channel,
-  not above the upper history macro. The estimate registers drive them
-  straight west to east along the channel, where in release 1.1 those wires
-  went round the upper macro. The channel is 114.5 um rather than 90 um (see
-  Routing demand).
+  and the setpoint, ready and scan-out pins above the upper history macro. The
+  estimate registers drive their pins straight along the channel, where in
+  release 1.1 those wires went round the upper macro. The outer loop's output
+  registers sit beside the configuration registers that hold its gains and
+  limits, and lane 1's pin-end logic has the south-east to itself. The
+  channel is 114.5 um rather than 90 um (see Routing demand).
 
 Pins
 ~~~~
@@ -850,9 +857,9 @@ west, between lanes 0 and 2  y = 165.87 to 903.87   ``core_clk``, ``core_rst_n``
                                                     ``bm_*``, ``fe_valid``,
                                                     ``fe_data``, ``scan_en``,
                                                     ``test_mode``, ``scan_in`` (86)
-east, lane 1 to the lower    y = 165.87 to 348.84   ``fe_ready``, ``sp_*``,
-history                                             ``scan_out`` (46)
 east, history channel        y = 487.62 to 582.12   ``est_*`` (41)
+east, above the histories    y = 720.90 to 1059.74  ``fe_ready``, ``sp_*``,
+                                                    ``scan_out`` (46)
 north, east of lane 2        x = 730.59 to 1584.16  ``fabric_clk``,
                                                     ``fabric_rst_n`` and the
                                                     AHB-Lite port (92)
@@ -860,8 +867,9 @@ north, east of lane 2        x = 730.59 to 1584.16  ``fabric_clk``,
 
 The west pins no longer take the whole edge. A pin beside a west lane would
 have to route round the macro through the die margin, so the stretch ends one
-halo from each west lane (8.6 um a pin). The east stretches give 4.0 um and
-2.3 um a pin and the north stretch 9.3 um.
+halo from each west lane (8.6 um a pin). The east stretches give 2.3 um and
+7.4 um a pin and the north stretch 9.3 um. The east edge beside lane 1 and
+the lower history macro has no pins.
 
 Routing demand
 ~~~~~~~~~~~~~~
@@ -891,18 +899,17 @@ rebuilt in run r23).
   registers and the pins' hold buffers and tie cells (about 5,800 um2).
 * Strip between the south lanes: 407 tracks cross its 163 um mouth, and
   every wire of the strip's cells goes through it. At the full placement
-  density it would hold about 700 cells with 180 to 340 external nets (Rent's
-  rule, p = 0.6 to 0.7), most of them registers and hold buffers of the
-  lanes' pin ends whose nets cross the mouth twice, 250 to 350 wires, 60 to
-  86% of the tracks. A partial blockage holds the strip to 50% in global
-  placement (``BBF_PIN_EDGE_DENSITY``), about 480 cells. Global routing
-  judges the mouth before detailed routing starts.
+  density it holds about 700 cells with 180 to 340 external nets (Rent's
+  rule, p = 0.6 to 0.7), 45 to 85% of the tracks if each crossed once. In run
+  r24 a partial blockage held it to half density and the strip stayed lightly
+  used while the region above it overflowed, so the strip now has none and
+  global routing judges its mouth.
 * Lane pin edges: 453 um of used pins at a 0.51 um pitch each, about 66
   signal nets and 180 tie cells, against 1,132 kept vertical tracks across
   the halo (22%).
-* The lower east stretch carries the 46 setpoint, ready and scan-out wires
-  over 183 um of edge (587 tracks). The estimate stretch carries 41 wires over
-  94.5 um (303 tracks).
+* The upper east stretch carries the 46 setpoint, ready and scan-out wires
+  over 339 um of edge (1,088 tracks). The estimate stretch carries 41 wires
+  over 94.5 um (303 tracks).
 * Over the whole core the wire length is expected to shrink by about 8%, the
   square root of the 15% smaller die, while the routable area outside the
   macros shrinks from 1,526,852 to 1,230,965 um2. Each layer's use then rises
@@ -923,10 +930,10 @@ and does not pack clusters to a density that leaves no room for the clock
 tree's buffers and hold repair. Release 1.1 set 0.62 against its 49% and left
 the south-east corner empty.
 
-Partial blockages hold two kinds of place to half density in global placement
-(``flow/compact/macro_place.tcl``): the strip between the south lanes (above),
-and the first four rows (15.12 um, ``BBF_PIN_EDGE_DEPTH``) beyond the halo of
-each lane's used pins, which the script finds as the pins on nets to logic.
+Partial blockages hold the first four rows (15.12 um, ``BBF_PIN_EDGE_DEPTH``)
+beyond the halo of each lane's used pins to half density in global placement
+(``BBF_PIN_EDGE_DENSITY``, ``flow/compact/macro_place.tcl``). The script finds
+the used pins as those on nets to logic.
 Those rows must keep room for the pins' tie cells and hold buffers (see Clock
 tree and hold at the higher density). The detailed placer and the repair steps
 do not read the blockages.

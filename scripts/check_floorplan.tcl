@@ -159,7 +159,11 @@ foreach inst $macros {
     result [expr {$faces_north == $south}] "$name pin edge faces the middle ([expr {$faces_north ? "north" : "south"}])"
     result [expr {$flush >= 0 && [um $flush] <= 1.0}] [format "%s flush with the %s core edge (%.2f um)" $name [expr {$south ? "south" : "north"}] [um $flush]]
     set used_east [expr {$orientation in {MY R180}}]
-    result [expr {$used_east == ($centre_x < $die_middle_x)}] "$name used pins toward the middle ([expr {$used_east ? "east" : "west"}] end)"
+    if {$compact} {
+      result $used_east "$name used pins at the east end ([expr {$used_east ? "east" : "west"}] end)"
+    } else {
+      result [expr {$used_east == ($centre_x < $die_middle_x)}] "$name used pins toward the middle ([expr {$used_east ? "east" : "west"}] end)"
+    }
     if {$compact} {
       set west [expr {$centre_x < $die_middle_x}]
       set side_flush [expr {$west ? [$box xMin] - [$core xMin] : [$core xMax] - [$box xMax]}]

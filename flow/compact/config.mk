@@ -13,8 +13,7 @@ export PRE_FLOORPLAN_TCL = flow/compact/floorplan_size.tcl
 # macros and pins
 export BBF_MACRO_HALO = 10
 export BBF_HISTORY_CHANNEL = 110
-# half density in global placement over the strip between the south lanes and in the
-# first four rows beyond each lane's used pins
+# half density in global placement in the first four rows beyond each lane's used pins
 export BBF_PIN_EDGE_DENSITY = 50
 export BBF_PIN_EDGE_DEPTH = 15.12
 export MACRO_PLACEMENT_TCL = flow/compact/macro_place.tcl

@@ -1,11 +1,11 @@
 # Macro places of release 2.0 (specification, Release 2.0 floorplan, Macros).
 # Lanes 0 and 1 sit on the south edge, flush with the south-west and south-east core
 # corners and flipped to face north; lane 2 sits flush with the north-west corner
-# facing south. The west lanes are mirrored so that the used 453 um of every lane's pin
-# edge lies toward the middle of the die. The strip between lanes 0 and 1 is open to
-# placement: it lies beside the used pin ends of both. The history macros sit flush
-# with the east core edge about the core's middle, pins facing each other across the
-# estimate channel, which opens east onto the estimate pins.
+# facing south. Every lane is mirrored so that the used 453 um of its pin edge lies at
+# its east end: the two south lanes' pin-end logic then lies 430 um apart, where at the
+# facing ends it crowded one region (run r24). The history macros sit flush with the
+# east core edge about the core's middle, pins facing each other across the estimate
+# channel, which opens east onto the estimate pins.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -44,7 +44,7 @@ if {[llength $lanes] != 3 || [llength $histories] != 2} {
 lassign [macro_size [lindex $lanes 0 1]] lane_width lane_height
 set lane_places [list \
   [list $core_left $core_bottom R180] \
-  [list [expr {$core_right - $lane_width}] $core_bottom MX] \
+  [list [expr {$core_right - $lane_width}] $core_bottom R180] \
   [list $core_left [expr {$core_top - $lane_height}] MY]]
 foreach lane $lanes place $lane_places {
   lassign $place x y orientation
@@ -81,10 +81,9 @@ foreach entry [concat $lanes $histories] {
     [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
 }
 
-# Partial blockages: the strip between the south lanes and the first rows beyond each
-# lane's used pin edge are held to half density in global placement. All wires of the
-# strip leave through its mouth, and the rows at the pin edges must keep room for the
-# tie cells and the hold buffers of the SRAM inputs.
+# Partial blockages: the first rows beyond each lane's used pin edge are held to half
+# density in global placement, so that they keep room for the tie cells and the hold
+# buffers of the SRAM inputs.
 proc partial_blockage {x1 y1 x2 y2 density} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -95,11 +94,6 @@ proc partial_blockage {x1 y1 x2 y2 density} {
 }
 
 set um [expr {1.0 / $dbu}]
-set west_box [[lindex $lanes 0 1] getBBox]
-set east_box [[lindex $lanes 1 1] getBBox]
-partial_blockage [expr {[$west_box xMax] * $um + $halo_um}] $core_bottom \
-  [expr {[$east_box xMin] * $um - $halo_um}] [expr {[$west_box yMax] * $um}] $::env(BBF_PIN_EDGE_DENSITY)
-
 # used pins: those on a net to logic, not to a tie cell and not left open
 set depth $::env(BBF_PIN_EDGE_DEPTH)
 foreach lane $lanes {

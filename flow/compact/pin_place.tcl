@@ -11,7 +11,6 @@ set halo $::env(BBF_MACRO_HALO)
 
 set north_lane_east 0.0
 set north_lane_bottom $die_height
-set south_lane_top 0.0
 set south_west_lane_top 0.0
 set histories {}
 foreach inst [$block getInsts] {
@@ -23,9 +22,7 @@ foreach inst [$block getInsts] {
     if {$y_min > $die_middle} {
       set north_lane_east [expr {max($north_lane_east, [$box xMax] / double($dbu))}]
       set north_lane_bottom [expr {min($north_lane_bottom, $y_min)}]
-    } elseif {[$box xMax] / double($dbu) > $die_width / 2.0} {
-      set south_lane_top [expr {max($south_lane_top, $y_max)}]
-    } else {
+    } elseif {[$box xMax] / double($dbu) < $die_width / 2.0} {
       set south_west_lane_top [expr {max($south_west_lane_top, $y_max)}]
     }
   } elseif {$master eq "RM_IHPSG13_1P_256x32_c2_bm_bist"} {
@@ -33,8 +30,8 @@ foreach inst [$block getInsts] {
   }
 }
 set histories [lsort -real -index 0 $histories]
-if {[llength $histories] != 2 || $north_lane_east == 0.0 || $south_lane_top == 0.0 || $south_west_lane_top == 0.0} {
-  error "pin_place: macros not found (histories [llength $histories], north lane east $north_lane_east, south lane tops $south_west_lane_top and $south_lane_top)"
+if {[llength $histories] != 2 || $north_lane_east == 0.0 || $south_west_lane_top == 0.0} {
+  error "pin_place: macros not found (histories [llength $histories], north lane east $north_lane_east, south-west lane top $south_west_lane_top)"
 }
 lassign [lindex $histories 0] lower_bottom lower_top
 lassign [lindex $histories 1] upper_bottom upper_top
@@ -42,8 +39,10 @@ lassign [lindex $histories 1] upper_bottom upper_top
 # west, between the two west lanes: compute-side inputs, their clock and reset, scan control
 set_io_pin_constraint -region left:[format %.2f-%.2f [expr {$south_west_lane_top + $halo}] [expr {$north_lane_bottom - $halo}]] -pin_names {core_clk core_rst_n bm_trigger bm_arrival[*] bm_compress[*] fe_valid fe_data[*] scan_en test_mode scan_in[*]}
 
-# east, between the south-east lane and the lower history: setpoints, link ready, scan outputs
-set_io_pin_constraint -region right:[format %.2f-%.2f [expr {$south_lane_top + $halo}] [expr {$lower_bottom - $halo}]] \
+# east, above the upper history: setpoints, link ready, scan outputs
+# The outer loop's output registers then sit beside the configuration registers that
+# hold its gains and limits, and away from lane 1's pin-end logic in the south-east.
+set_io_pin_constraint -region right:[format %.2f-%.2f [expr {$upper_top + $halo}] [expr {$die_height - $halo}]] \
   -pin_names {fe_ready sp_valid sp_amplitude[*] sp_phase[*] scan_out[*]}
 
 # east, at the mouth of the channel between the history macros: estimates
