@@ -477,7 +477,7 @@ $(CMP_STAMPS)/views-$(CMP_VIEWS_KEY): $(CMP_STAMPS)/ecogds-$(CMP_ECO_KEY)
 # layout picture of the derivative
 compact-picture: $(CMP_STAMPS)/ecogds-$(CMP_ECO_KEY)
 	mkdir -p build/$(CMP)
-	klayout -zz -rd layout=$(CMP_ECO_RESULTS)/6_final.def -rd out=build/$(CMP)/routed.png -rd width=900 -r scripts/layout_picture.py
+	klayout -zz -rd layout=$(CMP_ECO_RESULTS)/6_final.def -rd routed=1 -rd out=build/$(CMP)/routed.png -rd width=900 -r scripts/layout_picture.py
 
 # sign-off of the derivative and the project's own checks on its database, from the copy's root
 CMP_IN_TREE_RESULTS = build/flow/results/ihp-sg13g2/bbf/$(CMP)

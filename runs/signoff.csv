@@ -35,3 +35,21 @@ bbf_axishold,setup_slack_ns,0.063159
 bbf_axishold,synth_cells,87525
 bbf_axishold,timed_endpoints,28074
 bbf_axishold,wire_length_um,2.44899e+06
+bbf_compact,bench_cycles,43518
+bbf_compact,bench_outer_latency_cycles,14
+bbf_compact,bench_pass_cycles,245
+bbf_compact,bench_workload_end_ns,309289
+bbf_compact,bench_workload_start_ns,59839
+bbf_compact,cell_area_um2,836593
+bbf_compact,core_area_um2,1.61874e+06
+bbf_compact,die_area_um2,1.71603e+06
+bbf_compact,excepted_endpoints,4550
+bbf_compact,exceptions,11
+bbf_compact,hold_slack_ns,0.053453
+bbf_compact,max_delays_ns,7.5
+bbf_compact,period_ns,7.5
+bbf_compact,power_mw,41.6673
+bbf_compact,setup_slack_ns,0.232398
+bbf_compact,synth_cells,87525
+bbf_compact,timed_endpoints,28076
+bbf_compact,wire_length_um,2.3643e+06
