@@ -399,3 +399,57 @@ functional ports from the AHB-Lite slave.
 
 Functional operation needs ``scan_en`` and ``test_mode`` low, because the
 lanes' clock gates are part of the stall freeze.
+
+Release 2.0
+-----------
+
+Release 2.0 is the compact derivative of release 1.2: the same RTL, function,
+ports, pin sides, clocks, modes and port timing in a smaller outline. It is
+built by ``make compact-eco-gds`` and its views by ``make compact-views``, into
+``build/axishold/tree/build/views/compact/``, and the LEF and the six timing
+models are committed in ``views/compact/``. Everything in the sections above
+holds for it except the figures below. The specification derives its outline,
+macro places and pin stretches (Release 2.0 floorplan).
+
+================================ =================================== ===================================
+Figure                           Release 1.2                         Release 2.0
+================================ =================================== ===================================
+die                              1740.96 x 1160.46 um, 2,020,314 um2 1604.16 x 1069.74 um, 1,716,034 um2
+core                             1705.44 x 1122.66 um at             1568.64 x 1031.94 um at
+                                 (17.76, 18.90)                      (17.76, 18.90)
+west pins (inputs)               whole edge                          y = 165.87 to 903.87 um
+east pins, estimates             y = 754.01 to 1150.46 um            y = 487.62 to 582.12 um
+east pins, setpoints, ready,     y = 10.00 to 406.45 um              y = 720.90 to 1059.74 um
+scan out
+north pins (AHB-Lite)            x = 730.59 to 1720.96 um            x = 730.59 to 1584.16 um
+TopMetal1 VSS straps             23 from x = 31.36 um                21 from x = 31.36 to 1543.36 um
+TopMetal1 VDD straps             22 from x = 69.16 um                21 from x = 69.16 to 1581.16 um
+chip TopMetal2 straps over it    12 VSS, 11 VDD                      11 VSS (y = 30 to 1030 um),
+                                                                     10 VDD (y = 80 to 980 um)
+feed points                      276 VSS, 242 VDD                    231 VSS, 210 VDD
+================================ =================================== ===================================
+
+The LEF gives each pin's place. The pitches of the straps and of the chip's
+grid are those of release 1.2, so the chip's grid over the block is the same
+pattern, cut to the smaller die, and ``signoff/bbf_compact_power_sources.toml``
+holds its feed points. The block's own drop, fed at those points on the
+workload (41.67 mW, 34.7 mA, run r25), was 1.14 mV on VDD (0.095%) and 1.57 mV
+on VSS (0.131%). Over the block, with the same arithmetic as for release 1.2:
+
+.. code-block:: none
+
+   strap current       34.7 mA / 10 VDD straps = 3.47 mA (VSS: 11 straps, 3.16 mA)
+   strap               0.0145 ohm/sq x 1604.16 um / 5.0 um = 4.65 ohm
+                       fed at both block edges: 3.47 mA x 4.65 ohm / 8 = 2.02 mV (VSS 1.84 mV)
+                       fed at one block edge: 3.47 mA x 4.65 ohm / 2 = 8.07 mV (VSS 7.35 mV)
+   crossing            34.7 mA / 210 x 1.1 ohm = 0.18 mV (VSS: 231 crossings, 0.17 mV)
+   beyond the block    fed at both edges: 36.0 - 1.14 - 2.02 - 0.18 = 32.7 mV (2.72%), VSS 32.4 mV (2.70%)
+                       fed at one edge: 36.0 - 1.14 - 8.07 - 0.18 = 26.6 mV (2.22%), VSS 26.9 mV (2.24%)
+
+The boundary timing of release 2.0 differs from release 1.2's because the
+paths to the pins changed. ``make views-check`` reads release 2.0's models
+against its own flat block with the others, and found every group within
+0.5 ps at each corner (run r25). The clock's mean arrival at the registers is
+2.212 ns at the slow corner, 1.410 ns at the typical and 0.969 ns at the fast
+one (release 1.2: 2.138 ns slow), and the chip's tree must allow for it as for
+release 1.2.

@@ -19,6 +19,9 @@ gives the estimates at an abandoning trigger by edge (Stall), where earlier
 releases spoke of the trigger cycle and the one after it, and it replaces the
 bench and the timing models.
 
+Release 2.0 is release 1.2's design in a smaller die, implemented anew from
+synthesis (Release 2.0 floorplan). Its function and ports are release 1.2's.
+
 Clocks and modes
 ----------------
 

@@ -638,6 +638,42 @@ bit is taken from a write in the trigger's cycle, and in the other the holds
 are taken from a copy of the request one cycle old. Both fail these checks and
 pass the race of 24 writes.
 
+Release 2.0
+-----------
+
+Release 2.0 has release 1.2's RTL, so the same patched tree, bench, cases and
+fault patches verify it. Its sign-off configuration,
+``signoff/bbf_compact.toml``, runs the bench, coverage and mutants on the
+patched RTL and the gate-level runs, ``equiv`` and ``rtl`` on release 2.0's
+own netlist, which is a new synthesis of that RTL. Its figures (run r25) are
+release 1.2's: 99.83 % of lines, 99.51 % of branches, 30 of 30 mutants and 20
+of 20 control mutants, 24 of 24 gate-level runs.
+
+The own checks run on release 2.0's database, and the sign-off plants their
+faults in it (``tests/faults/compact/``, the four-state check's patch on the
+RTL). All seven failed as planned in run r25:
+
+=============================== ============================================== ===========================================
+Fault                           Damage                                         Expected line
+=============================== ============================================== ===========================================
+``crossed_scan_chains``         the scan inputs of the middle flops of chains  ``not returned, bit`` (scan shift) and
+                                4 and 5 swapped                                ``MISS  chain 4`` (chain trace)
+``unreset_ready_pin.patch``     the ``fe_ready`` register left out of the      ``fe_ready       UNKNOWN`` (four-state)
+                                compute reset
+``sram_clock_on_root``          lane 1's ``A_CLK`` moved onto the port net     ``A_CLK hangs on the clock port``
+``signal_layers_to_topmetal1``  ``MAX_ROUTING_LAYER`` set to TopMetal1 in the  ``MISS  signal layers Metal2 to TopMetal1``
+                                settings that release 2.0 includes
+``flipped_lane_macro``          lane 2's memory mirrored about its horizontal  ``pin edge faces the middle`` on lane 2
+                                axis in place
+``lane_off_east_edge``          lane 1's memory moved 20 um west               ``flush with the east core edge`` on lane 1
+=============================== ============================================== ===========================================
+
+The floorplan check holds release 2.0 to its own targets when its
+configuration names the die area goal: 66% within 2 at sizing, at most 78% of
+the core for cells and macros, the die within the goal, every lane flush with
+its side edges as well and with its used pins at the east end, and no soft
+blockage between the south lanes.
+
 Not verified
 ------------
 

@@ -38,6 +38,8 @@ r20   IR, chip feeds   3       --        --        not measured --       --     
 r21   ECO trials       3       +0.029    0.00      +0.041       0        0         64%   2,020,314    not measured
 r22   release 1.2      3       +0.063    0.00      +0.047       0        0         64%   2,020,314    not measured
 r23   release 1.2.1    3       +0.063    0.00      +0.047       0        0         64%   2,020,314    not measured
+r24   global route     3       -3.206    -38.9     not measured 0        not run   75%   1,716,034    40,826
+r25   sign-off, views  3       +0.232    0.00      +0.053       0        0         76%   1,716,034    40,779
 ===== ================ ======= ========= ========= ============ ======== ========= ===== ============ ================
 
 Utilization counts cells and macros over the core. r02's figures come from
@@ -71,3 +73,10 @@ check's counts of added, removed and resized cells are in r22's record.
 r23 rebuilt r22's two layouts from an empty build folder on a new machine and
 signed off release 1.2.1, which changes only the bench and the timing models.
 Its row gives release 1.2's figures, and release 1.1's equal r19's.
+
+r24 and r25 are release 2.0, the compact derivative. r24's slack and TNS are
+the flow's repair after global routing, and its utilization the flow's after
+the clock tree, since it was stopped in detailed routing. r25's come from
+``signoff run signoff/bbf_compact.toml`` (report ``figures``), and its cell
+count is the sign-off's ``logic_cells``, where r24 gives the floorplan's count
+of the synthesized netlist without buffers and ties.

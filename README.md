@@ -9,12 +9,95 @@ reciprocal. Configuration and readout use a 32-bit AHB-Lite slave on a second,
 asynchronous clock. The block is hardened flat on IHP SG13G2 as the level
 `bbf`, with five SRAM macros and about 40,000 standard cells.
 
-![Routed layout, signal metals (run r16; r18 rebuilt the same layout)](runs/r16_routed.png)
+![Release 2.0, routed layout, signal metals (run r25)](runs/r25_routed.png)
+
+## Release 2.0
+
+Release 2.0 is the current release: release 1.2's design in a die 15% smaller,
+1604.16 x 1069.74 um (1,716,034 um2) against 1740.96 x 1160.46 um. It has
+release 1.2's RTL, function, ports, pin sides, clocks, modes, bench and
+limits, with the die area goal at 1,717,267 um2
+(`signoff/bbf_compact.limits.toml`). Its netlist is a new synthesis of release
+1.2's RTL with the flow's settings, and its layout is a new implementation from
+the floorplan to the GDS (`flow/compact/`, variants `compact_base` and, after
+the repair round, `compact`). The specification derives the outline, the
+macro places, the pin stretches and the placement density (Release 2.0
+floorplan), and the design review lists the plan's review before the first
+placement (CR1 to CR8).
+
+- The outline is the largest 3:2 die within the goal on the row and track
+  grids. Release 1.2's netlist fills 66.5% of its core at sizing, against 56%
+  in release 1.1.
+- The first attempt (run r24) kept release 1.1's arrangement of the lanes, with
+  the used pin ends of the two south lanes facing each other. Both lanes'
+  pin-end logic then crowded one region, global routing went round it, and
+  setup missed by 3.2 ns after the flow's repair. The second (run r25) mirrors
+  lane 1 so that its used pins lie at its east end, moves the setpoint pins
+  above the history macros and the estimate pins to the history channel's
+  mouth, and met every target.
+- `signoff/bbf_compact.toml` signs it off with the locked limits, the chip
+  grid's feed points for its outline and faults for the own checks on its
+  database. Its views are committed in `views/compact/`.
+
+RELEASE_RUN_PARAGRAPH
+
+| Target | Limit | Release 2.0 | Release 1.2 | Run | State |
+|---|---|---|---|---|---|
+| `core_clk` setup, slow corner, 5% OCV, 0.22 ns uncertainty | 7.5 ns | +0.232 ns slack | +0.063 ns slack | r25 | met |
+| hold, every corner and mode | 0 ns | +0.053 ns (fast corner) | +0.047 ns | r25 | met |
+| outer-loop latency | 17 cycles | 14 cycles | 14 cycles | r25, `test=workload` | met |
+| observer pass | 332 cycles | 245 cycles | 245 cycles | r25, `test=workload` | met |
+| die area, 3:2 | 1,717,267 um2 | 1,716,034 um2 (ratio 1.4996) | 2,020,314 um2 | r25 | met |
+| static IR drop per rail, fed at the chip grid's crossings | 3% | 0.131% VSS, 0.095% VDD | 0.112% VSS, 0.080% VDD | r25 | met |
+| slew, capacitance, fanout | Liberty, SDC | no pin over | no pin over | r25 | met |
+| antenna | kit rules | no net over | no net over | r25 | met |
+| netlist against RTL (`equiv`, `rtl`) | equal | pass | pass | r25 | met |
+| DRC and LVS | clean | clean | clean | r25 | met |
+| cells | 64,000 | 53,589 placed, 40,779 logic | 53,956, 40,779 | r25 | met |
+| mutants, default draw | 85%, 70% control | 30 of 30, 20 of 20 | the same | r25 | met |
+| coverage | 90% | 99.83% lines, 99.51% branches | the same | r25 | met |
+| timing models against the flat block, every group and corner | 5 ps more optimistic | within 0.5 ps | within 0.5 ps | r25, `make views-check` | met |
+| own checks | pass | pass | pass | r25 | met |
+
+Release 1.2 against release 2.0, from the sign-off reports (release 1.2 from
+run r23, release 2.0 from run r25):
+
+| Figure | Release 1.2 | Release 2.0 |
+|---|---|---|
+| die | 2,020,314 um2 | 1,716,034 um2 (-15.1%) |
+| cells and macros over the core, placed | 59.9% | 71.0% |
+| cells and macros over the core, routed | 64.1% | 75.6% |
+| setup slack, slow corner | +0.063 ns | +0.232 ns |
+| hold slack, fast corner | +0.047 ns | +0.053 ns |
+| power on the workload | 41.13 mW | 41.67 mW |
+| routed wire length | 2,448,986 um | 2,364,299 um |
+| static IR drop, worst rail | 0.112% | 0.131% |
+| cells placed (logic cells) | 53,956 (40,779) | 53,589 (40,779) |
+| clock insertion, slow corner (mean at the registers) | 2.138 ns | 2.212 ns |
+| worst setup paths | outer loop's accumulator into the amplitude integrator (the ECO's clamp), configuration read mux | lane 0's run flag into the configuration read data, `bm_trigger` into the staged registers' clock gate enable, configuration read mux |
+
+Open items: none in `signoff/pending`.
+
+Known weaknesses of release 2.0 that no check fails on:
+
+- Its layout is new, so release 1.2's repair history does not carry over. The
+  base flow left 18 ps of fast-corner hold, one slew and two fanout misses to
+  the repair round (run record r25), which cleared them. The repair round's
+  own report still shows one buffer at fanout 9 and 0.32 pF where the
+  sign-off reads fanout 8 within its limits.
+- The history channel is the busiest place left: the worst detours in the
+  placed design's global route (about 1.2 mm) are the history's read select
+  and read words in it (run record r25).
+- The partial blockages at the lanes' pin edges act in global placement only.
+  Whether they were needed was not tested by a run without them.
+- Everything listed for release 1.2.1 below that concerns the bench, the
+  views and the kit (density fill, partial metal area, scan capture) holds for
+  release 2.0 as well.
 
 ## Release 1.2.1
 
-Release 1.2.1 is the current release. It has the design and the layouts of
-release 1.2 and changes three things:
+Release 1.2.1 has the design and the layouts of release 1.2 and changes
+three things:
 
 - The top-level bench and its cases. Nine survivors of the mutant draws with
   seeds 2 and 3 are now caught (case `extremes`, late first words in
@@ -167,17 +250,23 @@ It runs the model's tests, the unit benches, the four-state reset check,
 `signoff run signoff/bbf.toml --only lock,design,bench,coverage,mutants`, the
 same for release 1.2's patched tree (`make axishold-function`: its model
 tests, the outer-loop and control unit benches, and `signoff run
-signoff/bbf_axishold.toml --only design,bench,coverage,mutants`), the flow
-through placement, `signoff run --early` on the placed database and the
-floorplan check.
+signoff/bbf_axishold.toml --only design,bench,coverage,mutants`), then
+release 2.0's synthesis and flow through placement, `signoff run --early` on
+its placed database and the floorplan check held to its targets. CI places
+release 2.0 and not release 1.1: releases 1.1 and 1.2 are frozen layouts whose
+flow settings release 2.0 shares, and placing both would take CI past its 20
+minutes. `make place early check-floorplan` still places release 1.1.
 
 `make signoff` runs synthesis, the flow to GDS, the repair round, the hand-off
 views, `signoff run` and the project's own checks for release 1.1, and then
 the ECO (patched tree, synthesis of the patch, transplant, two repair rounds,
-GDS and views) with its own `signoff run` and own checks for release 1.2.
-`make views` and `make axishold-views` build each release's views alone (GDS,
+GDS and views) with its own `signoff run` and own checks for release 1.2, and
+release 2.0 (synthesis of the patched tree, flow to GDS, repair round, views)
+with `signoff run signoff/bbf_compact.toml` and its own checks.
+`make -j2 signoff` builds release 1.1 and release 2.0 side by side.
+`make views`, `make axishold-views` and `make compact-views` build each release's views alone (GDS,
 abstract LEF, Liberty and SPEF for each corner, netlist, SDC of each mode),
-and `make views-check` reads both releases' as the chip would. Each stage saves
+and `make views-check` reads all three releases' as the chip would. Each stage saves
 its database under `build/flow/` (the ECO's under
 `build/axishold/tree/build/flow/`) and reruns only when the content of its
 inputs changes. Every stage runs at eight threads (`NUM_CORES` in the
@@ -200,3 +289,4 @@ patch, and the IHP SG13G2 kit in `$PDK_ROOT`.
 - doc/design_review.rst: review findings and what covers each
 - runs/: the run table and records
 - eco/axishold/: the patches of release 1.2 and the registers that it changes
+- flow/compact/: release 2.0's outline, macro places, pins and settings
