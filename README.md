@@ -39,7 +39,12 @@ placement (CR1 to CR8).
   grid's feed points for its outline and faults for the own checks on its
   database. Its views are committed in `views/compact/`.
 
-RELEASE_RUN_PARAGRAPH
+Release 2.0 is **not yet signed off**. In run r25, in the development build
+folder, `signoff run signoff/bbf_compact.toml` passed every check but the
+committed views and the recorded figures, which were then committed from that
+run (commit a11433f), and the own checks passed on its database. The release
+run from a clean clone with an empty build folder, for all three
+configurations, is run r26. The figures below are run r25's.
 
 | Target | Limit | Release 2.0 | Release 1.2 | Run | State |
 |---|---|---|---|---|---|
