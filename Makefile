@@ -12,7 +12,9 @@ else
 VERILOG_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 endif
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+# The flow's own targets run one at a time, also under make -j, because one call names
+# several stages that depend on each other.
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
 	WORK_HOME=$(WORK) FLOW_VARIANT=$(VARIANT) NUM_CORES=$(NUM_CORES) VERILOG_FILES="$(VERILOG_FILES)"
 
 # Stages rerun when the content of their inputs changes, never on file dates alone.
@@ -143,7 +145,7 @@ $(ECO_STAMPS)/eco-$(ECO_KEY): $(STAMPS)/gds-$(FLOW_KEY)
 
 $(ECO_STAMPS)/gds-$(ECO_KEY): $(ECO_STAMPS)/eco-$(ECO_KEY)
 	rm -f $(ECO_STAMPS)/gds-*
-	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+	$(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
 		WORK_HOME=$(WORK) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(NUM_CORES) VERILOG_FILES="$(VERILOG_FILES)" \
 		do-6_report do-gds
 	touch $@
@@ -254,7 +256,7 @@ axishold-synth: $(AXH_STAMPS)/synth-$(AXH_SYNTH_KEY)
 $(AXH_STAMPS)/synth-$(AXH_SYNTH_KEY): | axishold-tree
 	rm -rf $(AXH_STAMPS)/synth-* $(AXH_RESULTS) $(AXH_LOGS)
 	mkdir -p $(AXH_STAMPS)
-	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+	$(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
 		WORK_HOME=$(AXH_WORK) FLOW_VARIANT=$(AXH) NUM_CORES=$(NUM_CORES) VERILOG_FILES="$(AXH_VERILOG)" \
 		do-yosys-canonicalize do-yosys do-1_synth
 	touch $@
@@ -313,7 +315,7 @@ $(AXH_STAMPS)/eco-$(AXH_KEY): $(AXH_CONE)/edits-$(AXH_KEY).tcl $(ECO_STAMPS)/gds
 
 $(AXH_STAMPS)/gds-$(AXH_KEY): $(AXH_STAMPS)/eco-$(AXH_KEY)
 	rm -f $(AXH_STAMPS)/gds-*
-	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+	$(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
 		WORK_HOME=$(AXH_WORK) FLOW_VARIANT=$(AXH) NUM_CORES=$(NUM_CORES) VERILOG_FILES="$(AXH_VERILOG)" \
 		do-6_report do-gds
 	touch $@
@@ -374,7 +376,7 @@ CMP_ECO_REPORTS = $(AXH_WORK)/reports/ihp-sg13g2/bbf/$(CMP)
 CMP_ECO_LOGS = $(AXH_WORK)/logs/ihp-sg13g2/bbf/$(CMP)
 CMP_STAMPS = build/$(CMP)/stamps
 CMP_VIEWS = $(AXH_TREE)/build/views/$(CMP)
-CMP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CMP_CONFIG) \
+CMP_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CMP_CONFIG) \
 	WORK_HOME=$(AXH_WORK) NUM_CORES=$(NUM_CORES) VERILOG_FILES="$(AXH_VERILOG)"
 CMP_SYNTH_KEY := $(shell echo $(AXH_SYNTH_KEY) $(call hash,$(CMP_CONFIG)) | sha256sum | cut -c1-16)
 CMP_FLOW_KEY := $(shell echo $(CMP_SYNTH_KEY) $(call hash,$(wildcard flow/scripts/*.tcl) $(wildcard flow/compact/*.tcl)) | sha256sum | cut -c1-16)
