@@ -40,6 +40,7 @@ r22   release 1.2      3       +0.063    0.00      +0.047       0        0      
 r23   release 1.2.1    3       +0.063    0.00      +0.047       0        0         64%   2,020,314    not measured
 r24   global route     3       -3.206    -38.9     not measured 0        not run   75%   1,716,034    40,826
 r25   sign-off, views  3       +0.232    0.00      +0.053       0        0         76%   1,716,034    40,779
+r26   release 2.0      3       +0.232    0.00      +0.053       0        0         76%   1,716,034    40,779
 ===== ================ ======= ========= ========= ============ ======== ========= ===== ============ ================
 
 Utilization counts cells and macros over the core. r02's figures come from
@@ -80,3 +81,6 @@ the clock tree, since it was stopped in detailed routing. r25's come from
 ``signoff run signoff/bbf_compact.toml`` (report ``figures``), and its cell
 count is the sign-off's ``logic_cells``, where r24 gives the floorplan's count
 of the synthesized netlist without buffers and ties.
+r26 is the release run of release 2.0 on a clean clone. Its row gives release
+2.0's sign-off, whose figures equal r25's, and releases 1.1 and 1.2 repeated
+r23's layouts and figures (run record r26).

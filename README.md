@@ -39,12 +39,18 @@ placement (CR1 to CR8).
   grid's feed points for its outline and faults for the own checks on its
   database. Its views are committed in `views/compact/`.
 
-Release 2.0 is **not yet signed off**. In run r25, in the development build
-folder, `signoff run signoff/bbf_compact.toml` passed every check but the
-committed views and the recorded figures, which were then committed from that
-run (commit a11433f), and the own checks passed on its database. The release
-run from a clean clone with an empty build folder, for all three
-configurations, is run r26. The figures below are run r25's.
+Release 2.0 is **signed off** on the layouts of run r26. A clean clone of
+commit bff2185 with an empty build folder and an empty HOME rebuilt all three
+layouts with `make -j2 signoff SIGNOFF_RUN_ARGS=--release`. Release 2.0's
+GDS, without its write dates, equals run r25's, and releases 1.1's and 1.2's
+equal run r23's, so those layouts are unchanged. On those builds
+`signoff run --release` gave SIGNOFF PASS for `bbf_compact` (31 checks),
+`bbf` (31) and `bbf_axishold` (32), and the project's own checks passed on all
+three databases. Release 2.0's and release 1.2's sign-offs ran as separate
+commands beside the main run, which had passed release 1.1's and was stopped
+at the session's end before it reached the other two, so the single
+`make signoff` did not finish (run record r26). The figures below are run
+r25's, which r26 repeated exactly. `signoff/pending` is empty.
 
 | Target | Limit | Release 2.0 | Release 1.2 | Run | State |
 |---|---|---|---|---|---|
