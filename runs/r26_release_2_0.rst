@@ -53,10 +53,13 @@ floorplan            50, 0 missed 50, 0 missed 54, 0 missed
 Release 2.0's figures equal run r25's: setup +0.232398 ns at the slow
 corner, hold +0.053453 ns at the fast corner, 0.131% drop, 41.67 mW, 75.6% of
 the core. ``record`` passed on all three, so each recorded figure lies within
-2% of ``runs/signoff.csv``. The main ``make signoff`` reached the same verdict
-for release 1.1 (``SIGNOFF PASS bbf``) and was still running release 1.2's and
-release 2.0's sign-offs, which the separate runs had already passed, when the
-session's landing time came. It was stopped there, so the single ``make
-signoff`` invocation did not finish. ``lock`` has nothing to compare in a
+2% of ``runs/signoff.csv``. The main ``make signoff`` (131 minutes) gave SIGNOFF PASS for all three
+configurations as well, but it exited with an error: its scan shift check of
+release 1.1 printed ``shift: build failed`` and ``SCAN FAIL``. The separate
+release 1.1 run was building the same simulation in the same folder
+(``build/scan/shift``) at that moment, and its own scan check passed. The
+collision comes from running the two side by side, not from the layout, but
+the single ``make signoff`` has not yet passed end to end and must be run
+again alone. ``lock`` has nothing to compare in a
 clone without the locked folder beside it. ``signoff lock`` in the working tree
 gives LOCK PASS.

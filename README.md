@@ -46,10 +46,11 @@ GDS, without its write dates, equals run r25's, and releases 1.1's and 1.2's
 equal run r23's, so those layouts are unchanged. On those builds
 `signoff run --release` gave SIGNOFF PASS for `bbf_compact` (31 checks),
 `bbf` (31) and `bbf_axishold` (32), and the project's own checks passed on all
-three databases. Release 2.0's and release 1.2's sign-offs ran as separate
-commands beside the main run, which had passed release 1.1's and was stopped
-at the session's end before it reached the other two, so the single
-`make signoff` did not finish (run record r26). The figures below are run
+three databases. The main `make signoff` also gave SIGNOFF PASS for all three, but exited with
+an error because its scan shift of release 1.1 failed to build while the
+separate check of release 1.1 was building the same simulation in the same
+folder. That separate check passed, but the single `make signoff` has not yet
+passed end to end and must be run again alone (run record r26). The figures below are run
 r25's, which r26 repeated exactly. `signoff/pending` is empty.
 
 | Target | Limit | Release 2.0 | Release 1.2 | Run | State |
