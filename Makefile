@@ -496,3 +496,20 @@ compact-signoff: axishold-tree
 		BBF_SIZING_REPORT=$(CMP_IN_TREE_REPORTS)/floorplan_size.rpt \
 		openroad -no_init -exit -threads $(NUM_CORES) scripts/check_floorplan.tcl || status=1; \
 	exit $$status
+
+# Experiment: the derivative's flow to global route without the blockages at the lanes'
+# used pin edges (deleted again after release 2.0's macro placement), in a flow variant
+# of its own, to judge whether they are needed. Not part of the release; it reads the
+# derivative's synthesis and writes nothing that the release reads.
+CMP_NOBLOCK = compact_noblock
+CMP_NOBLOCK_ORFS = $(CMP_ORFS) FLOW_VARIANT=$(CMP_NOBLOCK) \
+	MACRO_PLACEMENT_TCL=flow/compact/experiments/macro_place_without_pin_edge_blockages.tcl
+compact-noblock-grt: compact-synth
+	rm -rf $(AXH_WORK)/results/ihp-sg13g2/bbf/$(CMP_NOBLOCK) $(AXH_WORK)/logs/ihp-sg13g2/bbf/$(CMP_NOBLOCK) \
+		$(AXH_WORK)/reports/ihp-sg13g2/bbf/$(CMP_NOBLOCK) $(AXH_WORK)/objects/ihp-sg13g2/bbf/$(CMP_NOBLOCK)
+	mkdir -p $(AXH_WORK)/results/ihp-sg13g2/bbf/$(CMP_NOBLOCK)
+	cp $(CMP_RESULTS)/1_* $(AXH_WORK)/results/ihp-sg13g2/bbf/$(CMP_NOBLOCK)/
+	$(CMP_NOBLOCK_ORFS) do-floorplan
+	$(CMP_NOBLOCK_ORFS) do-place
+	$(CMP_NOBLOCK_ORFS) do-cts
+	$(CMP_NOBLOCK_ORFS) do-5_1_grt

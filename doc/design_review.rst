@@ -223,16 +223,18 @@ the grid's straps and drop, the SRAM read paths, the port budgets, the
 ===== ========================================== ======== ================================================ ============================
 Item  Failing case                               Severity Fix                                              Covered by
 ===== ========================================== ======== ================================================ ============================
-CR1   The strip between the south lanes is a     medium   A partial blockage held the strip to 50% in run  global route, runs r24
-      dead end: 250 to 350 nets of about 700              r24. The strip stayed lightly used while the     and r25
-      cells cross its 163 um mouth (407                   region above it, where both south lanes' used
-      tracks, 60 to 86%)                                  pins met, made global routing go round. Run r25
+CR1   The strip between the south lanes is a     medium   A blockage of 50% density over the strip in run  global route, runs r24
+      dead end: 250 to 350 nets of about 700              r24, a full keep-out in detailed placement (run  and r25
+      cells cross its 163 um mouth (407                   r27), left the strip lightly used while the
+      tracks, 60 to 86%)                                  region above it, where both south lanes' used
+                                                          pins met, made global routing go round. Run r25
                                                           mirrors lane 1 so that its used pins lie 430 um
                                                           from lane 0's, and the strip has no blockage.
 CR2   One delay cell per SRAM input is two to    medium   The budget is three cells per input and the tie  hold at every corner in the
-      three times short of the kit's hold times,          cells are counted. Partial blockages hold the    derivative's sign-off, run
+      three times short of the kit's hold times,          cells are counted. Blockages of 50% over the     derivative's sign-off, run
       and the pins' tie cells were not counted            first four rows beyond each lane's used pins     r25; floorplan check of
-      (about 19,300 um2 in all)                           to 50% in global placement.                      placed and routed fill
+      (about 19,300 um2 in all)                           were to keep room; the detailed placer keeps     placed and routed fill;
+                                                          them empty, and run r27 found them not needed.   blockages, run r27
 CR3   The routing-use factor was the wrong way   low      Corrected to 0.92 x 1.24 = 1.14 (62% and 63%),   global route, run r24
       round (1.27), and the history mouth                 and the mouth to about 110 nets (30%).
       counted the 152 macro nets that stay in

@@ -933,13 +933,19 @@ and does not pack clusters to a density that leaves no room for the clock
 tree's buffers and hold repair. Release 1.1 set 0.62 against its 49% and left
 the south-east corner empty.
 
-Partial blockages hold the first four rows (15.12 um, ``BBF_PIN_EDGE_DEPTH``)
-beyond the halo of each lane's used pins to half density in global placement
+Blockages of 50% density cover the first four rows (15.12 um,
+``BBF_PIN_EDGE_DEPTH``) beyond the halo of each lane's used pins
 (``BBF_PIN_EDGE_DENSITY``, ``flow/compact/macro_place.tcl``). The script finds
-the used pins as those on nets to logic.
-Those rows must keep room for the pins' tie cells and hold buffers (see Clock
-tree and hold at the higher density). The detailed placer and the repair steps
-do not read the blockages.
+the used pins as those on nets to logic. They were meant to keep those rows
+at half density for the pins' tie cells and hold buffers (see Clock tree and
+hold at the higher density). Global placement honours the density, but the
+detailed placer reads every blockage that is not soft as a full keep-out, so
+in release 2.0's layout the four rows hold no cell at all (3 x 6,602 um2), and
+the tie cells and hold buffers stand beyond them. Run r27 took the floorplan
+to global route without the blockages: routing was as clean, the wire 0.2%
+shorter, setup after the repair 21 ps better and the hold buffers fewer and
+nearer their pins, so the layout does not need them. Release 2.0 keeps them,
+since its layout is signed off with them (run record r27).
 
 After placement, release 1.1 grew by the clock tree, the repair rounds and
 hold buffers to 64% of its core. The same absolute growth, 117,000 um2, brings
@@ -999,7 +1005,8 @@ more than a scan flip-flop gives, about three ``sg13g2_dlygate4sd3_1`` cells.
 The about 240 timed SRAM inputs then take about 730 delay cells (11,900 um2),
 and the tied pins about 1,020 tie cells (7,400 um2). In front of a lane's used
 pins that is about 7,900 um2, about seven rows of its 453 um at the placement
-density, and in the history channel about 5,800 um2. The partial blockages of
-the first four rows beyond each lane's used pins keep that room during global
-placement. The extra 8,000 um2 over release 1.1's growth brings the routed
+density, and in the history channel about 5,800 um2. The blockages of the
+first four rows beyond each lane's used pins were meant to keep that room;
+they keep the rows empty instead (Placement density), and the buffers and
+tie cells found room beyond them. The extra 8,000 um2 over release 1.1's growth brings the routed
 fill to about 76.3% of the core.

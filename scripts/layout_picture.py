@@ -37,6 +37,12 @@ for layer in view.each_layer():
         keep = "OUTLINE" in name.upper() or "Metal5" in name or "TopMetal1" in name or "Metal4" in name
     layer.visible = keep
 
-view.zoom_fit()
+# 'box' (x1,y1,x2,y2 in um) shows a window of the layout instead of the whole die
+if "box" in globals():
+    x1, y1, x2, y2 = (float(value) for value in box.split(","))
+    view.zoom_box(pya.DBox(x1, y1, x2, y2))
+else:
+    view.zoom_fit()
 width = int(width) if "width" in globals() else 900
-view.save_image(out, width, int(width * 2 / 3))
+height = int(height) if "height" in globals() else int(width * 2 / 3)
+view.save_image(out, width, height)

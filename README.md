@@ -100,8 +100,15 @@ Known weaknesses of release 2.0 that no check fails on:
 - The history channel is the busiest place left: the worst detours in the
   placed design's global route (about 1.2 mm) are the history's read select
   and read words in it (run record r25).
-- The partial blockages at the lanes' pin edges act in global placement only.
-  Whether they were needed was not tested by a run without them.
+- The blockages of 50% density at the lanes' used pin edges were meant to
+  keep room there for the SRAM inputs' hold buffers and tie cells, but the
+  detailed placer reads them as full keep-outs, so in release 2.0's layout the
+  four rows beyond each lane's used pins (19,806 um2 in all) hold no cell. Run
+  r27 took the floorplan to global route without them and found them not
+  needed: as clean a global route, 0.2% less wire, setup 21 ps better after
+  repair, and fewer hold buffers nearer their pins. Release 2.0 keeps them,
+  since its layout is signed off with them; the routed effect of leaving them
+  out is not measured.
 - Everything listed for release 1.2.1 below that concerns the bench, the
   views and the kit (density fill, partial metal area, scan capture) holds for
   release 2.0 as well.
@@ -286,6 +293,8 @@ Makefile), so that a run repeats exactly. From a clean checkout release 1.1
 took 44 minutes and the ECO 29 minutes on a 15-core machine (run r22; both
 together 80 minutes in run r23), and
 `make signoff SIGNOFF_RUN_ARGS=--release` gives the release run.
+`make compact-noblock-grt` repeats run r27, release 2.0's floorplan without
+the pin-edge blockages to global route, in a flow variant of its own.
 
 Tools the project needs: `signoff` (the project's sign-off command; only
 SIGNOFF PASS is signed off), OpenROAD and OpenROAD-flow-scripts, Yosys with
