@@ -42,6 +42,7 @@ r24   global route     3       -3.206    -38.9     not measured 0        not run
 r25   sign-off, views  3       +0.232    0.00      +0.053       0        0         76%   1,716,034    40,779
 r26   release 2.0      3       +0.232    0.00      +0.053       0        0         76%   1,716,034    40,779
 r27   global route     3       +0.053    0.00      not measured 0        not run   --    1,716,034    not measured
+r28   release 2.0      3       +0.232    0.00      +0.053       0        0         76%   1,716,034    40,779
 ===== ================ ======= ========= ========= ============ ======== ========= ===== ============ ================
 
 Utilization counts cells and macros over the core. r02's figures come from
@@ -89,3 +90,7 @@ r27 takes release 2.0's floorplan without the blockages at the lanes' pin
 edges to global route. Its slack is the flow's repair after global routing,
 where release 2.0's same stage gave +0.032 ns, and its hold was met at the
 flow's 0.05 ns margin, which is not a sign-off figure (run record r27).
+r28 is the release run of release 2.0 repeated alone on a clean clone, which
+passed end to end. Its row gives release 2.0's sign-off, whose figures equal
+r25's, and releases 1.1 and 1.2 repeated r23's layouts and figures (run
+record r28).

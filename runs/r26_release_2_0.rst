@@ -63,3 +63,6 @@ the single ``make signoff`` has not yet passed end to end and must be run
 again alone. ``lock`` has nothing to compare in a
 clone without the locked folder beside it. ``signoff lock`` in the working tree
 gives LOCK PASS.
+
+Run r28 repeated the release run alone in a clean clone, and it passed end to
+end (run record r28).

@@ -11,7 +11,8 @@ threads, once with the blockages deleted again after the macro placement
 (``make compact-noblock-grt``, flow variant ``compact_noblock``, script
 ``flow/compact/experiments/macro_place_without_pin_edge_blockages.tcl``), and
 compares it with the same stages of release 2.0 (run r25's ``compact_base``,
-which run r26 repeated). Everything else is release 2.0's. The run was not
+which run r26 repeated). Everything else is release 2.0's (commit 8b41550 adds the target and the
+script, and changes none of release 2.0's stage inputs). The run was not
 routed in detail: it is judged at global route, and release 2.0's layout
 keeps its blockages.
 

@@ -39,19 +39,16 @@ placement (CR1 to CR8).
   grid's feed points for its outline and faults for the own checks on its
   database. Its views are committed in `views/compact/`.
 
-Release 2.0 is **signed off** on the layouts of run r26. A clean clone of
-commit bff2185 with an empty build folder and an empty HOME rebuilt all three
-layouts with `make -j2 signoff SIGNOFF_RUN_ARGS=--release`. Release 2.0's
-GDS, without its write dates, equals run r25's, and releases 1.1's and 1.2's
-equal run r23's, so those layouts are unchanged. On those builds
-`signoff run --release` gave SIGNOFF PASS for `bbf_compact` (31 checks),
-`bbf` (31) and `bbf_axishold` (32), and the project's own checks passed on all
-three databases. The main `make signoff` also gave SIGNOFF PASS for all three, but exited with
-an error because its scan shift of release 1.1 failed to build while the
-separate check of release 1.1 was building the same simulation in the same
-folder. That separate check passed, but the single `make signoff` has not yet
-passed end to end and must be run again alone (run record r26). The figures below are run
-r25's, which r26 repeated exactly. `signoff/pending` is empty.
+Release 2.0 is **signed off** in run r28. A clean clone of commit a8dd55c
+with an empty build folder and an empty HOME rebuilt all three layouts with
+`make -j2 signoff SIGNOFF_RUN_ARGS=--release` in 128 minutes and exited with
+status 0: SIGNOFF PASS for `bbf_compact` (31 checks), `bbf` (31) and
+`bbf_axishold` (32), and the project's own checks (scan shift, chain trace,
+four-state reset, SRAM clock report, floorplan check) passed on all three
+databases. Release 2.0's GDS, without its write dates, equals run r25's, and
+releases 1.1's and 1.2's equal run r23's, so those layouts are unchanged (run
+record r28). The figures below are run r25's, which r26 and r28 repeated
+exactly. `signoff/pending` is empty.
 
 | Target | Limit | Release 2.0 | Release 1.2 | Run | State |
 |---|---|---|---|---|---|
