@@ -48,7 +48,9 @@ four-state reset, SRAM clock report, floorplan check) passed on all three
 databases. Release 2.0's GDS, without its write dates, equals run r25's, and
 releases 1.1's and 1.2's equal run r23's, so those layouts are unchanged (run
 record r28). The figures below are run r25's, which r26 and r28 repeated
-exactly. `signoff/pending` is empty.
+exactly. `signoff/pending` is empty. `.ci/run` (`make ci`) passed in a
+clean clone with an empty HOME in 11.5 minutes at commit 8170ef2; later
+commits change only documents.
 
 | Target | Limit | Release 2.0 | Release 1.2 | Run | State |
 |---|---|---|---|---|---|
