@@ -109,12 +109,12 @@ xcheck:
 function:
 	signoff run signoff/bbf.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/bbf.function
 
-# The pull-request gate: function checks of both RTL versions, then release 2.0's flow
-# through placement with the early sign-off and the floorplan check. Releases 1.1 and
-# 1.2 are frozen layouts whose flow settings release 2.0 shares, and placing release
-# 1.1 beside it would take CI past its 20 minutes; make place early check-floorplan
-# still places it.
-ci: model unit xcheck function axishold-function compact-place compact-early compact-check-floorplan
+# The pull-request gate: function checks of both RTL versions, the bench at release
+# 3.0's period, then release 3.0's flow through placement with the early sign-off and
+# the floorplan check. Releases 1.1, 1.2 and 2.0 are frozen layouts whose flow settings
+# release 3.0 shares, and placing them beside it would take CI past its 20 minutes;
+# make place early check-floorplan and the compact-* targets still place them.
+ci: model unit xcheck function axishold-function fast-function fast-place fast-early fast-check-floorplan
 
 # repair round on the routed flow result, a scripted stage: the flow's own extraction at
 # the sign-off's corners, repair and reroute of the touched nets (scripts/eco.tcl), then
@@ -250,6 +250,7 @@ axishold-tree:
 	patch -s -p1 -d $(AXH_TREE) < eco/$(AXH)/verification.patch
 	mkdir -p $(AXH_TREE)/build
 	test -f $(AXH_TREE)/build/$(AXH)_frozen.toml || echo '# no exception until make axishold writes the list' > $(AXH_TREE)/build/$(AXH)_frozen.toml
+	$(PYTHON) scripts/design_at_period.py $(AXH_TREE)/design.json $(FST_PERIOD) $(FST_CONFIG) $(AXH_TREE)/build/design_fast.json
 
 axishold-synth: $(AXH_STAMPS)/synth-$(AXH_SYNTH_KEY)
 
@@ -513,3 +514,132 @@ compact-noblock-grt: compact-synth
 	$(CMP_NOBLOCK_ORFS) do-place
 	$(CMP_NOBLOCK_ORFS) do-cts
 	$(CMP_NOBLOCK_ORFS) do-5_1_grt
+
+# Release 3.0, the 150 MHz grade of release 2.0: release 1.2's RTL (the patched copy in
+# build/axishold/tree) synthesized anew and implemented in release 2.0's outline, pins
+# and footprint with core_clk at 6.667 ns (flow/fast). Its flow variant is fast_base and
+# the repair round's variant fast, both in the copy's build folder, as for release 2.0.
+# Global routing is a stage of its own, so that an attempt is judged there first.
+FST = fast
+FST_BASE = fast_base
+FST_CONFIG = flow/fast/config.mk
+FST_PERIOD = 6.667
+FST_RESULTS = $(AXH_WORK)/results/ihp-sg13g2/bbf/$(FST_BASE)
+FST_REPORTS = $(AXH_WORK)/reports/ihp-sg13g2/bbf/$(FST_BASE)
+FST_ECO_RESULTS = $(AXH_WORK)/results/ihp-sg13g2/bbf/$(FST)
+FST_ECO_REPORTS = $(AXH_WORK)/reports/ihp-sg13g2/bbf/$(FST)
+FST_ECO_LOGS = $(AXH_WORK)/logs/ihp-sg13g2/bbf/$(FST)
+FST_STAMPS = build/$(FST)/stamps
+FST_VIEWS = $(AXH_TREE)/build/views/$(FST)
+FST_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FST_CONFIG) \
+	WORK_HOME=$(AXH_WORK) NUM_CORES=$(NUM_CORES) VERILOG_FILES="$(AXH_VERILOG)" FLOW_VARIANT=$(FST_BASE)
+FST_SYNTH_KEY := $(shell echo $(AXH_SYNTH_KEY) $(call hash,$(CMP_CONFIG) $(FST_CONFIG)) | sha256sum | cut -c1-16)
+FST_FLOW_KEY := $(shell echo $(FST_SYNTH_KEY) $(call hash,$(wildcard flow/scripts/*.tcl) $(wildcard flow/compact/*.tcl) $(wildcard flow/fast/*.tcl)) | sha256sum | cut -c1-16)
+FST_ECO_KEY := $(shell echo $(FST_FLOW_KEY) $(call hash,scripts/eco.tcl) | sha256sum | cut -c1-16)
+FST_VIEWS_KEY := $(shell echo $(FST_ECO_KEY) $(call hash,$(VIEWS_SCRIPTS)) | sha256sum | cut -c1-16)
+FST_CHECK_FLOORPLAN = BBF_CONFIG=$(FST_CONFIG) BBF_SIZING_REPORT=$(FST_REPORTS)/floorplan_size.rpt \
+	openroad -no_init -exit -threads $(NUM_CORES) scripts/check_floorplan.tcl
+
+.PHONY: fast-synth fast-floorplan fast-place fast-early fast-check-floorplan fast-cts fast-grt \
+	fast-route fast-gds fast fast-eco-gds fast-views fast-signoff fast-picture fast-function
+
+fast-synth: $(FST_STAMPS)/synth-$(FST_SYNTH_KEY)
+fast-floorplan: $(FST_STAMPS)/floorplan-$(FST_FLOW_KEY)
+fast-place: $(FST_STAMPS)/place-$(FST_FLOW_KEY)
+fast-cts: $(FST_STAMPS)/cts-$(FST_FLOW_KEY)
+fast-grt: $(FST_STAMPS)/grt-$(FST_FLOW_KEY)
+fast-route: $(FST_STAMPS)/route-$(FST_FLOW_KEY)
+fast-gds: $(FST_STAMPS)/gds-$(FST_FLOW_KEY)
+fast: $(FST_STAMPS)/eco-$(FST_ECO_KEY)
+fast-eco-gds: $(FST_STAMPS)/ecogds-$(FST_ECO_KEY)
+fast-views: $(FST_STAMPS)/views-$(FST_VIEWS_KEY)
+
+$(FST_STAMPS)/synth-$(FST_SYNTH_KEY): | axishold-tree
+	rm -f $(FST_STAMPS)/synth-*
+	$(FST_ORFS) clean_synth
+	$(FST_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	mkdir -p $(FST_STAMPS)
+	touch $@
+
+# each stage starts from the database that the one before it saved
+$(FST_STAMPS)/floorplan-$(FST_FLOW_KEY): $(FST_STAMPS)/synth-$(FST_SYNTH_KEY)
+	rm -f $(FST_STAMPS)/floorplan-*
+	$(FST_ORFS) clean_floorplan
+	$(FST_ORFS) do-floorplan
+	touch $@
+
+$(FST_STAMPS)/place-$(FST_FLOW_KEY): $(FST_STAMPS)/floorplan-$(FST_FLOW_KEY)
+	rm -f $(FST_STAMPS)/place-*
+	$(FST_ORFS) clean_place
+	$(FST_ORFS) do-place
+	touch $@
+
+$(FST_STAMPS)/cts-$(FST_FLOW_KEY): $(FST_STAMPS)/place-$(FST_FLOW_KEY)
+	rm -f $(FST_STAMPS)/cts-*
+	$(FST_ORFS) clean_cts
+	$(FST_ORFS) do-cts
+	touch $@
+
+$(FST_STAMPS)/grt-$(FST_FLOW_KEY): $(FST_STAMPS)/cts-$(FST_FLOW_KEY)
+	rm -f $(FST_STAMPS)/grt-* $(FST_STAMPS)/route-*
+	$(FST_ORFS) clean_route
+	$(FST_ORFS) do-5_1_grt
+	touch $@
+
+$(FST_STAMPS)/route-$(FST_FLOW_KEY): $(FST_STAMPS)/grt-$(FST_FLOW_KEY)
+	rm -f $(FST_STAMPS)/route-*
+	$(FST_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+$(FST_STAMPS)/gds-$(FST_FLOW_KEY): $(FST_STAMPS)/route-$(FST_FLOW_KEY)
+	rm -f $(FST_STAMPS)/gds-*
+	$(FST_ORFS) clean_finish
+	$(FST_ORFS) do-finish
+	touch $@
+
+# the repair round on the routed grade, as for release 1.1, at the grade's period
+$(FST_STAMPS)/eco-$(FST_ECO_KEY): $(FST_STAMPS)/gds-$(FST_FLOW_KEY)
+	rm -rf $(FST_STAMPS)/eco-* $(FST_STAMPS)/ecogds-* $(FST_ECO_RESULTS) $(FST_ECO_REPORTS) $(FST_ECO_LOGS)
+	mkdir -p $(FST_ECO_RESULTS) $(FST_ECO_REPORTS) $(FST_ECO_LOGS)
+	cp $(FST_RESULTS)/1_2_yosys.v $(FST_RESULTS)/6_1_fill.sdc $(FST_ECO_RESULTS)/
+	cp $(FST_REPORTS)/floorplan_size.rpt $(FST_REPORTS)/scan_chains.txt $(FST_ECO_REPORTS)/
+	BBF_CORE_PERIOD=$(FST_PERIOD) MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
+		BBF_ECO_IN=$(FST_RESULTS)/6_1_fill.odb BBF_ECO_SPEF=$(FST_RESULTS)/6_final.spef \
+		BBF_ECO_OUT=$(FST_ECO_RESULTS)/6_1_fill.odb BBF_ECO_REPORTS=$(FST_ECO_REPORTS) \
+		openroad -no_init -exit -threads $(NUM_CORES) scripts/eco.tcl \
+		2>&1 | tee $(FST_ECO_LOGS)/6_0_eco.log; \
+		test $${PIPESTATUS[0]} -eq 0
+	touch $@
+
+$(FST_STAMPS)/ecogds-$(FST_ECO_KEY): $(FST_STAMPS)/eco-$(FST_ECO_KEY)
+	rm -f $(FST_STAMPS)/ecogds-*
+	$(FST_ORFS) FLOW_VARIANT=$(FST) do-6_report do-gds
+	touch $@
+
+# the grade's flow to global placement with the early sign-off and the floorplan check
+fast-early: fast-place
+	cd $(AXH_TREE) && signoff run signoff/bbf_$(FST).toml --early build/flow/results/ihp-sg13g2/bbf/$(FST_BASE)/3_place.odb \
+		--out build/signoff/bbf_$(FST).early
+
+fast-check-floorplan: fast-place
+	BBF_ODB=$(FST_RESULTS)/3_place.odb $(FST_CHECK_FLOORPLAN)
+
+# the design description and the bench at the grade's period, from the patched tree
+fast-function: axishold-tree
+	cd $(AXH_TREE) && signoff run signoff/bbf_$(FST).toml --only design,bench --out build/signoff/bbf_$(FST).function
+
+$(FST_STAMPS)/views-$(FST_VIEWS_KEY): $(FST_STAMPS)/ecogds-$(FST_ECO_KEY)
+	rm -rf $(FST_STAMPS)/views-* $(FST_VIEWS)
+	mkdir -p $(FST_VIEWS)
+	for corner in slow typ fast; do \
+		BBF_CORE_PERIOD=$(FST_PERIOD) BBF_CORNER=$$corner BBF_VIEWS_DIR=$(FST_VIEWS) BBF_ODB=$(FST_ECO_RESULTS)/6_final.odb BBF_SPEF=$(FST_ECO_RESULTS)/6_final.spef \
+			openroad -no_init -exit -threads $(NUM_CORES) scripts/views.tcl || exit 1; \
+		BBF_CORE_PERIOD=$(FST_PERIOD) bash scripts/views_models.sh $$corner $(FST_VIEWS) $(FST_ECO_RESULTS)/6_final.odb $(FST_ECO_RESULTS)/6_final.spef $(NUM_CORES) || exit 1; \
+	done
+	cp $(FST_ECO_RESULTS)/6_final.gds $(FST_VIEWS)/bbf.gds
+	touch $@
+
+# layout picture of the grade
+fast-picture: $(FST_STAMPS)/ecogds-$(FST_ECO_KEY)
+	mkdir -p build/$(FST)
+	klayout -zz -rd layout=$(FST_ECO_RESULTS)/6_final.def -rd routed=1 -rd out=build/$(FST)/routed.png -rd width=900 -r scripts/layout_picture.py

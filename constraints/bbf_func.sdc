@@ -1,4 +1,10 @@
-create_clock -name core_clk -period 7.5 [get_ports core_clk]
+# The compute clock's period: 7.5 ns, or BBF_CORE_PERIOD where a speed grade sets its
+# own (release 3.0: 6.667 ns). The flow's synthesis reads the first clk_period here.
+set clk_period 7.5
+if {[info exists ::env(BBF_CORE_PERIOD)]} {
+  set clk_period $::env(BBF_CORE_PERIOD)
+}
+create_clock -name core_clk -period $clk_period [get_ports core_clk]
 create_clock -name fabric_clk -period 20.0 [get_ports fabric_clk]
 set_clock_uncertainty -setup 0.22 [get_clocks core_clk]
 set_clock_uncertainty -setup 0.6 [get_clocks fabric_clk]

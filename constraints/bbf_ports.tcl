@@ -60,10 +60,15 @@ set_output_delay {*}$fabric_ref -min 0.0 [get_ports {scan_out[7]}]
 
 # crossings between the clocks
 # Every crossing ends in a two-stage synchronizer or on data that a synchronized
-# handshake holds stable, so only its skew matters. Bound it to one core_clk period,
-# which is shorter than the two destination cycles of the handshake.
-set_max_delay 7.5 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
-set_max_delay 7.5 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+# handshake holds stable, so only its skew matters. Bound it, in both modes,
+# to the function mode's core_clk period (7.5 ns, or BBF_CORE_PERIOD where a speed
+# grade sets it), which is shorter than the two destination cycles of the handshake.
+set core_bound 7.5
+if {[info exists ::env(BBF_CORE_PERIOD)]} {
+  set core_bound $::env(BBF_CORE_PERIOD)
+}
+set_max_delay $core_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+set_max_delay $core_bound -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 # the synchronizer takes any arrival, so a crossing has no hold requirement
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
@@ -73,6 +78,6 @@ set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 # reads the port (core_rst_n is also synchronized to fabric_clk). The bound keeps the
 # port-to-pin skew within one core_clk period.
 set reset_ports [get_ports {core_rst_n fabric_rst_n}]
-set_max_delay 7.5 -ignore_clock_latency -from $reset_ports
+set_max_delay $core_bound -ignore_clock_latency -from $reset_ports
 # the reset port has no clock to hold against
 set_false_path -hold -from $reset_ports

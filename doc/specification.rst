@@ -1010,3 +1010,137 @@ first four rows beyond each lane's used pins were meant to keep that room;
 they keep the rows empty instead (Placement density), and the buffers and
 tie cells found room beyond them. The extra 8,000 um2 over release 1.1's growth brings the routed
 fill to about 76.3% of the core.
+
+Release 3.0
+-----------
+
+Release 3.0 is the 150 MHz grade of release 2.0. It has release 1.2's RTL,
+function and ports, release 2.0's outline, footprint and pin places, and
+``core_clk`` at 6.667 ns in function mode. ``fabric_clk`` stays at 20 ns and
+the shift mode at 40 ns. The clock uncertainty (0.22 ns for setup), the 5%
+derates and the port budgets in nanoseconds are release 2.0's, because the
+neighbours' delays are wire and logic that do not shrink with the clock. The
+crossing and reset bounds shrink to one compute period (6.667 ns), and the
+bench runs at 6.667 ns, where the outer-loop latency and the pass are held to
+the same counts of cycles as before.
+
+The constraints take the compute period from ``BBF_CORE_PERIOD`` (6.667 in
+release 3.0's flow and sign-off), and 7.5 ns when it is not set.
+
+Budgets at 6.667 ns
+~~~~~~~~~~~~~~~~~~~
+
+A register-to-register path at the slow corner has the period less the 0.22 ns
+uncertainty and the capture register's setup time, which is 0.30 to 0.36 ns
+for an ``sg13g2_sdfrbpq_1`` at the slews of the routed block. Every delay,
+clock paths included, is derated by 5%, so a launch clock that arrives late
+and a capture clock that arrives early lose a tenth of their uncommon tree
+delay. With about 2.2 ns of insertion delay and branches that part at the
+root, that is about 0.22 ns. The budgets below are for the slow corner.
+
+The lane SRAM read sets the period. The two-port macro's clock-to-output
+(``A_CLK`` to ``A_DOUT``) is 5.25 to 5.57 ns over the Liberty's range of clock
+slew and load, and 5.30 ns at the routed block's 0.056 ns clock slew and 9 fF.
+Derated, that is 5.57 ns. The wire to the first register and the skew between
+the macro's clock pin and that register's therefore share
+
+  6.667 - 0.22 - 0.351 - 5.568 = 0.528 ns
+
+where 0.351 ns is the capture register's setup. At 7.5 ns the same path had
+1.36 ns. Over the Liberty's range the share is 0.25 to 0.59 ns. The history
+macro's clock-to-output is 5.13 to 5.44 ns, about 0.15 ns less, so its read
+has about 0.68 ns. A read register must therefore stand within about 150 um of
+its macro's data pins, with one buffer at most, and its clock must not arrive
+before the macro's.
+
+The SRAM inputs' setup times are 0.2 to 1.27 ns over the Liberty's range (the
+address pins are the slowest). With 1.0 ns, the 0.22 ns uncertainty and the
+derate, the launch register's clock-to-output, the logic and the wire to an
+SRAM input have (6.667 - 0.22 - 1.0) / 1.05 = 5.19 ns, less any time by which
+the macro's clock leads that register's.
+
+The accumulator loop of every multiply-accumulate (M2) closes in one cycle,
+with no multicycle path and no retiming across its register. In release 2.0's
+sign-off its worst slack was +0.836 ns at 7.5 ns, and on release 2.0's
+routed database at 6.667 ns it is +0.003 ns. Its budget is the register path's
+6.667 - 0.22 - 0.36 = 6.09 ns of clock-to-output and logic, which release
+2.0's sizing meets with nothing to spare. The outer loop's accumulators
+(``u_outer.u_mac_amplitude``, ``u_outer.u_mac_phase``) have the same loop and
+count in the same class.
+
+The port budgets count from the mean clock arrival at the registers
+(integration notes, Clocks and port timing). A clock gate sits near the root of
+the tree, so its clock arrives about 1.3 to 1.5 ns before that mean. An input
+that reaches a gate's enable, such as ``bm_trigger`` into the staged
+registers' gate (``u_regs.u_staged_gate``), has
+
+  6.667 - 3.4 - 0.22 - 0.23 - 1.63 = 1.19 ns
+
+from the pin to the gate, where 0.23 ns is the gate's setup and 1.63 ns the
+lead of its early clock on the mean arrival in release 2.0. At 7.5 ns it had
+2.02 ns. The
+estimate and setpoint outputs have the period less the 3.75 ns and 3.0 ns
+budgets and the uncertainty, 2.70 and 3.45 ns from the mean arrival, for the
+register's clock-to-output and the wire to the pin.
+
+Release 2.0 at 6.667 ns
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0's routed database, timed by the sign-off with release 3.0's
+constraints (6.667 ns, its derates and uncertainty), misses setup at 40 of
+11,986 endpoints by 5.50 ns in all. The classes are those of
+``scripts/timing_classes.py``. The first column is release 2.0's sign-off at
+7.5 ns (run r28).
+
+============================= ========= ========== ========== ======= ========
+Class                         Endpoints 7.5 ns WNS 6.667 WNS  Failing TNS (ns)
+============================= ========= ========== ========== ======= ========
+configuration read            126       +0.232     -0.601     24      -3.730
+clock gate enable             6         +0.282     -0.551     1       -0.551
+other inputs (``fe_valid``)   147       +0.501     -0.332     1       -0.332
+SRAM read                     86        +0.670     -0.163     4       -0.415
+trigger and stall fan-out     2,599     +0.738     -0.095     9       -0.462
+register to register          8,108     +0.823     -0.010     1       -0.010
+accumulator loop (M2)         480       +0.836     +0.003     0       0
+estimate and setpoint outputs 78        +1.041     +0.208     0       0
+SRAM inputs                   251       +2.004     +1.171     0       0
+history read                  70        +3.707     +2.874     0       0
+============================= ========= ========== ========== ======= ========
+
+The configuration read (the register file's read multiplexer into
+``read_value`` and ``response_data``) and the ``bm_trigger`` path into the
+staged registers' gate lead. On both, release 2.0's repair had sized for
+7.5 ns. The worst configuration read leaves a lane's ``run`` flip-flop (a
+``sg13g2_sdfrbpq_1`` driving 121 fF at a 0.76 ns slew) and crosses a
+``sg13g2_nand2_1`` that drives 183 fF. The gate path passes eight buffers of
+the ``apply`` fan-out to the staged registers before it reaches the gate's
+enable. The lane 1 SRAM read misses by 0.163 ns, because the macro's clock
+arrives 0.227 ns after its read registers' (early against late) and the read
+data crosses two buffers (0.45 ns) to registers that release 2.0's blockages
+had pushed away from the pins.
+
+Plan
+~~~~
+
+Release 3.0 is closed by physical means on release 1.2's RTL. Its RTL is
+unchanged unless a placed run shows a path that they cannot close.
+
+- Floorplan: release 2.0's outline, macro places, pin places and placement
+  density, without the blockages beyond the lanes' used pins, which the
+  detailed placer reads as full keep-outs (run r27). The read registers and the
+  hold buffers of the SRAM inputs can then stand next to the pins.
+- Synthesis maps against 6.667 ns (``ABC_CLOCK_PERIOD_IN_PS``).
+- Repair runs at 6.667 ns at every stage: after placement, after the tree
+  (with 0.1 ns to spare), after global routing and in the repair round on the
+  routed database. A path whose driver is under-sized for the shorter period
+  (the configuration read, the ``apply`` fan-out, ``fe_valid``) is sized and
+  buffered there, and the critical sink of a large fan-out, such as a clock
+  gate's enable, is split off by the repair's rebuffering.
+- SRAM clocks: each SRAM clock pin hangs one tree level above its registers'
+  leaf nets (``BBF_SRAM_CLOCK_LEAD`` = 1), so that the macro is clocked one
+  buffer stage, about 0.15 ns, before the registers that capture its read
+  data. This gives the read path the time that the inputs can spare, because
+  the SRAM inputs have more than 1.1 ns of slack, and it eases hold at the
+  SRAM inputs, whose clock then arrives earlier than their launch registers'.
+- The flow's own reports are held against the sign-off's before their slack
+  is relied on (run record of the first release 3.0 run).

@@ -650,7 +650,8 @@ release 1.2's: 99.83 % of lines, 99.51 % of branches, 30 of 30 mutants and 20
 of 20 control mutants, 24 of 24 gate-level runs.
 
 The own checks run on release 2.0's database, and the sign-off plants their
-faults in it (``tests/faults/compact/``, the four-state check's patch on the
+faults in it (``tests/faults/layout/``, given release 2.0's database and chain
+list in ``BBF_ODB`` and ``BBF_CHAINS``, and the four-state check's patch on the
 RTL). All seven failed as planned in run r25:
 
 =============================== ============================================== ===========================================

@@ -53,6 +53,8 @@ set die_middle_y [um [expr {([$die yMin] + [$die yMax]) / 2}]]
 # Targets: release 1.1's unless its configuration names the derivative's outline
 # (BBF_DIE_AREA_MAX), whose targets the specification gives in Release 2.0 floorplan.
 set compact [dict exists $settings BBF_DIE_AREA_MAX]
+# release 3.0, release 2.0's outline at a faster compute clock (Release 3.0)
+set fast [dict exists $settings BBF_CORE_PERIOD]
 set target_utilization [expr {$compact ? 66 : 56}]
 set target_placed [expr {$compact ? 78.0 : 66.0}]
 
@@ -237,6 +239,13 @@ foreach inst $core_insts {
   }
 }
 result [expr {$intruders == 0}] "cells inside macro halos: $intruders"
+if {$fast} {
+  set partial 0
+  foreach blockage [$block getBlockages] {
+    if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} { incr partial }
+  }
+  result [expr {$partial == 0}] "partial placement blockages: $partial (none beyond the lanes' used pins)"
+}
 
 # pins
 puts "pins"
@@ -271,6 +280,61 @@ foreach bterm [$block getBTerms] {
 }
 result [expr {$pin_count > 0 && [llength $side_misses] == 0}] "$pin_count pins on their edges: inputs west, outputs east, ahb-lite north [lrange $side_misses 0 4]"
 result [expr {[llength $layer_misses] == 0}] "pins on Metal3 (west, east) and Metal2 (north) [lrange $layer_misses 0 4]"
+
+# Release 3.0 takes release 2.0's place in the chip, so every pin must lie where release
+# 2.0's abstract has it.
+if {[dict exists $settings BBF_PIN_REFERENCE]} {
+  set reference [dict get $settings BBF_PIN_REFERENCE]
+  set lef [open $reference]
+  set text [read $lef]
+  close $lef
+  set expected [dict create]
+  set name ""
+  foreach line [split $text \n] {
+    if {[regexp {^  PIN (\S+)$} $line -> name]} {
+      set layer ""
+      set rects {}
+      set supply 0
+    } elseif {$name eq ""} {
+      continue
+    } elseif {[regexp {USE (POWER|GROUND)} $line]} {
+      set supply 1
+    } elseif {[regexp {LAYER (\S+) ;} $line -> layer]} {
+    } elseif {[regexp {RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $line -> x1 y1 x2 y2]} {
+      lappend rects [list $layer $x1 $y1 $x2 $y2]
+    } elseif {[regexp {^  END } $line]} {
+      if {!$supply && [llength $rects] != 1} {
+        result 0 "pin $name: [llength $rects] rectangles in $reference, 1 expected"
+      } elseif {!$supply} {
+        dict set expected $name [lindex $rects 0]
+      }
+      set name ""
+    }
+  }
+  set moved {}
+  set found 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set name [$bterm getName]
+    if {![dict exists $expected $name]} {
+      lappend moved "$name (not in $reference)"
+      continue
+    }
+    lassign [dict get $expected $name] layer x1 y1 x2 y2
+    set box [$bterm getBBox]
+    set pin_layer [[[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] getName]
+    if {$pin_layer ne $layer || abs([um [$box xMin]] - $x1) > 0.001 || abs([um [$box yMin]] - $y1) > 0.001 ||
+        abs([um [$box xMax]] - $x2) > 0.001 || abs([um [$box yMax]] - $y2) > 0.001} {
+      lappend moved $name
+    }
+    incr found
+  }
+  result [expr {$found > 0 && $found == [dict size $expected] && [llength $moved] == 0}] \
+    "$found of [dict size $expected] signal pins at release 2.0's places ($reference) [lrange $moved 0 4]"
+  regexp {SIZE (\S+) BY (\S+) ;} $text -> lef_width lef_height
+  result [expr {abs($die_width - $lef_width) < 0.001 && abs($die_height - $lef_height) < 0.001}] \
+    [format "die %.2f x %.2f um as release 2.0's (%s x %s)" $die_width $die_height $lef_width $lef_height]
+}
 
 # layers
 puts "layers"

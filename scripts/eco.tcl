@@ -29,8 +29,13 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 tee -file $reports/eco_before.rpt {::bbf_rc::report_corners "before the repair round"}
 
 # report names to pins
+# A macro's bus pin (A_DIN[10]) keeps its brackets, which only the instance name escapes.
 proc eco_pin {name} {
-  return [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  if {$pin eq "" && [regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name]} {
+    set pin [get_pins -quiet "[string map {[ \\[ ] \\]} $inst_name]/$pin_name"]
+  }
+  return $pin
 }
 
 # drivers of nets over a slew or capacitance limit in the present parasitics

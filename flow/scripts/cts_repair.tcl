@@ -37,12 +37,40 @@ proc cts_centre {box} {
 # Each SRAM clock pin gets a buffer of its own beside the nearest register leaf buffer, fed
 # from the same net, so that it is clocked at the level of the flops. The long wire to the
 # pin then hangs on that buffer and not on the tree.
+#
+# BBF_SRAM_CLOCK_LEAD (tree levels, default 0) hangs the buffers that many levels higher,
+# on the nets that feed the tap nets' buffers, so that the SRAMs are clocked ahead of the
+# registers that capture their read data.
+proc cts_parents {nets levels} {
+  set block [ord::get_db_block]
+  for {set level 0} {$level < $levels} {incr level} {
+    set parents {}
+    foreach name $nets {
+      set driver [[$block findNet $name] getFirstOutput]
+      if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName]]} {
+        error "cts_repair: $name is not driven by a tree buffer"
+      }
+      foreach pin [[$driver getInst] getITerms] {
+        if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+          dict set parents [[$pin getNet] getName] 1
+        }
+      }
+    }
+    set nets [dict keys $parents]
+  }
+  return $nets
+}
+
+set lead 0
+if {[info exists ::env(BBF_SRAM_CLOCK_LEAD)]} {
+  set lead $::env(BBF_SRAM_CLOCK_LEAD)
+}
 set taps_of [dict create]
 set count 0
 foreach entry $::sram_clock_pins {
   lassign $entry inst_name pin_name root_name
   if {![dict exists $taps_of $root_name]} {
-    dict set taps_of $root_name [cts_taps [$block findNet $root_name]]
+    dict set taps_of $root_name [cts_parents [cts_taps [$block findNet $root_name]] $lead]
   }
   set iterm [[$block findInst $inst_name] findITerm $pin_name]
   lassign [cts_centre [$iterm getBBox]] pin_x pin_y

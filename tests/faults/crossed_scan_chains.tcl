@@ -3,35 +3,8 @@ set chains build/flow/reports/ihp-sg13g2/bbf/base/scan_chains.txt
 
 # chain order
 set names [dict create]
-set file [open $chains]
-while {[gets $file line] >= 0} {
-  if {[regexp {^chain (\d+) } $line -> chain]} continue
-  if {[regexp {^\s+(\S+)$} $line -> name]} {
-    dict lappend names $chain $name
-  }
-}
-close $file
 
-read_db $database
-set block [ord::get_db_block]
-
-# Chains 4 and 5 trade tails at the same position, as a stitch that mixed up two
-# neighbouring chains would. Both keep their lengths, so only the streams tell.
-set position [expr {[llength [dict get $names 4]] / 2}]
-set pins {}
-foreach chain {4 5} {
-  set inst [$block findInst [lindex [dict get $names $chain] $position]]
-  if {$inst eq "NULL"} {
-    error "no flop at position $position of chain $chain"
-  }
-  lappend pins [$inst findITerm SCD]
-}
-lassign $pins first second
-set first_net [$first getNet]
-set second_net [$second getNet]
-$first disconnect
-$second disconnect
-$first connect $second_net
-$second connect $first_net
-puts "SCD of [[$first getInst] getName] on [$second_net getName], SCD of [[$second getInst] getName] on [$first_net getName]"
-write_db $database
+# These first lines name release 1.1's database and must stay as they are, because the
+# axis-hold ECO's verification patch retargets them to release 1.2. The fault itself is
+# planted by the parameterized script in layout/, which the derivatives call directly.
+source tests/faults/layout/crossed_scan_chains.tcl

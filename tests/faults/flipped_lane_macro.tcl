@@ -2,27 +2,8 @@ set database build/flow/results/ihp-sg13g2/bbf/eco/6_final.odb
 
 read_db $database
 set block [ord::get_db_block]
-set macro [$block findInst {u_observer.lanes\[2\].observer_lane.memory.macro}]
-if {$macro eq "NULL"} {
-  error "lane 2 memory not found"
-}
-set before [$macro getBBox]
-set x [$before xMin]
-set y [$before yMin]
-set status [$macro getPlacementStatus]
-set orientation [$macro getOrient]
 
-# Mirrored about its horizontal axis, the macro turns its pin edge away from the logic
-# and toward the core edge.
-set mirrored [dict get {R0 MX MX R0 MY R180 R180 MY} $orientation]
-$macro setPlacementStatus PLACED
-$macro setOrient $mirrored
-
-# keep the outline where it was
-set after [$macro getBBox]
-lassign [$macro getLocation] origin_x origin_y
-$macro setLocation [expr {$origin_x + $x - [$after xMin]}] [expr {$origin_y + $y - [$after yMin]}]
-$macro setPlacementStatus $status
-set after [$macro getBBox]
-puts "[$macro getName] turned from $orientation to [$macro getOrient], box at ([$after xMin] [$after yMin]), was ($x $y)"
-write_db $database
+# These first lines name release 1.1's database and must stay as they are, because the
+# axis-hold ECO's verification patch retargets them to release 1.2. The fault itself is
+# planted by the parameterized script in layout/, which the derivatives call directly.
+source tests/faults/layout/flipped_lane_macro.tcl

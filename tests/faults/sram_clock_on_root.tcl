@@ -2,16 +2,8 @@ set database build/flow/results/ihp-sg13g2/bbf/eco/6_final.odb
 
 read_db $database
 set block [ord::get_db_block]
-set macro [$block findInst {u_observer.lanes\[1\].observer_lane.memory.macro}]
-set port [$block findBTerm core_clk]
-if {$macro eq "NULL" || $port eq "NULL"} {
-  error "lane 1 memory or core_clk port not found"
-}
 
-# A_CLK back on the port net, as if the clock tree had missed the macro
-set pin [$macro findITerm A_CLK]
-set root [$port getNet]
-puts "A_CLK of [$macro getName] moved from [[$pin getNet] getName] to [$root getName]"
-$pin disconnect
-$pin connect $root
-write_db $database
+# These first lines name release 1.1's database and must stay as they are, because the
+# axis-hold ECO's verification patch retargets them to release 1.2. The fault itself is
+# planted by the parameterized script in layout/, which the derivatives call directly.
+source tests/faults/layout/sram_clock_on_root.tcl

@@ -1,7 +1,14 @@
-set database build/flow/results/ihp-sg13g2/bbf/compact/6_final.odb
+# database, unless a release script one folder up has read it
+# The damaged block is written back over the database, so give the script a copy.
+if {![info exists database]} {
+  if {![info exists ::env(BBF_ODB)] || $::env(BBF_ODB) eq ""} {
+    error "BBF_ODB is not set, and flipped_lane_macro needs it to name the routed database to damage"
+  }
+  set database $::env(BBF_ODB)
+  read_db $database
+  set block [ord::get_db_block]
+}
 
-read_db $database
-set block [ord::get_db_block]
 set macro [$block findInst {u_observer.lanes\[2\].observer_lane.memory.macro}]
 if {$macro eq "NULL"} {
   error "lane 2 memory not found"

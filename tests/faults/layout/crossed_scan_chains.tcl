@@ -1,5 +1,14 @@
-set database build/flow/results/ihp-sg13g2/bbf/compact/6_final.odb
-set chains build/flow/reports/ihp-sg13g2/bbf/compact/scan_chains.txt
+# arguments, unless a release script one folder up has set them
+# The damaged block is written back over the database, so give the script a copy.
+if {![info exists database]} {
+  foreach name {BBF_ODB BBF_CHAINS} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+      error "$name is not set, and crossed_scan_chains needs BBF_ODB (the routed database to damage) and BBF_CHAINS (its scan chain list)"
+    }
+  }
+  set database $::env(BBF_ODB)
+  set chains $::env(BBF_CHAINS)
+}
 
 # chain order
 set names [dict create]

@@ -1,0 +1,73 @@
+# release 3.0, the 150 MHz grade of release 2.0 in its outline: the locked limits, the
+# chip grid's feed points of the outline, and the settings shared with release 2.0
+include = ["signoff/bbf_fast.limits.toml", "signoff/bbf_compact_power_sources.toml", "signoff/bbf_compact_shared.toml"]
+# design.json with core_clk at 6.667 ns, so that the bench runs at the grade's period
+# (written by scripts/design_at_period.py when make renews the patched tree)
+design = "build/design_fast.json"
+
+# the routed database of release 3.0; -D variant=compact times release 2.0's instead
+[vars]
+variant = "fast"
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/bbf/$variant/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/bbf/$variant/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/bbf/$variant/6_final.gds"
+
+# both modes at the grade's compute period, which also bounds the crossings and resets
+[[mode]]
+name = "func"
+sdc = ["constraints/bbf_func.sdc"]
+vars = { BBF_CORE_PERIOD = "6.667" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bbf_shift.sdc"]
+vars = { BBF_CORE_PERIOD = "6.667" }
+
+# faults for the project's own checks, on the database that variant names
+[[fault]]
+name = "crossed_scan_chains"
+build = "BBF_ODB=build/flow/results/ihp-sg13g2/bbf/$variant/6_final.odb BBF_CHAINS=build/flow/reports/ihp-sg13g2/bbf/$variant/scan_chains.txt openroad -no_init -exit -threads 4 tests/faults/layout/crossed_scan_chains.tcl"
+command = "bash tests/scan/run.sh build/flow/results/ihp-sg13g2/bbf/$variant/6_final.odb build/flow/reports/ihp-sg13g2/bbf/$variant/scan_chains.txt"
+says = "not returned, bit"
+needs = ["build/flow/results/ihp-sg13g2/bbf/$variant/6_final.odb", "build/flow/reports/ihp-sg13g2/bbf/$variant/scan_chains.txt"]
+
+[[fault]]
+name = "crossed_scan_chains_traced"
+build = "BBF_ODB=build/flow/results/ihp-sg13g2/bbf/$variant/6_final.odb BBF_CHAINS=build/flow/reports/ihp-sg13g2/bbf/$variant/scan_chains.txt openroad -no_init -exit -threads 4 tests/faults/layout/crossed_scan_chains.tcl"
+command = "BBF_ODB=build/flow/results/ihp-sg13g2/bbf/$variant/6_final.odb BBF_CHAINS=build/flow/reports/ihp-sg13g2/bbf/$variant/scan_chains.txt openroad -no_init -exit -threads 4 flow/scripts/scan_check.tcl"
+says = "MISS  chain 4"
+needs = ["build/flow/results/ihp-sg13g2/bbf/$variant/6_final.odb", "build/flow/reports/ihp-sg13g2/bbf/$variant/scan_chains.txt"]
+
+[[fault]]
+patch = "tests/faults/unreset_ready_pin.patch"
+command = "bash tests/xcheck/run.sh"
+says = "fe_ready       UNKNOWN"
+
+[[fault]]
+name = "sram_clock_on_root"
+build = "BBF_ODB=build/flow/results/ihp-sg13g2/bbf/$variant/6_final.odb openroad -no_init -exit -threads 4 tests/faults/layout/sram_clock_on_root.tcl"
+command = "BBF_ODB=build/flow/results/ihp-sg13g2/bbf/$variant/6_final.odb openroad -no_init -exit -threads 4 scripts/sram_clock.tcl"
+says = "A_CLK hangs on the clock port"
+needs = ["build/flow/results/ihp-sg13g2/bbf/$variant/6_final.odb"]
+
+[[fault]]
+patch = "tests/faults/signal_layers_to_topmetal1.patch"
+command = "BBF_ODB=build/flow/results/ihp-sg13g2/bbf/$variant/6_final.odb BBF_CONFIG=flow/$variant/config.mk BBF_SIZING_REPORT=build/flow/reports/ihp-sg13g2/bbf/$variant/floorplan_size.rpt openroad -no_init -exit -threads 4 scripts/check_floorplan.tcl"
+says = "MISS  signal layers Metal2 to TopMetal1"
+needs = ["build/flow/results/ihp-sg13g2/bbf/$variant/6_final.odb", "build/flow/reports/ihp-sg13g2/bbf/$variant/floorplan_size.rpt"]
+
+[[fault]]
+name = "flipped_lane_macro"
+build = "BBF_ODB=build/flow/results/ihp-sg13g2/bbf/$variant/6_final.odb openroad -no_init -exit -threads 4 tests/faults/layout/flipped_lane_macro.tcl"
+command = "BBF_ODB=build/flow/results/ihp-sg13g2/bbf/$variant/6_final.odb BBF_CONFIG=flow/$variant/config.mk BBF_SIZING_REPORT=build/flow/reports/ihp-sg13g2/bbf/$variant/floorplan_size.rpt openroad -no_init -exit -threads 4 scripts/check_floorplan.tcl"
+says = 'MISS  u_observer.lanes\[2\].observer_lane.memory.macro pin edge faces the middle'
+needs = ["build/flow/results/ihp-sg13g2/bbf/$variant/6_final.odb", "build/flow/reports/ihp-sg13g2/bbf/$variant/floorplan_size.rpt"]
+
+[[fault]]
+name = "lane_off_east_edge"
+build = "BBF_ODB=build/flow/results/ihp-sg13g2/bbf/$variant/6_final.odb openroad -no_init -exit -threads 4 tests/faults/layout/lane_off_east_edge.tcl"
+command = "BBF_ODB=build/flow/results/ihp-sg13g2/bbf/$variant/6_final.odb BBF_CONFIG=flow/$variant/config.mk BBF_SIZING_REPORT=build/flow/reports/ihp-sg13g2/bbf/$variant/floorplan_size.rpt openroad -no_init -exit -threads 4 scripts/check_floorplan.tcl"
+says = 'MISS  u_observer.lanes\[1\].observer_lane.memory.macro flush with the east core edge'
+needs = ["build/flow/results/ihp-sg13g2/bbf/$variant/6_final.odb", "build/flow/reports/ihp-sg13g2/bbf/$variant/floorplan_size.rpt"]
