@@ -155,7 +155,7 @@ $(ECO_STAMPS)/gds-$(ECO_KEY): $(ECO_STAMPS)/eco-$(ECO_KEY)
 # compact derivative below.
 # Every check runs even when an earlier one fails, and the target fails if any did.
 SIGNOFF_RUN_ARGS ?=
-signoff: eco-gds views axishold-gds axishold-views compact-eco-gds compact-views
+signoff: eco-gds views axishold-gds axishold-views compact-eco-gds compact-views fast-eco-gds fast-views
 	status=0; \
 	signoff run signoff/bbf.toml -D variant=$(ECO_VARIANT) $(SIGNOFF_RUN_ARGS) --out $(SIGNOFF_OUT)/bbf.$(ECO_VARIANT) || status=1; \
 	bash tests/xcheck/run.sh || status=1; \
@@ -168,6 +168,7 @@ signoff: eco-gds views axishold-gds axishold-views compact-eco-gds compact-views
 		openroad -no_init -exit -threads $(NUM_CORES) scripts/check_floorplan.tcl || status=1; \
 	$(MAKE) --no-print-directory axishold-signoff || status=1; \
 	$(MAKE) --no-print-directory compact-signoff || status=1; \
+	$(MAKE) --no-print-directory fast-signoff || status=1; \
 	exit $$status
 
 # hand-off views of the signed-off database: GDS, abstract LEF, Liberty and SPEF for
@@ -196,18 +197,20 @@ $(ECO_STAMPS)/views-$(VIEWS_KEY): $(ECO_STAMPS)/gds-$(ECO_KEY)
 views-writer-derate:
 	bash tests/views/writer_derate.sh build/views/writer_derate
 
-# every release's views, each against its own flat block
+# every release's views, each against its own flat block at its own compute period
 views-check:
-	for release in $(VIEWS),$(ECO_RESULTS) $(AXH_VIEWS),$(AXH_RESULTS) $(CMP_VIEWS),$(CMP_ECO_RESULTS); do \
-		views=$${release%,*}; results=$${release#*,}; \
+	for release in $(VIEWS),$(ECO_RESULTS),7.5 $(AXH_VIEWS),$(AXH_RESULTS),7.5 $(CMP_VIEWS),$(CMP_ECO_RESULTS),7.5 \
+		$(FST_VIEWS),$(FST_ECO_RESULTS),$(FST_PERIOD); do \
+		IFS=, read views results period <<< "$$release"; \
 		for corner in slow typ fast; do \
 			for side in flat view; do \
-				BBF_CHECK=$$side BBF_CORNER=$$corner BBF_VIEWS_DIR=$$views BBF_ODB=$$results/6_final.odb BBF_SPEF=$$results/6_final.spef \
+				BBF_CORE_PERIOD=$$period BBF_CHECK=$$side BBF_CORNER=$$corner BBF_VIEWS_DIR=$$views \
+					BBF_ODB=$$results/6_final.odb BBF_SPEF=$$results/6_final.spef \
 					openroad -no_init -exit -threads $(NUM_CORES) scripts/views_check.tcl || exit 1; \
 			done; \
 		done; \
 	done
-	for views in $(VIEWS) $(AXH_VIEWS) $(CMP_VIEWS); do \
+	for views in $(VIEWS) $(AXH_VIEWS) $(CMP_VIEWS) $(FST_VIEWS); do \
 		echo "== $$views"; cat $$views/check/compare_slow.txt $$views/check/compare_typ.txt $$views/check/compare_fast.txt; \
 	done | tee build/views/boundary.txt
 
@@ -638,6 +641,23 @@ $(FST_STAMPS)/views-$(FST_VIEWS_KEY): $(FST_STAMPS)/ecogds-$(FST_ECO_KEY)
 	done
 	cp $(FST_ECO_RESULTS)/6_final.gds $(FST_VIEWS)/bbf.gds
 	touch $@
+
+# sign-off of the grade and the project's own checks on its database, from the copy's root
+FST_IN_TREE_RESULTS = build/flow/results/ihp-sg13g2/bbf/$(FST)
+FST_IN_TREE_REPORTS = build/flow/reports/ihp-sg13g2/bbf/$(FST)
+fast-signoff: axishold-tree
+	cd $(AXH_TREE) && status=0; export BBF_CORE_PERIOD=$(FST_PERIOD); \
+	signoff run signoff/bbf_$(FST).toml $(SIGNOFF_RUN_ARGS) --out build/signoff/bbf_$(FST) || status=1; \
+	bash tests/xcheck/run.sh || status=1; \
+	bash tests/scan/run.sh $(FST_IN_TREE_RESULTS)/6_final.odb $(FST_IN_TREE_REPORTS)/scan_chains.txt || status=1; \
+	BBF_ODB=$(FST_IN_TREE_RESULTS)/6_final.odb BBF_CHAINS=$(FST_IN_TREE_REPORTS)/scan_chains.txt \
+		openroad -no_init -exit -threads $(NUM_CORES) flow/scripts/scan_check.tcl || status=1; \
+	BBF_SRAM_CLOCK_NOT_LATE=1 BBF_ODB=$(FST_IN_TREE_RESULTS)/6_final.odb \
+		openroad -no_init -exit -threads $(NUM_CORES) scripts/sram_clock.tcl || status=1; \
+	BBF_ODB=$(FST_IN_TREE_RESULTS)/6_final.odb BBF_CONFIG=$(FST_CONFIG) \
+		BBF_SIZING_REPORT=$(FST_IN_TREE_REPORTS)/floorplan_size.rpt \
+		openroad -no_init -exit -threads $(NUM_CORES) scripts/check_floorplan.tcl || status=1; \
+	exit $$status
 
 # layout picture of the grade
 fast-picture: $(FST_STAMPS)/ecogds-$(FST_ECO_KEY)

@@ -255,3 +255,53 @@ CR8   The north pin stretch ends two halos from  low      Text corrected.       
       was given as the core width (1,570 um)
       rather than the path (about 2,100 um)
 ===== ========================================== ======== ================================================ ============================
+
+Review of release 3.0's plan
+----------------------------
+
+Cases worked through the specification's Release 3.0 section before the first
+placement of its final settings, with figures from the kit's Liberty files and
+release 2.0's timing at 6.667 ns. The SRAM read share, the SRAM inputs' setup
+with the lead, their hold at the fast corner, the crossing and reset bounds,
+the output budgets and the grid's drop at the higher clock rate were also
+worked and held.
+
+===== ========================================== ======== ================================================ ============================
+Item  Failing case                               Severity Fix                                              Covered by
+===== ========================================== ======== ================================================ ============================
+FR1   The accumulator loop has +0.003 ns on      high     Repair runs at 6.667 ns at every stage. Run r29  sign-off ``slack``, run r30
+      release 2.0's routed database, under the            measured the loop at -0.15 ns at global route
+      flow's margins and the 0.24 ns that                 and +0.36 ns routed and extracted, so global
+      routing has moved slack by                          route reads it about 0.5 ns pessimistic. It is
+                                                          judged routed; the RTL stays unless a routed
+                                                          run misses there.
+FR2   Synthesis's target of 6.667 was read as    medium   Text corrected: ABC takes the number in          synthesis log, run r29
+      6.667 ns, which leaves out uncertainty,             picoseconds, so 6.667, like release 2.0's 7.5,
+      setup and derate                                    asks its area script for its fastest mapping.
+FR3   No room budget for a netlist sized at      medium   The floorplan check holds the starting fill to   floorplan check of the
+      6.667 ns: the starting fill is held to              66% within 2 and the placed fill to 78% at       placed and routed
+      66% within 2 and the placed fill to 78%             most, as for release 2.0.                        databases, runs r29, r30
+FR4   The SRAM lead "one level above the         medium   The lead is stated as a timed target: every      ``sram_clock.tcl`` on the
+      registers" cannot be built against the              SRAM clock pin no later than the mean of its     clock tree and the routed
+      lane's read registers, which sit behind             registers at every corner. Run r29 measured the  database, runs r29, r30
+      its clock gate                                      pins 0.19 to 0.30 ns ahead at the slow corner
+                                                          with the lead and up to 0.23 ns ahead, one
+                                                          pin late, without it.
+FR5   ``bm_trigger`` into the staged registers'  medium   The enable inputs of every clock gate are moved  sign-off ``slack``, runs r30
+      gate has 1.19 ns, and its enable sits at            to the head of their buffer chains after the     and r31
+      the end of the ``apply`` fan-out's buffer           tree (``gate_enables.tcl``). Only this gate has
+      tree                                                a port in its enable's cone.
+FR6   The SRAM address and data setup times      low      Text corrected: those pins have no setup time    text only
+      were read as positive                               and are hold-critical.
+FR7   35 endpoints were missing from the class   low      The other outputs' row added.                    text only
+      table
+FR8   The bound in shift mode was not stated     low      Stated: 6.667 ns in both modes, against a reset  sign-off ``slack``, shift
+                                                          tree of about 3 ns.                              mode
+FR9   At 20 / 6.667 the bench's two clocks hold  medium   The bench is locked in this release. Its         bench at 6.667 ns, listed
+      nearly one phase relation                           integrator run fails at 6.667 ns because its     in signoff/pending
+                                                          landing calibration assumes phases that repeat
+                                                          every three fabric cycles (run r29).
+FR10  The SRAM Liberty has no minimum period     low      Open. The kit's data sheet gives a one-cycle     not covered
+      and the data sheet none, so the macro's             access and no cycle time, so nothing checks the
+      cycle time at 150 MHz is not checked                macro at 150 MHz beyond its pulse widths.
+===== ========================================== ======== ================================================ ============================

@@ -1025,7 +1025,10 @@ bench runs at 6.667 ns, where the outer-loop latency and the pass are held to
 the same counts of cycles as before.
 
 The constraints take the compute period from ``BBF_CORE_PERIOD`` (6.667 in
-release 3.0's flow and sign-off), and 7.5 ns when it is not set.
+release 3.0's flow and sign-off), and 7.5 ns when it is not set. The crossing
+and reset bounds are that period in both modes. In shift mode ``test_mode``
+lets the reset ports drive the reset nets directly, and their tree of about
+3 ns fits the bound.
 
 Budgets at 6.667 ns
 ~~~~~~~~~~~~~~~~~~~
@@ -1053,11 +1056,14 @@ has about 0.68 ns. A read register must therefore stand within about 150 um of
 its macro's data pins, with one buffer at most, and its clock must not arrive
 before the macro's.
 
-The SRAM inputs' setup times are 0.2 to 1.27 ns over the Liberty's range (the
-address pins are the slowest). With 1.0 ns, the 0.22 ns uncertainty and the
-derate, the launch register's clock-to-output, the logic and the wire to an
-SRAM input have (6.667 - 0.22 - 1.0) / 1.05 = 5.19 ns, less any time by which
-the macro's clock leads that register's.
+The SRAM inputs' setup times at the slow corner are at most 0.97 ns (``A_MEN``,
+``A_WEN``), and the address, data and mask pins have none (the Liberty's values
+are negative). Those pins are held by their hold times instead, 0.85 to 1.38 ns
+at the slow corner and 0.18 to 0.64 ns at the fast one. Allowing 1.0 ns of
+setup, the 0.22 ns uncertainty and the derate, the launch register's
+clock-to-output, the logic and the wire to an SRAM input have
+(6.667 - 0.22 - 1.0) / 1.05 = 5.19 ns, less any time by which the macro's clock
+leads that register's.
 
 The accumulator loop of every multiply-accumulate (M2) closes in one cycle,
 with no multicycle path and no retiming across its register. In release 2.0's
@@ -1070,7 +1076,7 @@ count in the same class.
 
 The port budgets count from the mean clock arrival at the registers
 (integration notes, Clocks and port timing). A clock gate sits near the root of
-the tree, so its clock arrives about 1.3 to 1.5 ns before that mean. An input
+the tree, so its clock arrives about 1.6 ns before that mean. An input
 that reaches a gate's enable, such as ``bm_trigger`` into the staged
 registers' gate (``u_regs.u_staged_gate``), has
 
@@ -1104,6 +1110,7 @@ register to register          8,108     +0.823     -0.010     1       -0.010
 accumulator loop (M2)         480       +0.836     +0.003     0       0
 estimate and setpoint outputs 78        +1.041     +0.208     0       0
 SRAM inputs                   251       +2.004     +1.171     0       0
+other outputs                 35        +3.682     +2.849     0       0
 history read                  70        +3.707     +2.874     0       0
 ============================= ========= ========== ========== ======= ========
 
@@ -1129,18 +1136,29 @@ unchanged unless a placed run shows a path that they cannot close.
   density, without the blockages beyond the lanes' used pins, which the
   detailed placer reads as full keep-outs (run r27). The read registers and the
   hold buffers of the SRAM inputs can then stand next to the pins.
-- Synthesis maps against 6.667 ns (``ABC_CLOCK_PERIOD_IN_PS``).
+- Synthesis is given 6.667 as its clock target (``ABC_CLOCK_PERIOD_IN_PS``),
+  where release 2.0's was 7.5. ABC reads the number in picoseconds, so either
+  asks its area script for the fastest mapping it finds, and the two netlists
+  differ only by that mapping's search.
 - Repair runs at 6.667 ns at every stage: after placement, after the tree
   (with 0.1 ns to spare), after global routing and in the repair round on the
   routed database. A path whose driver is under-sized for the shorter period
   (the configuration read, the ``apply`` fan-out, ``fe_valid``) is sized and
-  buffered there, and the critical sink of a large fan-out, such as a clock
-  gate's enable, is split off by the repair's rebuffering.
-- SRAM clocks: each SRAM clock pin hangs one tree level above its registers'
-  leaf nets (``BBF_SRAM_CLOCK_LEAD`` = 1), so that the macro is clocked one
-  buffer stage, about 0.15 ns, before the registers that capture its read
-  data. This gives the read path the time that the inputs can spare, because
-  the SRAM inputs have more than 1.1 ns of slack, and it eases hold at the
-  SRAM inputs, whose clock then arrives earlier than their launch registers'.
+  buffered there. A clock gate's enable cell is moved to the head of its
+  inputs' buffer chains before the repair after the tree
+  (``gate_enables.tcl``, ``BBF_CTS_EDITS_TCL``), because the repair left the
+  staged registers' gate four buffers down the ``apply`` fan-out (run r29).
+- The accumulator loop reads about 0.5 ns worse at global route than routed
+  and extracted (run r29), so it is judged on the routed database. The RTL
+  stays unless a routed run misses there.
+- SRAM clocks: each SRAM clock pin hangs one tree level above the register
+  leaf nets (``BBF_SRAM_CLOCK_LEAD`` = 1), so that the macro is clocked ahead
+  of the registers that capture its read data. The lane's read registers sit
+  behind its clock gate and the macro's clock must stay ungated, so the lead is
+  a target on the timed result, not on the tree's levels: at every corner each
+  SRAM clock pin arrives no later than the mean of the registers that launch
+  into it or capture from it, as ``sram_clock.tcl`` reports. This gives the
+  read path the time that the inputs can spare, because the SRAM inputs have
+  more than 1.1 ns of slack, and it eases hold at the SRAM inputs.
 - The flow's own reports are held against the sign-off's before their slack
   is relied on (run record of the first release 3.0 run).

@@ -228,5 +228,24 @@ puts [format "  macros with halos, inside the core   %12.0f" $keepout_area]
 puts [format "  cells and macros over the core                  %5.1f%%" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
 puts [format "  cells over the core less macros and halos       %5.1f%%" [expr {100.0 * $cell_area / ($core_area - $keepout_area)}]]
 
-puts "\nfigures only: the specification sets no limit on SRAM clock skew or on utilization after the floorplan"
-puts "SRAM CLOCK DONE"
+# Release 3.0 clocks each SRAM ahead of its registers (BBF_SRAM_CLOCK_NOT_LATE), so no pin
+# may arrive after their mean at either corner.
+if {[info exists ::env(BBF_SRAM_CLOCK_NOT_LATE)]} {
+  set late 0
+  foreach row $rows {
+    lassign $row name pin corner insertion launch capture mean earliest latest skew
+    if {$skew > 0} {
+      puts [format "MISS  %s/%s at the %s corner %+.3f ns after its registers' mean" [string map {\\ ""} $name] $pin $corner $skew]
+      incr late
+    }
+  }
+  if {$late > 0} {
+    puts "SRAM CLOCK FAIL"
+    exit 1
+  }
+  puts "\nno SRAM clock pin after its registers' mean at either corner; no limit on utilization after the floorplan"
+  puts "SRAM CLOCK PASS"
+} else {
+  puts "\nfigures only: the specification sets no limit on SRAM clock skew or on utilization after the floorplan"
+  puts "SRAM CLOCK DONE"
+}

@@ -71,3 +71,46 @@ build = "BBF_ODB=build/flow/results/ihp-sg13g2/bbf/$variant/6_final.odb openroad
 command = "BBF_ODB=build/flow/results/ihp-sg13g2/bbf/$variant/6_final.odb BBF_CONFIG=flow/$variant/config.mk BBF_SIZING_REPORT=build/flow/reports/ihp-sg13g2/bbf/$variant/floorplan_size.rpt openroad -no_init -exit -threads 4 scripts/check_floorplan.tcl"
 says = 'MISS  u_observer.lanes\[1\].observer_lane.memory.macro flush with the east core edge'
 needs = ["build/flow/results/ihp-sg13g2/bbf/$variant/6_final.odb", "build/flow/reports/ihp-sg13g2/bbf/$variant/floorplan_size.rpt"]
+
+[[fault]]
+name = "trigger_pin_moved"
+build = "BBF_ODB=build/flow/results/ihp-sg13g2/bbf/$variant/6_final.odb openroad -no_init -exit -threads 4 tests/faults/layout/trigger_pin_moved.tcl"
+command = "BBF_ODB=build/flow/results/ihp-sg13g2/bbf/$variant/6_final.odb BBF_CONFIG=flow/$variant/config.mk BBF_SIZING_REPORT=build/flow/reports/ihp-sg13g2/bbf/$variant/floorplan_size.rpt openroad -no_init -exit -threads 4 scripts/check_floorplan.tcl"
+says = "signal pins at release 2.0's places (views/compact/bbf.lef) bm_trigger"
+needs = ["build/flow/results/ihp-sg13g2/bbf/$variant/6_final.odb", "build/flow/reports/ihp-sg13g2/bbf/$variant/floorplan_size.rpt"]
+
+[[fault]]
+name = "sram_clock_late"
+build = "BBF_ODB=build/flow/results/ihp-sg13g2/bbf/$variant/6_final.odb openroad -no_init -exit -threads 4 tests/faults/layout/sram_clock_late.tcl"
+command = "BBF_SRAM_CLOCK_NOT_LATE=1 BBF_ODB=build/flow/results/ihp-sg13g2/bbf/$variant/6_final.odb openroad -no_init -exit -threads 4 scripts/sram_clock.tcl"
+says = "MISS  u_observer.lanes[1].observer_lane.memory.macro/A_CLK at the slow corner"
+needs = ["build/flow/results/ihp-sg13g2/bbf/$variant/6_final.odb"]
+
+# committed hand-off views of release 3.0, held to its layout
+[[rebuilt]]
+committed = "views/fast/bbf.lef"
+built = "build/views/fast/bbf.lef"
+
+[[rebuilt]]
+committed = "views/fast/bbf_slow.lib"
+built = "build/views/fast/bbf_slow.lib"
+
+[[rebuilt]]
+committed = "views/fast/bbf_typ.lib"
+built = "build/views/fast/bbf_typ.lib"
+
+[[rebuilt]]
+committed = "views/fast/bbf_fast.lib"
+built = "build/views/fast/bbf_fast.lib"
+
+[[rebuilt]]
+committed = "views/fast/bbf_slow_min.lib"
+built = "build/views/fast/bbf_slow_min.lib"
+
+[[rebuilt]]
+committed = "views/fast/bbf_typ_min.lib"
+built = "build/views/fast/bbf_typ_min.lib"
+
+[[rebuilt]]
+committed = "views/fast/bbf_fast_min.lib"
+built = "build/views/fast/bbf_fast_min.lib"

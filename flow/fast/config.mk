@@ -16,6 +16,11 @@ export MACRO_PLACEMENT_TCL = flow/fast/macro_place.tcl
 # for the SRAM read, which sets the period; the SRAM inputs have over 1 ns to spare)
 export BBF_SRAM_CLOCK_LEAD = 1
 
+# clock-gate enables moved to the head of their fan-outs' buffer chains ahead of the
+# repair after the tree (flow/fast/gate_enables.tcl), because a gate's early clock
+# leaves its enable the least time of any sink (run r29)
+export BBF_CTS_EDITS_TCL = flow/fast/gate_enables.tcl
+
 # endpoint slacks by class after global routing
 export POST_GLOBAL_ROUTE_TCL = flow/fast/global_route.tcl
 

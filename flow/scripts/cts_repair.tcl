@@ -140,6 +140,9 @@ set_propagated_clock [all_clocks]
 # Global routing runs no repair, because its incremental reroute stopped on a single
 # overflow (GRT-0232) while setup repair made no progress there. Setup is repaired here
 # with 0.1 ns to spare for the routed wires instead.
+if {[info exists ::env(BBF_CTS_EDITS_TCL)]} {
+  source $::env(BBF_CTS_EDITS_TCL)
+}
 estimate_parasitics -placement
 repair_design_helper
 repair_timing_helper -setup_margin 0.1
