@@ -453,3 +453,41 @@ against its own flat block with the others, and found every group within
 2.212 ns at the slow corner, 1.410 ns at the typical and 0.969 ns at the fast
 one (release 1.2: 2.138 ns slow), and the chip's tree must allow for it as for
 release 1.2.
+
+Release 3.0
+-----------
+
+Release 3.0 is the 150 MHz grade of release 2.0. It has release 2.0's function,
+ports, outline, LEF footprint and pin places, so the chip can take either
+release in the same slot, and ``core_clk`` runs at 6.667 ns. It is built by
+``make fast-eco-gds`` and its views by ``make fast-views``, into
+``build/axishold/tree/build/views/fast/``, and the LEF and the six timing
+models are committed in ``views/fast/``. Everything in the Release 2.0 section
+holds for it except what follows.
+
+No pin moved. The floorplan places every signal pin from release 2.0's LEF,
+and the floorplan check compares all 265 with it. The port budgets in
+nanoseconds are release 2.0's, counted from the mean clock arrival at the
+registers, which is earlier in release 3.0:
+
+.. table:: Clock insertion delay in ns, run r30 (sign-off, function mode)
+
+   ============== ===================== ===================== =====================
+   Clock          slow, 1.08 V, 125 C   typ, 1.20 V, 25 C     fast, 1.32 V, -40 C
+   ============== ===================== ===================== =====================
+   ``core_clk``   2.019 (1.845)         1.289 (1.172)         0.886 (0.805)
+   ``fabric_clk`` 0.716                 0.457                 0.313
+   ============== ===================== ===================== =====================
+
+At the slow corner ``bm_arrival`` must reach its pin within 2.019 + 3.4 =
+5.42 ns of the ``core_clk`` edge at the block's pin, and ``sp_phase`` is at its
+pin within 2.019 + 6.667 - 3.0 = 5.69 ns of the edge that launched it. The
+crossing and reset paths are held within 6.667 ns. The timing models in
+``views/fast/`` are written at 6.667 ns, and ``make views-check`` found every
+group within 0.5 ps of the flat block at each corner (run r30).
+
+Power on the workload at the typical corner is 46.30 mW at 150 MHz, against
+41.67 mW for release 2.0 at 133 MHz. The block's own static drop, fed at the
+chip grid's crossings as for release 2.0, was 0.107% on VDD and 0.128% on VSS
+(run r30), so the arithmetic of the Release 2.0 section leaves the chip grid
+the same share, scaled by the 11% more current.

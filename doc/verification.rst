@@ -675,6 +675,44 @@ the core for cells and macros, the die within the goal, every lane flush with
 its side edges as well and with its used pins at the east end, and no soft
 blockage between the south lanes.
 
+Release 3.0
+-----------
+
+Release 3.0 has release 1.2's RTL, so the patched tree, bench, cases and fault
+patches verify it too. Its sign-off configuration, ``signoff/bbf_fast.toml``,
+runs the bench at 6.667 ns from a design description that differs from
+``design.json`` only in the compute clock's period and the flow's
+configuration (``scripts/design_at_period.py``, which ``make`` runs into
+``build/design_fast.json`` of the patched tree). Fifteen of the sixteen runs
+pass at 6.667 ns, with release 2.0's latency and pass figures (14 and 245
+cycles). The integrator run fails. The bench measures the landing edge of hold
+writes at three fabric-to-core phases and expects every later write to meet one
+of them, which holds at 7.5 ns, where three fabric cycles are eight core
+cycles. At 6.667 ns, which the bench's 1 ps precision makes 6.668 ns, the phase
+drifts by 4 ps a fabric cycle, and writes at unmeasured phases are reported
+(run r29). Coverage and mutants need every run to pass on the unmutated RTL,
+and the gate-level integrator runs fail the same way, so all four are open in
+signoff/pending. The bench is locked in this release. The same RTL measures
+99.83% of lines and 99.51% of branches and kills every drawn mutant at 7.5 ns
+(release 2.0).
+
+Release 3.0's own checks run on its database from the same scripts as release
+2.0's, given its database and chain list. The floorplan check also compares
+every signal pin with release 2.0's LEF and finds no partial blockage, and the
+SRAM clock check, with ``BBF_SRAM_CLOCK_NOT_LATE``, fails on any SRAM clock pin
+that arrives after its registers' mean at either corner. The sign-off plants
+release 2.0's seven faults in release 3.0's database and two more, and all nine
+failed as planned in run r30:
+
+=============================== ============================================== ===========================================
+Fault                           Damage                                         Expected line
+=============================== ============================================== ===========================================
+``trigger_pin_moved``           ``bm_trigger``'s pin moved 10 um north along   ``signal pins at release 2.0's places
+                                the west edge                                  (views/compact/bbf.lef) bm_trigger``
+``sram_clock_late``             two delay cells in front of lane 1's ``A_CLK`` ``MISS  ...lanes[1]...macro/A_CLK at the
+                                                                               slow corner``
+=============================== ============================================== ===========================================
+
 Not verified
 ------------
 

@@ -43,6 +43,8 @@ r25   sign-off, views  3       +0.232    0.00      +0.053       0        0      
 r26   release 2.0      3       +0.232    0.00      +0.053       0        0         76%   1,716,034    40,779
 r27   global route     3       +0.053    0.00      not measured 0        not run   --    1,716,034    not measured
 r28   release 2.0      3       +0.232    0.00      +0.053       0        0         76%   1,716,034    40,779
+r29   global route     3       -0.152    -0.354    not measured 0        not run   71%   1,716,034    not measured
+r30   sign-off, views  3       +0.247    0.00      +0.051       0        0         76%   1,716,034    not measured
 ===== ================ ======= ========= ========= ============ ======== ========= ===== ============ ================
 
 Utilization counts cells and macros over the core. r02's figures come from
@@ -94,3 +96,9 @@ r28 is the release run of release 2.0 repeated alone on a clean clone, which
 passed end to end. Its row gives release 2.0's sign-off, whose figures equal
 r25's, and releases 1.1 and 1.2 repeated r23's layouts and figures (run
 record r28).
+r29 and r30 are release 3.0, release 2.0's function at 6.667 ns in its
+outline. r29's row is its fourth attempt (a4) at global route, with the
+endpoint slacks of the flow's repair there, at 6.667 ns (run record r29). r30
+is a4 routed, repaired and signed off at 6.667 ns, where every check on the
+layout passed and the bench's integrator run and the checks that need it are
+listed in signoff/pending (run record r30).

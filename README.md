@@ -9,11 +9,89 @@ reciprocal. Configuration and readout use a 32-bit AHB-Lite slave on a second,
 asynchronous clock. The block is hardened flat on IHP SG13G2 as the level
 `bbf`, with five SRAM macros and about 40,000 standard cells.
 
-![Release 2.0, routed layout, signal metals (run r25)](runs/r25_routed.png)
+![Release 3.0, routed layout, signal metals (run r30)](runs/r30_routed.png)
+
+## Release 3.0
+
+Release 3.0 is the 150 MHz grade of release 2.0: release 1.2's RTL,
+function and ports in release 2.0's outline, LEF footprint and pin places,
+with `core_clk` at 6.667 ns in place of 7.5 ns (`signoff/bbf_fast.limits.toml`,
+`signoff/bbf_fast.toml`, `flow/fast/`, variants `fast_base` and, after the
+repair round, `fast`). The RTL is unchanged. The specification derives the
+budgets at 6.667 ns and the plan (Release 3.0), the design review lists the
+plan's review (FR1 to FR10), and the integration notes give the timing at
+150 MHz (Release 3.0).
+
+- Release 2.0's routed database timed at 6.667 ns misses setup by 0.601 ns at
+  40 endpoints (-5.50 ns), led by the configuration read and `bm_trigger` into
+  the staged registers' clock gate (run r29).
+- Four attempts were judged at global route (run r29). Every one repairs at
+  6.667 ns from placement on and leaves out release 2.0's pin-edge blockages.
+  The SRAM clock pins hang one tree level above the registers, so that every
+  macro is clocked 0.17 to 0.23 ns before its registers at the slow corner.
+  Pins are placed from release 2.0's LEF. Each clock gate's enable cell is
+  moved to the head of its buffer chains before the repair after the tree,
+  which lifted the staged gate's enable by 0.215 ns.
+- The fourth attempt, routed and repaired, is release 3.0 (run r30). No pin
+  moved and no RTL change was needed.
+
+**State at commit cd60300 (figures from run r30).** Every check of the
+sign-off on release 3.0's layout passes at 6.667 ns: setup, hold, the port
+budgets, electrical, clocks, crossings, equivalence, DRC, LVS, antenna,
+grid, IR drop, power, routing, goals, rebuilt views and nine faults. The
+project's own checks pass on its database. Release 3.0 is **not signed off**,
+because the locked bench fails at 6.667 ns. Its integrator run calibrates the
+landing edge of hold writes at three fabric-to-core phases that repeat at
+7.5 ns but drift at 6.667 ns. That run and the checks that need every run to
+pass (coverage, mutants, the two gate-level integrator runs) are open in
+`signoff/pending`. The bench, its cases and the verification patch cannot
+change in this release. The release run of all four configurations is run
+r31.
+
+| Target | Limit | Release 3.0 | Release 2.0 | Run | State |
+|---|---|---|---|---|---|
+| `core_clk` setup, slow corner, 5% OCV, 0.22 ns uncertainty | 6.667 ns (2.0: 7.5 ns) | +0.247 ns slack | +0.232 ns at 7.5 ns, -0.601 ns at 6.667 ns | r30, r29 | met |
+| hold, every corner and mode | 0 ns | +0.051 ns (fast corner) | +0.053 ns | r30 | met |
+| crossing and reset bounds | 6.667 ns (2.0: 7.5 ns) | met | met | r30 | met |
+| port budgets (ns), skew at port registers | unchanged | 0.174 ns skew, every budget met | 0.175 ns | r30 | met |
+| outer-loop latency | 17 cycles | 14 cycles | 14 cycles | r30, `test=workload` | met |
+| observer pass | 332 cycles | 245 cycles | 245 cycles | r30, `test=workload` | met |
+| die area, 3:2, release 2.0's footprint | 1,717,267 um2 | 1,716,034 um2, pins as release 2.0's | 1,716,034 um2 | r30 | met |
+| static IR drop per rail, fed at the chip grid's crossings | 3% | 0.128% VSS, 0.107% VDD | 0.131%, 0.095% | r30 | met |
+| slew, capacitance, fanout | Liberty, SDC | no pin over | no pin over | r30 | met |
+| antenna, DRC, LVS | clean | clean | clean | r30 | met |
+| netlist against RTL (`equiv`, `rtl`) | equal | pass | pass | r30 | met |
+| cells | 64,000 | 40,779 logic cells (buffers and ties aside), 841,158 um2 of cells | 40,779, 836,593 um2 | r30 | met |
+| bench at the period | pass | 15 of 16 runs; the integrator run fails (bench fault) | 16 of 16 at 7.5 ns | r29, r30 | open |
+| mutants, coverage | 85%, 70% control; 90% | not measurable at 6.667 ns (bench fault); 30 of 30, 20 of 20, 99.83% at 7.5 ns on the same RTL | the same | r30 | open |
+| gate-level runs | pass | 22 of 24; the integrator run fails on both netlists | 24 of 24 | r30 | open |
+| power on the workload | reported | 46.30 mW | 41.67 mW | r30 | reported |
+| timing models against the flat block | 5 ps more optimistic | within 0.5 ps | within 0.5 ps | r30, `make views-check` | met |
+| own checks | pass | pass | pass | r30 | met |
+
+Known weaknesses of release 3.0 that no check fails on:
+
+- The clock slew at the typical corner is 139 ps against the 150 ps allowed,
+  the closest margin of the release (102 ps in release 2.0).
+- The SRAM macros' Liberty has no minimum period and the kit's data sheet
+  gives none, so nothing checks the macros' cycle time at 150 MHz beyond their
+  pulse widths (design review FR10).
+- The flow's repair round reports the scan-enable branch that feeds the six
+  clock gates at fanout 9 and 0.34 pF, three of the loads being antenna diodes
+  added after the repair. The sign-off holds `scan_en` and `test_mode`
+  constant in both modes and so never checks that net. The 0.319 to 0.34 pF
+  at the slow corner, over the buffer's 0.300 pF, is real and seen only by the
+  flow, as in release 2.0 (run record r29).
+- The flow's own `6_finish.rpt` reads nominal capacitance and is about 0.14 ns
+  optimistic at the slow corner; closure was judged on `6_corners.rpt`, the
+  repair round's report and the sign-off, which agree within 6 ps.
+- Global route reads the outer loop's accumulators about 0.5 ns worse than the
+  routed extraction (run r29), so attempts at this period are judged there
+  with that offset in mind.
 
 ## Release 2.0
 
-Release 2.0 is the current release: release 1.2's design in a die 15% smaller,
+Release 2.0 is release 1.2's design in a die 15% smaller,
 1604.16 x 1069.74 um (1,716,034 um2) against 1740.96 x 1160.46 um. It has
 release 1.2's RTL, function, ports, pin sides, clocks, modes, bench and
 limits, with the die area goal at 1,717,267 um2
@@ -87,7 +165,7 @@ run r23, release 2.0 from run r25):
 | clock insertion, slow corner (mean at the registers) | 2.138 ns | 2.212 ns |
 | worst setup paths | outer loop's accumulator into the amplitude integrator (the ECO's clamp), configuration read mux | lane 0's run flag into the configuration read data, `bm_trigger` into the staged registers' clock gate enable, configuration read mux |
 
-Open items: none in `signoff/pending`.
+Open items of this release: none (`signoff/pending` lists only release 3.0's).
 
 Known weaknesses of release 2.0 that no check fails on:
 
@@ -208,7 +286,7 @@ views in `build/views/eco/`, committed in `views/`) and signs it off with
 committed in `views/axishold/`). `make eco-gds views` builds release 1.1
 alone.
 
-Open items: none in `signoff/pending`.
+Open items of this release: none (`signoff/pending` lists only release 3.0's).
 
 Known weaknesses that no check fails on:
 
@@ -269,22 +347,27 @@ It runs the model's tests, the unit benches, the four-state reset check,
 same for release 1.2's patched tree (`make axishold-function`: its model
 tests, the outer-loop and control unit benches, and `signoff run
 signoff/bbf_axishold.toml --only design,bench,coverage,mutants`), then
-release 2.0's synthesis and flow through placement, `signoff run --early` on
+the design check and the bench of release 3.0 at 6.667 ns (`make
+fast-function`, whose integrator run is open in `signoff/pending`), then
+release 3.0's synthesis and flow through placement, `signoff run --early` on
 its placed database and the floorplan check held to its targets. CI places
-release 2.0 and not release 1.1: releases 1.1 and 1.2 are frozen layouts whose
-flow settings release 2.0 shares, and placing both would take CI past its 20
-minutes. `make place early check-floorplan` still places release 1.1.
+release 3.0 only: releases 1.1, 1.2 and 2.0 are frozen layouts whose flow
+settings release 3.0 shares, and placing them would take CI past its 20
+minutes. `make place early check-floorplan` and `make compact-place
+compact-early compact-check-floorplan` still place them.
 
 `make signoff` runs synthesis, the flow to GDS, the repair round, the hand-off
 views, `signoff run` and the project's own checks for release 1.1, and then
 the ECO (patched tree, synthesis of the patch, transplant, two repair rounds,
 GDS and views) with its own `signoff run` and own checks for release 1.2, and
 release 2.0 (synthesis of the patched tree, flow to GDS, repair round, views)
-with `signoff run signoff/bbf_compact.toml` and its own checks.
+with `signoff run signoff/bbf_compact.toml` and its own checks, and release
+3.0 (synthesis of the patched tree, flow to GDS, repair round, views) with
+`signoff run signoff/bbf_fast.toml` and its own checks.
 `make -j2 signoff` builds release 1.1 and release 2.0 side by side.
-`make views`, `make axishold-views` and `make compact-views` build each release's views alone (GDS,
+`make views`, `make axishold-views`, `make compact-views` and `make fast-views` build each release's views alone (GDS,
 abstract LEF, Liberty and SPEF for each corner, netlist, SDC of each mode),
-and `make views-check` reads all three releases' as the chip would. Each stage saves
+and `make views-check` reads all four releases' as the chip would. Each stage saves
 its database under `build/flow/` (the ECO's under
 `build/axishold/tree/build/flow/`) and reruns only when the content of its
 inputs changes. Every stage runs at eight threads (`NUM_CORES` in the
@@ -310,3 +393,4 @@ patch, and the IHP SG13G2 kit in `$PDK_ROOT`.
 - runs/: the run table and records
 - eco/axishold/: the patches of release 1.2 and the registers that it changes
 - flow/compact/: release 2.0's outline, macro places, pins and settings
+- flow/fast/: release 3.0's settings, pin places, clock-gate enable move
