@@ -46,7 +46,9 @@ landing edge of hold writes at three fabric-to-core phases that repeat at
 pass (coverage, mutants, the two gate-level integrator runs) are open in
 `signoff/pending`. The bench, its cases and the verification patch cannot
 change in this release. The release run of all four configurations is run
-r31.
+r31. `.ci/run` (`make ci`), which now places release 3.0, passed in a clean
+clone with an empty HOME in 12m45s at commit cd60300; later commits change
+only documents.
 
 | Target | Limit | Release 3.0 | Release 2.0 | Run | State |
 |---|---|---|---|---|---|
@@ -126,9 +128,9 @@ four-state reset, SRAM clock report, floorplan check) passed on all three
 databases. Release 2.0's GDS, without its write dates, equals run r25's, and
 releases 1.1's and 1.2's equal run r23's, so those layouts are unchanged (run
 record r28). The figures below are run r25's, which r26 and r28 repeated
-exactly. `signoff/pending` is empty. `.ci/run` (`make ci`) passed in a
-clean clone with an empty HOME in 11.5 minutes at commit 8170ef2; later
-commits change only documents.
+exactly. At that commit `signoff/pending` was empty, and `.ci/run` (`make
+ci`) passed in a clean clone with an empty HOME in 11.5 minutes at commit
+8170ef2.
 
 | Target | Limit | Release 2.0 | Release 1.2 | Run | State |
 |---|---|---|---|---|---|
@@ -232,9 +234,9 @@ checks passed and `signoff/bbf_axishold.toml` with 32, `frozen` among them.
 The project's own checks (scan shift through every chain, chain trace,
 four-state reset, SRAM clock, floorplan) passed on both databases. `lock` has
 nothing to compare in a clone without the locked folder beside it; `signoff
-lock` in the working tree gives LOCK PASS. `signoff/pending` is empty.
+lock` in the working tree gave LOCK PASS, `signoff/pending` was empty, and
 `.ci/run` (`make ci`) passed in a clean clone with an empty HOME in 11
-minutes at commit 59e348d; later commits change only documents.
+minutes at commit 59e348d.
 
 | Target | Limit | Release 1.2.1 (1.2 layout) | Release 1.1 | Run | State |
 |---|---|---|---|---|---|
