@@ -45,6 +45,7 @@ r27   global route     3       +0.053    0.00      not measured 0        not run
 r28   release 2.0      3       +0.232    0.00      +0.053       0        0         76%   1,716,034    40,779
 r29   global route     3       -0.152    -0.354    not measured 0        not run   71%   1,716,034    not measured
 r30   sign-off, views  3       +0.247    0.00      +0.051       0        0         76%   1,716,034    not measured
+r31   release 3.0      3       +0.247    0.00      +0.051       0        0         76%   1,716,034    40,779
 ===== ================ ======= ========= ========= ============ ======== ========= ===== ============ ================
 
 Utilization counts cells and macros over the core. r02's figures come from
@@ -102,3 +103,8 @@ endpoint slacks of the flow's repair there, at 6.667 ns (run record r29). r30
 is a4 routed, repaired and signed off at 6.667 ns, where every check on the
 layout passed and the bench's integrator run and the checks that need it are
 listed in signoff/pending (run record r30).
+r31 is the release run of all four configurations alone on a clean clone of
+dee6c57. Releases 1.1, 1.2 and 2.0 gave SIGNOFF PASS with r28's layouts by
+their dateless digests and r28's figures. Its row gives release 3.0, whose
+figures equal r30's; its sign-off fails only on the bench items that
+signoff/pending lists (run record r31).

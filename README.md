@@ -35,20 +35,25 @@ plan's review (FR1 to FR10), and the integration notes give the timing at
 - The fourth attempt, routed and repaired, is release 3.0 (run r30). No pin
   moved and no RTL change was needed.
 
-**State at commit cd60300 (figures from run r30).** Every check of the
-sign-off on release 3.0's layout passes at 6.667 ns: setup, hold, the port
-budgets, electrical, clocks, crossings, equivalence, DRC, LVS, antenna,
-grid, IR drop, power, routing, goals, rebuilt views and nine faults. The
-project's own checks pass on its database. Release 3.0 is **not signed off**,
-because the locked bench fails at 6.667 ns. Its integrator run calibrates the
-landing edge of hold writes at three fabric-to-core phases that repeat at
-7.5 ns but drift at 6.667 ns. That run and the checks that need every run to
-pass (coverage, mutants, the two gate-level integrator runs) are open in
-`signoff/pending`. The bench, its cases and the verification patch cannot
-change in this release. The release run of all four configurations is run
-r31. `.ci/run` (`make ci`), which now places release 3.0, passed in a clean
-clone with an empty HOME in 12m45s at commit cd60300; later commits change
-only documents.
+**State at commit dee6c57 (figures from runs r30 and r31).** The release
+run r31, one `make signoff SIGNOFF_RUN_ARGS=--release` from a clean clone of
+dee6c57 with an empty build folder and an empty HOME, alone on the machine,
+rebuilt all four configurations in 155 minutes. Releases 1.1, 1.2 and 2.0
+gave SIGNOFF PASS, with GDS files equal to run r28's by their dateless
+digests. Release 3.0 rebuilt r30's layout and figures, and every check of
+its sign-off on the layout passed at 6.667 ns: setup, hold, the port budgets,
+electrical, clocks, crossings, equivalence, DRC, LVS, antenna, grid, IR drop,
+power, routing, goals, rebuilt views and nine faults. The project's own
+checks pass on all four databases. Release 3.0 is **not signed off**
+(SIGNOFF FAIL, 27 checks passed; bench, coverage, mutants and gatesim
+failed), because the locked bench fails at 6.667 ns. Its integrator run
+calibrates the landing edge of hold writes at three fabric-to-core phases
+that repeat at 7.5 ns but drift at 6.667 ns. That run and the checks that
+need every run to pass (coverage, mutants, the two gate-level integrator
+runs) are open in `signoff/pending`. The bench, its cases and the
+verification patch cannot change in this release. `.ci/run` (`make ci`),
+which places release 3.0, passed in a clean clone of dee6c57 with an empty
+HOME in 11m53s; later commits change only documents and run records.
 
 | Target | Limit | Release 3.0 | Release 2.0 | Run | State |
 |---|---|---|---|---|---|
@@ -69,7 +74,7 @@ only documents.
 | gate-level runs | pass | 22 of 24; the integrator run fails on both netlists | 24 of 24 | r30 | open |
 | power on the workload | reported | 46.30 mW | 41.67 mW | r30 | reported |
 | timing models against the flat block | 5 ps more optimistic | within 0.5 ps | within 0.5 ps | r30, `make views-check` | met |
-| own checks | pass | pass | pass | r30 | met |
+| own checks | pass | pass | pass | r30, r31 | met |
 
 Known weaknesses of release 3.0 that no check fails on:
 
