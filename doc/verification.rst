@@ -713,6 +713,11 @@ Fault                           Damage                                         E
                                                                                slow corner``
 =============================== ============================================== ===========================================
 
+The release run r31 rebuilt release 3.0 from a clean clone and repeated its
+sign-off and own checks: the same four checks failed on the same integrator
+run, the other 27 passed, all nine faults failed as planned, and the scan
+shift, chain trace, four-state reset, SRAM clock and floorplan checks passed.
+
 Not verified
 ------------
 
