@@ -19,7 +19,8 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=f
 
 # Stages rerun when the content of their inputs changes, never on file dates alone.
 hash = $(shell sha256sum $(1) /dev/null | sha256sum | cut -c1-16)
-SYNTH_KEY := $(call hash,$(VERILOG_FILES) $(wildcard constraints/*) flow/config.mk $(wildcard flow/scripts/synth_*.tcl))
+# Release 3.0's shift-mode constraints enter only its scan-enable round's key.
+SYNTH_KEY := $(call hash,$(VERILOG_FILES) $(filter-out constraints/bbf_fast_shift.sdc,$(wildcard constraints/*)) flow/config.mk $(wildcard flow/scripts/synth_*.tcl))
 FLOW_KEY := $(shell echo $(SYNTH_KEY) $(call hash,$(wildcard flow/scripts/*.tcl)) | sha256sum | cut -c1-16)
 
 .PHONY: synth floorplan place early check-floorplan cts route final gds clean
@@ -539,12 +540,13 @@ FST_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONF
 FST_SYNTH_KEY := $(shell echo $(AXH_SYNTH_KEY) $(call hash,$(CMP_CONFIG) $(FST_CONFIG)) | sha256sum | cut -c1-16)
 FST_FLOW_KEY := $(shell echo $(FST_SYNTH_KEY) $(call hash,$(wildcard flow/scripts/*.tcl) $(wildcard flow/compact/*.tcl) $(wildcard flow/fast/*.tcl)) | sha256sum | cut -c1-16)
 FST_ECO_KEY := $(shell echo $(FST_FLOW_KEY) $(call hash,scripts/eco.tcl) | sha256sum | cut -c1-16)
-FST_VIEWS_KEY := $(shell echo $(FST_ECO_KEY) $(call hash,$(VIEWS_SCRIPTS)) | sha256sum | cut -c1-16)
+FST_BRANCH_KEY := $(shell echo $(FST_ECO_KEY) $(call hash,scripts/eco_branches.tcl scripts/eco_scan_enable.tcl constraints/bbf_fast_shift.sdc) | sha256sum | cut -c1-16)
+FST_VIEWS_KEY := $(shell echo $(FST_BRANCH_KEY) $(call hash,$(VIEWS_SCRIPTS)) | sha256sum | cut -c1-16)
 FST_CHECK_FLOORPLAN = BBF_CONFIG=$(FST_CONFIG) BBF_SIZING_REPORT=$(FST_REPORTS)/floorplan_size.rpt \
 	openroad -no_init -exit -threads $(NUM_CORES) scripts/check_floorplan.tcl
 
 .PHONY: fast-synth fast-floorplan fast-place fast-early fast-check-floorplan fast-cts fast-grt \
-	fast-route fast-gds fast fast-eco-gds fast-views fast-signoff fast-picture fast-function
+	fast-route fast-gds fast fast-branches fast-eco-gds fast-views fast-signoff fast-picture fast-function
 
 fast-synth: $(FST_STAMPS)/synth-$(FST_SYNTH_KEY)
 fast-floorplan: $(FST_STAMPS)/floorplan-$(FST_FLOW_KEY)
@@ -554,7 +556,8 @@ fast-grt: $(FST_STAMPS)/grt-$(FST_FLOW_KEY)
 fast-route: $(FST_STAMPS)/route-$(FST_FLOW_KEY)
 fast-gds: $(FST_STAMPS)/gds-$(FST_FLOW_KEY)
 fast: $(FST_STAMPS)/eco-$(FST_ECO_KEY)
-fast-eco-gds: $(FST_STAMPS)/ecogds-$(FST_ECO_KEY)
+fast-branches: $(FST_STAMPS)/branches-$(FST_BRANCH_KEY)
+fast-eco-gds: $(FST_STAMPS)/ecogds-$(FST_BRANCH_KEY)
 fast-views: $(FST_STAMPS)/views-$(FST_VIEWS_KEY)
 
 $(FST_STAMPS)/synth-$(FST_SYNTH_KEY): | axishold-tree
@@ -608,13 +611,35 @@ $(FST_STAMPS)/eco-$(FST_ECO_KEY): $(FST_STAMPS)/gds-$(FST_FLOW_KEY)
 	cp $(FST_REPORTS)/floorplan_size.rpt $(FST_REPORTS)/scan_chains.txt $(FST_ECO_REPORTS)/
 	BBF_CORE_PERIOD=$(FST_PERIOD) MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
 		BBF_ECO_IN=$(FST_RESULTS)/6_1_fill.odb BBF_ECO_SPEF=$(FST_RESULTS)/6_final.spef \
-		BBF_ECO_OUT=$(FST_ECO_RESULTS)/6_1_fill.odb BBF_ECO_REPORTS=$(FST_ECO_REPORTS) \
+		BBF_ECO_OUT=$(FST_ECO_RESULTS)/6_1_repair.odb BBF_ECO_REPORTS=$(FST_ECO_REPORTS) \
 		openroad -no_init -exit -threads $(NUM_CORES) scripts/eco.tcl \
 		2>&1 | tee $(FST_ECO_LOGS)/6_0_eco.log; \
 		test $${PIPESTATUS[0]} -eq 0
 	touch $@
 
-$(FST_STAMPS)/ecogds-$(FST_ECO_KEY): $(FST_STAMPS)/eco-$(FST_ECO_KEY)
+# The branch round: nets that the repair round's antenna diodes put over a limit, with
+# the scan controls free (the scan-enable branch to the clock gates), are rebuilt for
+# their loads, and the stage fails if any net is still over a limit. The scan-enable
+# round then repairs shift mode's paths from scan_en, which the flow leaves untimed,
+# and fails on any that miss.
+$(FST_STAMPS)/branches-$(FST_BRANCH_KEY): $(FST_STAMPS)/eco-$(FST_ECO_KEY)
+	rm -f $(FST_STAMPS)/branches-* $(FST_STAMPS)/ecogds-*
+	rm -rf $(FST_ECO_REPORTS)/branches
+	BBF_CORE_PERIOD=$(FST_PERIOD) MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
+		BBF_ECO_IN=$(FST_ECO_RESULTS)/6_1_repair.odb BBF_ECO_SPEF=$(FST_ECO_REPORTS)/eco_after.spef \
+		BBF_ECO_OUT=$(FST_ECO_RESULTS)/6_1_branches.odb BBF_ECO_REPORTS=$(FST_ECO_REPORTS)/branches \
+		openroad -no_init -exit -threads $(NUM_CORES) scripts/eco_branches.tcl \
+		2>&1 | tee $(FST_ECO_LOGS)/6_0_branches.log; \
+		test $${PIPESTATUS[0]} -eq 0
+	BBF_CORE_PERIOD=$(FST_PERIOD) MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
+		BBF_ECO_IN=$(FST_ECO_RESULTS)/6_1_branches.odb BBF_ECO_SPEF=$(FST_ECO_REPORTS)/branches/branches_after.spef \
+		BBF_ECO_OUT=$(FST_ECO_RESULTS)/6_1_fill.odb BBF_ECO_REPORTS=$(FST_ECO_REPORTS)/branches \
+		openroad -no_init -exit -threads $(NUM_CORES) scripts/eco_scan_enable.tcl \
+		2>&1 | tee $(FST_ECO_LOGS)/6_0_scan_enable.log; \
+		test $${PIPESTATUS[0]} -eq 0
+	touch $@
+
+$(FST_STAMPS)/ecogds-$(FST_BRANCH_KEY): $(FST_STAMPS)/branches-$(FST_BRANCH_KEY)
 	rm -f $(FST_STAMPS)/ecogds-*
 	$(FST_ORFS) FLOW_VARIANT=$(FST) do-6_report do-gds
 	touch $@
@@ -631,7 +656,7 @@ fast-check-floorplan: fast-place
 fast-function: axishold-tree
 	cd $(AXH_TREE) && signoff run signoff/bbf_$(FST).toml --only design,bench --out build/signoff/bbf_$(FST).function
 
-$(FST_STAMPS)/views-$(FST_VIEWS_KEY): $(FST_STAMPS)/ecogds-$(FST_ECO_KEY)
+$(FST_STAMPS)/views-$(FST_VIEWS_KEY): $(FST_STAMPS)/ecogds-$(FST_BRANCH_KEY)
 	rm -rf $(FST_STAMPS)/views-* $(FST_VIEWS)
 	mkdir -p $(FST_VIEWS)
 	for corner in slow typ fast; do \
@@ -660,6 +685,6 @@ fast-signoff: axishold-tree
 	exit $$status
 
 # layout picture of the grade
-fast-picture: $(FST_STAMPS)/ecogds-$(FST_ECO_KEY)
+fast-picture: $(FST_STAMPS)/ecogds-$(FST_BRANCH_KEY)
 	mkdir -p build/$(FST)
 	klayout -zz -rd layout=$(FST_ECO_RESULTS)/6_final.def -rd routed=1 -rd out=build/$(FST)/routed.png -rd width=900 -r scripts/layout_picture.py

@@ -58,16 +58,16 @@ bbf_fast,bench_outer_latency_cycles,14
 bbf_fast,bench_pass_cycles,245
 bbf_fast,bench_workload_end_ns,280499
 bbf_fast,bench_workload_start_ns,58722
-bbf_fast,cell_area_um2,841158
+bbf_fast,cell_area_um2,841619
 bbf_fast,core_area_um2,1.61874e+06
 bbf_fast,die_area_um2,1.71603e+06
-bbf_fast,excepted_endpoints,4550
+bbf_fast,excepted_endpoints,4813
 bbf_fast,exceptions,11
-bbf_fast,hold_slack_ns,0.05124
+bbf_fast,hold_slack_ns,0.050773
 bbf_fast,max_delays_ns,6.667
 bbf_fast,period_ns,6.667
-bbf_fast,power_mw,46.3023
-bbf_fast,setup_slack_ns,0.246648
+bbf_fast,power_mw,46.3026
+bbf_fast,setup_slack_ns,0.242932
 bbf_fast,synth_cells,87525
-bbf_fast,timed_endpoints,28076
-bbf_fast,wire_length_um,2.3629e+06
+bbf_fast,timed_endpoints,33854
+bbf_fast,wire_length_um,2.36355e+06

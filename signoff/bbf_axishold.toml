@@ -230,6 +230,15 @@ fails = "bench"
 patch = "tests/faults/hold_over_inactive_clear.patch"
 fails = "bench"
 
+# the two timing faults that the hold writes placed round the trigger are there to catch
+[[fault]]
+patch = "tests/faults/hold_bypass_to_trigger.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/hold_taken_late.patch"
+fails = "bench"
+
 # what the ECO must leave as release 1.1 built it
 # The exceptions come from the ECO's own lists (build/axishold_frozen.toml): the cells of
 # the old cones that the transplant removed, its four added registers, which join the

@@ -20,10 +20,17 @@ name = "func"
 sdc = ["constraints/bbf_func.sdc"]
 vars = { BBF_CORE_PERIOD = "6.667" }
 
+# shift times scan_en from its port, so that its tree is checked; release 2.0 holds it at 1
 [[mode]]
 name = "shift"
-sdc = ["constraints/bbf_shift.sdc"]
+sdc = ["constraints/bbf_fast_shift.sdc"]
 vars = { BBF_CORE_PERIOD = "6.667" }
+
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+driver = "sg13g2_buf_4"
 
 # faults for the project's own checks, on the database that variant names
 [[fault]]
@@ -85,6 +92,16 @@ build = "BBF_ODB=build/flow/results/ihp-sg13g2/bbf/$variant/6_final.odb openroad
 command = "BBF_SRAM_CLOCK_NOT_LATE=1 BBF_ODB=build/flow/results/ihp-sg13g2/bbf/$variant/6_final.odb openroad -no_init -exit -threads 4 scripts/sram_clock.tcl"
 says = "MISS  u_observer.lanes[1].observer_lane.memory.macro/A_CLK at the slow corner"
 needs = ["build/flow/results/ihp-sg13g2/bbf/$variant/6_final.odb"]
+
+# the hold write that lands in the trigger's cycle, at the grade's period: taken by
+# that trigger's own bunch, or taken a cycle late
+[[fault]]
+patch = "tests/faults/hold_bypass_to_trigger.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/hold_taken_late.patch"
+fails = "bench"
 
 # committed hand-off views of release 3.0, held to its layout
 [[rebuilt]]
