@@ -297,11 +297,63 @@ FR7   35 endpoints were missing from the class   low      The other outputs' row
       table
 FR8   The bound in shift mode was not stated     low      Stated: 6.667 ns in both modes, against a reset  sign-off ``slack``, shift
                                                           tree of about 3 ns.                              mode
-FR9   At 20 / 6.667 the bench's two clocks hold  medium   The bench is locked in this release. Its         bench at 6.667 ns, listed
-      nearly one phase relation                           integrator run fails at 6.667 ns because its     in signoff/pending
-                                                          landing calibration assumes phases that repeat
-                                                          every three fabric cycles (run r29).
+FR9   At 20 / 6.667 the bench's two clocks hold  medium   The integrator run failed at 6.667 ns (run r29)  bench at 6.667 ns and
+      nearly one phase relation                           because its landing calibration assumed phases   7.3 ns, runs r32, r33
+                                                          that repeat every three fabric cycles. It now
+                                                          bounds each hold write's landing at the write's
+                                                          own delay from the last core edge (BR rows).
 FR10  The SRAM Liberty has no minimum period     low      Open. The kit's data sheet gives a one-cycle     not covered
       and the data sheet none, so the macro's             access and no cycle time, so nothing checks the
       cycle time at 150 MHz is not checked                macro at 150 MHz beyond its pulse widths.
+===== ========================================== ======== ================================================ ============================
+
+Review of release 3.0's bench repair
+------------------------------------
+
+Cases worked through the new calibration and placed hold writes of
+``test=integrator``, with only the interface specification, the verification
+document's section Hold write in the trigger's cycle and the old and new bench
+code, by reading and by a script model of the calibration and placement (not
+of the RTL): the landing at the synchronizer's boundary, the monitor's race at
+an address phase on a core edge, drift during the calibration, triggers at the
+6.667 ns spacing, each place at 7.5, 6.667 and 7.3 ns, and the gate-level
+netlists. The bound logic, the wrap bounds, ``calibration_fault``, the trigger
+timing, ``base`` and the offsets, the place mapping and the moved writes were
+worked and held. No finding lets a design fault pass. The bench that the
+release run r33 signed off is the one reviewed, so the findings on the bench
+code stay open for its next change.
+
+===== ========================================== ======== ================================================ ============================
+Item  Failing case                               Severity Fix                                              Covered by
+===== ========================================== ======== ================================================ ============================
+BR1   The 7-wait-state check counts the first    medium   Open in the bench. The plan states that the      integrator runs at 6.0 to
+      cycle of an ERROR response, so a design             eight idle fabric cycles keep the crossing free  10.0 ns, r32; every watched
+      that takes the specification's full seven           and the count is only a backstop. Next bench     write within the limit
+      wait states fails on a refused                      change: leave the error cycle out of the count.
+      calibration write; a crossing one fabric
+      cycle late at a 5-wait phase passes it
+BR2   The plan gave the design's request-edge    low      Text corrected: the guard keeps the monitor's    text only
+      coincidence as the guard's reason; the              race out, and the design's coincidence is
+      guard tests the address phase, and at               measured at its exact delay, inside the guard
+      7.3 ns, seed 5, a write falls exactly on            only at 6.667 ns.
+      the request-edge coincidence (1900 ps)
+BR3   "Fifth core edge at or after" gives        low      Text corrected to "after", with the old-value    text only
+      offset 7 at 4 ps and 6.668 ns, where the            rule.
+      rule and the table give 8
+BR4   The shared crossing of staged and ENABLE   low      Stated as an assumption under Not verified. The  Not verified; fault
+      writes is not in the interface                      interface specification does not change in this  ``hold_taken_late``
+      specification; a design that decodes                release. Such a design fails the placed writes,
+      ENABLE a cycle later fails every write              as ``hold_taken_late`` does, and none passes.
+      placed in the cycle before
+BR5   The comment in ``wait_write_slot`` says    low      Open in the bench: the comment goes at its next  not covered
+      ``$realtime`` is rounded to whole ns,               change. The monitor's delays are read in ps.
+      while the monitor reads it in ps
+BR6   The calibration bisects near the landing,  low      Open in the bench. The commit rule far from the  ``test=commit,seed=4``
+      so staged writes landing several edges              trigger is held by ``test=commit``. Next bench
+      from the trigger are no longer sampled as           change: confirming samples at n-3 and n+2 as
+      the old sweep of eight offsets did                  well.
+BR7   The check of at least 12 usable samples    low      Open in the bench. In every run at 7.5 ns with   integrator runs at 7.5 ns,
+      counts samples, not delays, so at 7.5 ns            seeds 1 to 11 all three delays were resolved     seeds 1 to 11, r32
+      twelve samples at one phase would pass              and each place got each delay twice. Next bench
+      with the other two unresolved                       change: count distinct delays too.
 ===== ========================================== ======== ================================================ ============================

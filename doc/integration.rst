@@ -484,10 +484,30 @@ At the slow corner ``bm_arrival`` must reach its pin within 2.019 + 3.4 =
 pin within 2.019 + 6.667 - 3.0 = 5.69 ns of the edge that launched it. The
 crossing and reset paths are held within 6.667 ns. The timing models in
 ``views/fast/`` are written at 6.667 ns, and ``make views-check`` found every
-group within 0.5 ps of the flat block at each corner (run r30).
+group within 0.5 ps of the flat block at each corner (runs r30 and r32).
+
+``scan_en`` is timed in release 3.0's shift mode. The tester must drive it
+within 1 ns of the mean ``core_clk`` arrival at the registers, 3.02 ns after
+the ``core_clk`` edge at the block's pin at the slow corner, and hold it for
+0 ns after that arrival. Its paths into the ``fabric_clk`` registers of the
+slave and chain 7 are held by the crossing bound of 6.667 ns, which leaves
+0.716 ns at the slow corner (run r32), so the two shift clocks need no fixed
+phase. ``scan_out[7]`` is gated by ``scan_en`` and read against
+``fabric_clk``, so it must be sampled only with ``scan_en`` steady, as a
+tester does in shift. ``test_mode`` is taken as static for the whole test.
+To reach this, two scripted stages follow the repair round on the routed
+database (run record r32). The branch round splits the scan-enable branch to
+the six clock gates, which the repair round's antenna diodes had left at
+0.34 pF on a 0.300 pF buffer, between two buffers of three gates each, and a
+fanout-12 net between two of four loads. The scan-enable round sizes 60
+buffers of the ``scan_en`` tree from ``sg13g2_buf_1`` to ``sg13g2_buf_4``.
+Neither changes a pin, the outline or the function. The timing models moved
+by up to 26 ps, at ``hwdata[0]``'s setup arc at the slow corner (0.359 to
+0.385 ns), and every port budget is still met. Releases 1.1 to 2.0 keep ``scan_en``
+untimed, with the budget of the Test section.
 
 Power on the workload at the typical corner is 46.30 mW at 150 MHz, against
 41.67 mW for release 2.0 at 133 MHz. The block's own static drop, fed at the
 chip grid's crossings as for release 2.0, was 0.107% on VDD and 0.128% on VSS
-(run r30), so the arithmetic of the Release 2.0 section leaves the chip grid
+(runs r30 and r32), so the arithmetic of the Release 2.0 section leaves the chip grid
 the same share, scaled by the 11% more current.

@@ -338,6 +338,41 @@ Seed Bench Set     Old   Drawn Caught Equivalent Set aside Survived
 3    1.2   control new   20    20     2          0         0
 ==== ===== ======= ===== ===== ====== ========== ========= ========
 
+The bench of release 3.0, whose integrator run establishes each hold write's
+landing at its own delay, drew again on the patched RTL in run r32: the
+sign-off's default draw from the configurations of releases 1.2 (7.5 ns),
+2.0 (7.5 ns) and 3.0 (6.667 ns), and seeds 2 and 3 at 7.5 ns and at 6.667 ns.
+Release 2.0's default draw equals release 1.2's. Coverage was 99.83 % of
+lines (1185 of 1187) and 99.51 % of branches (406 of 408) in every draw.
+
+==== ======== ======= ===== ====== ========== ========= ========
+Seed Period   Set     Drawn Caught Equivalent Set aside Survived
+==== ======== ======= ===== ====== ========== ========= ========
+none 7.5 ns   all     30    30     3          2         0
+none 7.5 ns   control 20    20     2          0         0
+none 6.667 ns all     30    30     3          2         0
+none 6.667 ns control 20    20     2          0         0
+2    7.5 ns   all     30    28     2          0         2
+2    7.5 ns   control 20    19     1          0         1
+2    6.667 ns all     30    28     2          0         2
+2    6.667 ns control 20    19     1          0         1
+3    7.5 ns   all     30    27     2          0         3
+3    7.5 ns   control 20    20     2          0         0
+3    6.667 ns all     30    27     2          0         3
+3    6.667 ns control 20    20     2          0         0
+==== ======== ======= ===== ====== ========== ========= ========
+
+These equal release 1.2.1's draws on the new bench of run r23 (above). The
+survivors are the same mutants at both periods (seed 2: 6, 20 and control
+110; seed 3: 1, 5 and 15), none of them in the hold logic or the hold-write
+code, and each is explained below. In one default draw made while the bench
+was being repaired, control mutant 111 came out as a lost reset of lane 2's
+copy of the stall flag, whose proof stopped undecided, and survived; every
+later draw, the three above among them, drew a different mutant there and
+caught it. That lost reset is unobservable for the reason given for mutant
+110: the register is loaded at every core edge from logic whose own register
+is reset.
+
 Every draw now meets both bars. Whether a mutant is proved equivalent or set
 aside can change between repeats of a draw, because a proof that takes longer
 than about a minute leaves its mutant a survivor, and a replaced mutant brings
@@ -599,44 +634,145 @@ Hold write in the trigger's cycle (AH2)
 The 24 hold writes that ``test=integrator`` races against the trigger accept
 either outcome and check it against the bits read back, so they cannot tell a
 write that lands in the trigger's cycle from one that lands a cycle later. The
-run therefore also places 18 hold writes so that each lands in the cycle
-before the trigger, in the trigger's cycle or in the cycle after it, six of
-each, two of every kind at each of the three phases that ``fabric_clk`` takes
-against ``core_clk``. The interface specification (Requests that meet) gives
-the outcome. A write that lands in the cycle before applies at that trigger.
-One that lands in the trigger's cycle or later applies at the next trigger,
-and the trigger's bunch runs with the old holds. The bench checks each bunch's
+run therefore also places hold writes so that each lands in the cycle before
+the trigger, in the trigger's cycle or in the cycle after it, at least six of
+each. The interface specification (Requests that meet) gives the outcome. A
+write that lands in the cycle before applies at that trigger. One that lands
+in the trigger's cycle or later applies at the next trigger, and the
+trigger's bunch runs with the old holds. The bench checks each bunch's
 setpoint and ENABLE bits 11:10 read after it, and then that the next trigger
 applies the new holds.
 
 The bench never reaches inside the design, which the sign-off does not allow,
-so the cycle in which a write lands is inferred from the ports. A monitor notes
-the core edge that follows the write's address phase and the delay from the
-last core edge, which takes one of three values in a run. For each of them
-the bench first sweeps a trigger over staged writes made with a commit
-pending, at 3 to 10 edges after that core edge. A staged write ends with ERROR
-when it lands at or before the trigger that applies the commit, and with OKAY
-when it lands after it (interface specification, Enables, commit and freeze),
-so the first offset with ERROR is the landing edge. This rule involves no hold
-logic, and a staged write takes the same crossing as a write of ENABLE. The
-run fails when the responses do not step once from OKAY to ERROR, when a hold
-write comes at a phase that was not swept, or when a trigger is not taken at
-its planned edge. The hold writes are then timed from the landing edge so
-found.
+so the edge at which a write lands is inferred from the ports. A monitor notes,
+for each watched write, the core edge before its address phase and the delay
+``d`` from that edge to the address phase. A staged write made with a commit
+pending ends with ERROR when it lands at or before the trigger that applies
+the commit, and with OKAY when it lands after it (interface specification,
+Enables, commit and freeze). A trigger ``k`` edges after the core edge
+therefore bounds the write's landing offset ``n``: ERROR gives ``n <= k`` and
+OKAY gives ``n >= k + 1``. This rule involves no hold logic, and a staged
+write takes the same crossing as a write of ENABLE (the slave's request, the
+two-stage synchronizer, then the decode and execute cycles of the compute
+side).
 
-The run prints the landing edges and the three counts, and it fails when a
-count is zero or an outcome differs from the rule. In run r23::
+The landing depends on ``d`` alone. The slave raises its request exactly one
+fabric cycle after the address phase, when the previous access has finished,
+and the compute side takes it at the fifth core edge after that fabric edge
+(a core edge that falls on it samples the old value). The landing time therefore never decreases when the address phase comes
+later. Within one core period ``n`` is non-decreasing in ``d`` and takes at
+most two values, stepping where the request's fabric edge crosses a core edge,
+at ``d`` = (-20 ns) mod the core period. A lower bound found at one delay holds
+at every longer delay, and an upper bound at every shorter one. A write's
+landing edge counts as known only when the highest lower bound from delays at
+or below its ``d`` equals the lowest upper bound from delays at or above it.
+Nothing assumes that the phases of the two clocks repeat or stand still.
 
-   writes taken 3320 ps after a core edge land at the core edge 8 after it
-   writes taken 820 ps after a core edge land at the core edge 7 after it
-   writes taken 5820 ps after a core edge land at the core edge 8 after it
-   hold write against trigger: 6 landed in the cycle before, 6 in the trigger's cycle, 6 in the cycle after
+The calibration makes 24 staged writes. For each, the bench predicts the delay
+of the next 24 fabric edges from the measured core period and takes the one
+whose landing is least known and farthest from earlier samples, and it
+places the trigger 4 to 11 edges after the core edge so as to halve the range
+still open at that delay. Only the monitor's reading counts afterwards. The run
+fails when the responses do not fit one monotone step of at most one edge,
+when fewer than 12 samples lie at a delay with a known landing edge, when a
+trigger is not taken at its planned edge, or when a watched write takes more
+than 7 wait states, which would mean that its crossing waited for the previous
+one. Every watched write follows at least 8 idle fabric cycles, so the
+previous handshake has ended.
 
-The same counts came with seeds 1 to 11, which move ``fabric_clk`` through
-eleven phases. Two copies of the RTL were run once and not kept. In one a hold
-bit is taken from a write in the trigger's cycle, and in the other the holds
-are taken from a copy of the request one cycle old. Both fail these checks and
-pass the race of 24 writes.
+At an address phase that falls on a core edge the monitor can read ``d`` as 0
+or as a whole period against the same core edge, depending on the order in
+which the simulator runs the two clocks' processes. A bench variant that
+steered every hold write to such an edge at 6.667 ns read ``d`` = 0 one edge
+off. Writes within 10 ps of a core edge are therefore never used, in the
+calibration or as placed writes. The design's own coincidence, a request edge
+on a core edge at ``d`` = (-20 ns) mod the core period, needs no guard: a
+write there counts as known only from samples at that exact delay, which
+measure how the simulation resolves it, and either resolution keeps the step
+monotone. It lies inside the guard only at 6.667 ns.
+
+Each hold write goes to the place that has the fewest writes so far, in the
+fabric cycle among the next 24 whose delay has a known landing edge and lies
+farthest from the delays that place already had. Its trigger is placed at the
+landing edge plus one, at the landing edge or one edge before it. A write whose
+delay, as the monitor reads it, has no known landing edge gets no nearby
+trigger, counts as moved and is checked as a write before the next trigger;
+the place is tried again in a later slot. The run fails when a place has fewer
+than six writes after 36, when a trigger is not taken at its planned edge or
+when an outcome differs from the rule. It prints every calibration sample, the
+table of landing edges, and each placed write's delay, place, landing edge and
+trigger.
+
+The gate-level runs simulate the netlists with cells of no delay, so the same
+registers carry the crossing in the same number of edges, and the calibration
+measures the landing on the netlist itself. A netlist that resolved the
+request edge's coincidence the other way would move the step, which the
+calibration then measures; one whose landings did not form a single step
+would fail the calibration check rather than pass. The eight gate-level
+integrator runs at 6.667 ns took the same samples and placements as the RTL
+run, line for line.
+
+The wait-state check is a backstop only. The eight idle fabric cycles before
+each watched write are what keep its crossing free, and a crossing delayed by
+one fabric cycle at a phase with five or six wait states would stay within
+the limit. The count also includes the extra cycle of an ERROR response, so a
+design that used the specification's full seven wait states would fail on a
+refused calibration write (design review, BR1).
+
+Landing edges and the delays that each place received, seed 1 (the runs with
+seeds 1 to 11 at each period all passed with six writes at each place):
+
+========= ============================ ===================================== ==========
+Period    Landing table                Delays of the six writes (ps)         Moved
+========= ============================ ===================================== ==========
+7.5 ns    820 ps: 7; 3320 to 5820: 8   before: 3320 5820 820 820 5820 3320   0
+                                       same: 3320 5820 820 820 5820 3320
+                                       after: 3320 820 5820 3320 820 5820
+6.667 ns  200 to 6556 ps: 8            before: 4068 1184 4916 2124 6000 3120 0
+                                       same: 3136 200 3984 1192 5068 2164
+                                       after: 2204 5844 3052 260 4140 1232
+7.3 ns    20 to 1820 ps: 7;            before: 920 4620 6420 2820 5520 1920  0
+          1920 to 7220: 8              same: 120 3820 5620 2020 4720 1120
+                                       after: 6620 3020 4820 1220 3920 320
+========= ============================ ===================================== ==========
+
+At 7.5 ns the three phases repeat every three fabric cycles, so each place
+gets each phase twice. At 6.667 ns (6.668 ns at the bench's 1 ps precision)
+the phase drifts by 4 ps a fabric cycle, so the delays spread over the whole
+period. The step lies at 4 ps, inside the 10 ps guard, so every placed write
+there lands at offset 8. Three writes in the 33 runs at 6.667 ns fell outside
+the calibrated range (6538, 92 and 6494 ps) and were moved. At 7.3 ns the
+phases neither repeat within three fabric cycles nor stand still, and every
+place got writes on both sides of the step at about 1900 ps. 7.3 ns runs
+outside the sign-off, directly from the bench's binary with
+``+period_ns=7.3``. The bench also passed at 6.0, 6.5, 7.0, 8.0, 9.0 and 10.0 ns
+with seeds 1, 5 and 10, where the bench of release 1.2.1 failed at 8.0 ns.
+
+The two faults that this part of the run exists for are fault patches that the
+sign-off plants (``tests/faults/hold_bypass_to_trigger.patch``, the active
+holds taken from a write that lands at the trigger's own edge, and
+``tests/faults/hold_taken_late.patch``, the holds taken from a copy of the
+request one cycle old). Each fails its six placed writes and nothing else.
+The first lines at 7.5 ns and at 6.667 ns are the same apart from the time::
+
+   hold_bypass_to_trigger
+   [716730000] MISMATCH case hold bunch -1: setpoint amplitude 1677 phase -2500, expected amplitude 2026 phase -2674
+   [717002000] MISMATCH hold write 1 landing in the trigger's cycle: ENABLE 00000909, holds 10 written over 01
+   hold_taken_late
+   [711518000] MISMATCH case hold bunch -1: setpoint amplitude 1651 phase -2650, expected amplitude 2026 phase -2650
+   [711762000] MISMATCH hold write 0 landing in the cycle before the trigger: ENABLE 00000105, holds 01 written over 00
+
+The race of 24 writes passes under both faults.
+
+The bench of release 1.2.1 measured the landing at the three phases that
+``fabric_clk`` takes against ``core_clk`` at 7.5 ns and expected every later
+write to meet one of them within 10 ps. That holds only where three fabric
+cycles are a whole number of core cycles, and the integrator run failed at
+6.667 ns (run r29). Release 3.0's verification patch replaces only the
+calibration and the placed hold writes of ``test=integrator`` (the hunk of
+``tb/bbf_tb.sv`` that adds the hold code) and adds the two fault patches. The
+other hunks are as before, with four hunk headers of ``tb/bbf_tb.sv`` moved by
+231 lines.
 
 Release 2.0
 -----------
@@ -683,18 +819,35 @@ patches verify it too. Its sign-off configuration, ``signoff/bbf_fast.toml``,
 runs the bench at 6.667 ns from a design description that differs from
 ``design.json`` only in the compute clock's period and the flow's
 configuration (``scripts/design_at_period.py``, which ``make`` runs into
-``build/design_fast.json`` of the patched tree). Fifteen of the sixteen runs
-pass at 6.667 ns, with release 2.0's latency and pass figures (14 and 245
-cycles). The integrator run fails. The bench measures the landing edge of hold
-writes at three fabric-to-core phases and expects every later write to meet one
-of them, which holds at 7.5 ns, where three fabric cycles are eight core
-cycles. At 6.667 ns, which the bench's 1 ps precision makes 6.668 ns, the phase
-drifts by 4 ps a fabric cycle, and writes at unmeasured phases are reported
-(run r29). Coverage and mutants need every run to pass on the unmutated RTL,
-and the gate-level integrator runs fail the same way, so all four are open in
-signoff/pending. The bench is locked in this release. The same RTL measures
-99.83% of lines and 99.51% of branches and kills every drawn mutant at 7.5 ns
-(release 2.0).
+``build/design_fast.json`` of the patched tree). Every run passes at
+6.667 ns, with release 2.0's latency and pass figures (14 and 245 cycles),
+since the integrator run establishes each hold write's landing at its own
+delay (Hold write in the trigger's cycle, above). The bench of release 1.2.1
+failed there (run r29). The configuration also plants the two timing faults of
+the hold at 6.667 ns, and release 1.2's plants them at 7.5 ns.
+
+============ ===================== ======
+Check        Result (run r32)      Bar
+============ ===================== ======
+Lines        99.83 % (1185/1187)   90 %
+Branches     99.51 % (406/408)     90 %
+Mutants      30 of 30, control     85 %,
+             20 of 20              70 %
+Gate level   24 of 24 runs         all
+============ ===================== ======
+
+Release 3.0's shift mode (``constraints/bbf_fast_shift.sdc``) times
+``scan_en`` from its port against ``core_clk``, with a budget of 1 ns, so
+that the sign-off checks its tree's slew, capacitance and fanout and its
+paths into both clocks' registers. ``test_mode`` stays at 1 in shift and at
+0 in ``func``. It is static for a whole test, shift and capture alike, and
+freeing it brings 2,113 paths from an asynchronous input into the crossing
+check with no change at the tester to time them against. The clock gates'
+test input, ``scan_en | test_mode``, is therefore constant in both modes,
+and the sign-off never judges that net. The flow's final electrical report,
+whose constraints free both inputs, and the branch round's own check, which
+fails on any net over a limit, cover it (run record r32). Releases 1.1 to 2.0
+keep ``constraints/bbf_shift.sdc``, which holds both inputs at 1.
 
 Release 3.0's own checks run on its database from the same scripts as release
 2.0's, given its database and chain list. The floorplan check also compares
@@ -731,5 +884,14 @@ Not verified
   cases, and it does not bound the gains of cavities with S of 2 or 3.
 * Power, IR drop and timing are judged by the flow and its own checks, not here.
 * The landing edge of a hold write is inferred from the staged-write rule, on
-  the assumption that every compute-side write crosses in the same number of
-  core edges at a given phase of the two clocks.
+  the assumption that a write of ENABLE crosses in the same number of core
+  edges as a staged write at the same delay from the last core edge. A design
+  in which ENABLE took one edge more would fail the placed writes as the fault
+  ``hold_taken_late`` does.
+* At 6.667 ns the landing step lies 4 ps after a core edge, inside the 10 ps
+  guard, so every placed hold write there lands at one offset (8 edges), and
+  the other offset is seen only at 7.5 and 7.3 ns.
+* A calibration sample at exactly a placed write's delay counts as a bound on
+  it. A simulator that resolved the same relative timing of the two clocks
+  differently from one edge to the next would break this; two such answers at
+  one delay fail the calibration, a single one would not be seen.

@@ -46,6 +46,7 @@ r28   release 2.0      3       +0.232    0.00      +0.053       0        0      
 r29   global route     3       -0.152    -0.354    not measured 0        not run   71%   1,716,034    not measured
 r30   sign-off, views  3       +0.247    0.00      +0.051       0        0         76%   1,716,034    not measured
 r31   release 3.0      3       +0.247    0.00      +0.051       0        0         76%   1,716,034    40,779
+r32   ECO, sign-off    3       +0.243    0.00      +0.051       0        0         76%   1,716,034    40,779
 ===== ================ ======= ========= ========= ============ ======== ========= ===== ============ ================
 
 Utilization counts cells and macros over the core. r02's figures come from
@@ -108,3 +109,8 @@ dee6c57. Releases 1.1, 1.2 and 2.0 gave SIGNOFF PASS with r28's layouts by
 their dateless digests and r28's figures. Its row gives release 3.0, whose
 figures equal r30's; its sign-off fails only on the bench items that
 signoff/pending lists (run record r31).
+r32 adds two scripted stages to release 3.0 on r31's database: the branch
+round, which rebuilds the two nets that the repair round's diodes put over
+their limits, and the scan-enable round, which sizes the ``scan_en`` tree for
+the shift mode that now times it. Its row comes from ``signoff run
+signoff/bbf_fast.toml`` on the result (run record r32).

@@ -9,7 +9,7 @@ reciprocal. Configuration and readout use a 32-bit AHB-Lite slave on a second,
 asynchronous clock. The block is hardened flat on IHP SG13G2 as the level
 `bbf`, with five SRAM macros and about 40,000 standard cells.
 
-![Release 3.0, routed layout, signal metals (run r30)](runs/r30_routed.png)
+![Release 3.0, routed layout, signal metals (run r32)](runs/r32_routed.png)
 
 ## Release 3.0
 
@@ -17,10 +17,11 @@ Release 3.0 is the 150 MHz grade of release 2.0: release 1.2's RTL,
 function and ports in release 2.0's outline, LEF footprint and pin places,
 with `core_clk` at 6.667 ns in place of 7.5 ns (`signoff/bbf_fast.limits.toml`,
 `signoff/bbf_fast.toml`, `flow/fast/`, variants `fast_base` and, after the
-repair round, `fast`). The RTL is unchanged. The specification derives the
-budgets at 6.667 ns and the plan (Release 3.0), the design review lists the
-plan's review (FR1 to FR10), and the integration notes give the timing at
-150 MHz (Release 3.0).
+repair, branch and scan-enable rounds, `fast`). The RTL is unchanged. The
+specification derives the budgets at 6.667 ns and the plan (Release 3.0), the
+design review lists the plan's review (FR1 to FR10) and the review of the
+bench repair (BR1 onwards), and the integration notes give the timing at
+150 MHz and the scan-enable budget (Release 3.0).
 
 - Release 2.0's routed database timed at 6.667 ns misses setup by 0.601 ns at
   40 endpoints (-5.50 ns), led by the configuration read and `bm_trigger` into
@@ -32,49 +33,55 @@ plan's review (FR1 to FR10), and the integration notes give the timing at
   Pins are placed from release 2.0's LEF. Each clock gate's enable cell is
   moved to the head of its buffer chains before the repair after the tree,
   which lifted the staged gate's enable by 0.215 ns.
-- The fourth attempt, routed and repaired, is release 3.0 (run r30). No pin
-  moved and no RTL change was needed.
+- The fourth attempt, routed and repaired, is release 3.0's layout (run r30).
+  No pin moved and no RTL change was needed.
+- The bench of release 1.2.1 measured where a hold write lands at the three
+  phases that `fabric_clk` takes against `core_clk` at 7.5 ns, and its
+  integrator run failed at 6.667 ns, where the phase drifts by 4 ps a fabric
+  cycle. The repaired bench bounds each write's landing edge from staged
+  writes at delays on both sides of its own delay from the last core edge,
+  never uses a write within 10 ps of a core edge, and places at least six
+  writes in each of the cycle before the trigger, its cycle and the cycle
+  after (verification document, Hold write in the trigger's cycle). It passes
+  at 7.5, 6.667 and 7.3 ns with seeds 1 to 11, and two faults of the hold's
+  timing planted by the sign-off of releases 1.2 and 3.0 fail it. The same
+  bench now verifies releases 1.2, 2.0 and 3.0.
+- The repair round's antenna diodes had left the scan-enable branch to the
+  six clock gates at 0.34 pF on a 0.300 pF buffer and another net at fanout
+  12. A branch round rebuilds such nets for their loads, and release 3.0's
+  shift mode now times `scan_en` from its port, which showed its tree of
+  1,053 buffers 1.5 ns too slow into the `fabric_clk` registers at a 1 ns
+  budget; a scan-enable round sized 60 of them (run r32). Both rounds are
+  scripted stages on the routed database and fail on what they leave.
 
-**State at commit dee6c57 (figures from runs r30 and r31).** The release
-run r31, one `make signoff SIGNOFF_RUN_ARGS=--release` from a clean clone of
-dee6c57 with an empty build folder and an empty HOME, alone on the machine,
-rebuilt all four configurations in 155 minutes. Releases 1.1, 1.2 and 2.0
-gave SIGNOFF PASS, with GDS files equal to run r28's by their dateless
-digests. Release 3.0 rebuilt r30's layout and figures, and every check of
-its sign-off on the layout passed at 6.667 ns: setup, hold, the port budgets,
-electrical, clocks, crossings, equivalence, DRC, LVS, antenna, grid, IR drop,
-power, routing, goals, rebuilt views and nine faults. The project's own
-checks pass on all four databases. Release 3.0 is **not signed off**
-(SIGNOFF FAIL, 27 checks passed; bench, coverage, mutants and gatesim
-failed), because the locked bench fails at 6.667 ns. Its integrator run
-calibrates the landing edge of hold writes at three fabric-to-core phases
-that repeat at 7.5 ns but drift at 6.667 ns. That run and the checks that
-need every run to pass (coverage, mutants, the two gate-level integrator
-runs) are open in `signoff/pending`. The bench, its cases and the
-verification patch cannot change in this release. `.ci/run` (`make ci`),
-which places release 3.0, passed in a clean clone of dee6c57 with an empty
-HOME in 11m53s; later commits change only documents and run records.
+**State at commit RELEASE_COMMIT (figures from runs r32 and r33).**
+RELEASE_STATE
 
 | Target | Limit | Release 3.0 | Release 2.0 | Run | State |
 |---|---|---|---|---|---|
-| `core_clk` setup, slow corner, 5% OCV, 0.22 ns uncertainty | 6.667 ns (2.0: 7.5 ns) | +0.247 ns slack | +0.232 ns at 7.5 ns, -0.601 ns at 6.667 ns | r30, r29 | met |
-| hold, every corner and mode | 0 ns | +0.051 ns (fast corner) | +0.053 ns | r30 | met |
-| crossing and reset bounds | 6.667 ns (2.0: 7.5 ns) | met | met | r30 | met |
-| port budgets (ns), skew at port registers | unchanged | 0.174 ns skew, every budget met | 0.175 ns | r30 | met |
-| outer-loop latency | 17 cycles | 14 cycles | 14 cycles | r30, `test=workload` | met |
-| observer pass | 332 cycles | 245 cycles | 245 cycles | r30, `test=workload` | met |
-| die area, 3:2, release 2.0's footprint | 1,717,267 um2 | 1,716,034 um2, pins as release 2.0's | 1,716,034 um2 | r30 | met |
-| static IR drop per rail, fed at the chip grid's crossings | 3% | 0.128% VSS, 0.107% VDD | 0.131%, 0.095% | r30 | met |
-| slew, capacitance, fanout | Liberty, SDC | no pin over | no pin over | r30 | met |
-| antenna, DRC, LVS | clean | clean | clean | r30 | met |
-| netlist against RTL (`equiv`, `rtl`) | equal | pass | pass | r30 | met |
-| cells | 64,000 | 40,779 logic cells (buffers and ties aside), 841,158 um2 of cells | 40,779, 836,593 um2 | r30 | met |
-| bench at the period | pass | 15 of 16 runs; the integrator run fails (bench fault) | 16 of 16 at 7.5 ns | r29, r30 | open |
-| mutants, coverage | 85%, 70% control; 90% | not measurable at 6.667 ns (bench fault); 30 of 30, 20 of 20, 99.83% at 7.5 ns on the same RTL | the same | r30 | open |
-| gate-level runs | pass | 22 of 24; the integrator run fails on both netlists | 24 of 24 | r30 | open |
-| power on the workload | reported | 46.30 mW | 41.67 mW | r30 | reported |
-| timing models against the flat block | 5 ps more optimistic | within 0.5 ps | within 0.5 ps | r30, `make views-check` | met |
-| own checks | pass | pass | pass | r30, r31 | met |
+| `core_clk` setup, slow corner, 5% OCV, 0.22 ns uncertainty | 6.667 ns (2.0: 7.5 ns) | +0.243 ns slack | +0.232 ns at 7.5 ns, -0.601 ns at 6.667 ns | r32, r29 | met |
+| hold, every corner and mode | 0 ns | +0.051 ns (fast corner) | +0.053 ns | r32 | met |
+| shift mode, `scan_en` timed from its port (1 ns budget) | 0 ns | +0.716 ns (slow corner) | `scan_en` held at 1 | r32 | met |
+| crossing and reset bounds | 6.667 ns (2.0: 7.5 ns) | met | met | r32 | met |
+| port budgets (ns), skew at port registers | unchanged | 0.176 ns skew in `func`, every budget met | 0.175 ns | r32 | met |
+| outer-loop latency | 17 cycles | 14 cycles | 14 cycles | r32, `test=workload` | met |
+| observer pass | 332 cycles | 245 cycles | 245 cycles | r32, `test=workload` | met |
+| die area, 3:2, release 2.0's footprint | 1,717,267 um2 | 1,716,034 um2, pins as release 2.0's | 1,716,034 um2 | r32 | met |
+| static IR drop per rail, fed at the chip grid's crossings | 3% | 0.128% VSS, 0.107% VDD | 0.131%, 0.095% | r32 | met |
+| slew, capacitance, fanout | Liberty, SDC | no pin over in either mode; the flow's report, with `scan_en` and `test_mode` free, lists none | no pin over; the flow's report lists one buffer | r32 | met |
+| antenna, DRC, LVS | clean | clean | clean | r32 | met |
+| netlist against RTL (`equiv`, `rtl`) | equal | pass | pass | r32 | met |
+| cells | 64,000 | 40,779 logic cells (buffers and ties aside), 841,619 um2 of cells | 40,779, 836,593 um2 | r32 | met |
+| bench at the period | pass | every run, 6.667 ns | every run, 7.5 ns | r32 | met |
+| mutants, default draw; coverage | 85%, 70% control; 90% | 30 of 30, 20 of 20; 99.83% lines, 99.51% branches | the same at 7.5 ns | r32 | met |
+| mutants, seeds 2 and 3 | 85%, 70% control | 28 and 27 of 30, 19 and 20 of 20 | 28 and 27, 19 and 20 | r32 | met |
+| gate-level runs | pass | 24 of 24 | 24 of 24 | r32 | met |
+| faults of the own checks and of the hold | all fail | 11 of 11 | 7 of 7 | r32 | met |
+| power on the workload | reported | 46.30 mW | 41.67 mW | r32 | reported |
+| timing models against the flat block | 5 ps more optimistic | within 0.5 ps | within 0.5 ps | r32, `make views-check` | met |
+| own checks | pass | pass | pass | r32 | met |
+
+Open items: none. `signoff/pending` is empty.
 
 Known weaknesses of release 3.0 that no check fails on:
 
@@ -83,12 +90,22 @@ Known weaknesses of release 3.0 that no check fails on:
 - The SRAM macros' Liberty has no minimum period and the kit's data sheet
   gives none, so nothing checks the macros' cycle time at 150 MHz beyond their
   pulse widths (design review FR10).
-- The flow's repair round reports the scan-enable branch that feeds the six
-  clock gates at fanout 9 and 0.34 pF, three of the loads being antenna diodes
-  added after the repair. The sign-off holds `scan_en` and `test_mode`
-  constant in both modes and so never checks that net. The 0.319 to 0.34 pF
-  at the slow corner, over the buffer's 0.300 pF, is real and seen only by the
-  flow, as in release 2.0 (run record r29).
+- The clock gates' test input is `scan_en | test_mode`, and `test_mode` is
+  constant in both sign-off modes (static for a whole test), so the sign-off
+  never judges that net. The branch round's own check and the flow's final
+  report, which free both inputs, judge it; they list no net over a limit.
+- `scan_en` has a budget of 1 ns after the mean `core_clk` arrival at the
+  registers, because its paths into the `fabric_clk` registers are held by the
+  crossing bound of one compute period; the slow-corner slack there is
+  +0.716 ns (integration notes, Release 3.0).
+- The review of the bench repair left four findings on the bench code open
+  for its next change (design review BR1, BR5 to BR7). The medium one: the
+  integrator run's wait-state backstop counts an ERROR response's extra
+  cycle, so a design that used the specification's full seven wait states
+  would fail on a refused calibration write. This design takes five or six.
+- At 6.667 ns the landing step of a hold write lies 4 ps after a core edge,
+  inside the bench's 10 ps guard, so every placed write there is timed
+  against one landing offset; the other is exercised at 7.5 and 7.3 ns.
 - The flow's own `6_finish.rpt` reads nominal capacitance and is about 0.14 ns
   optimistic at the slow corner; closure was judged on `6_corners.rpt`, the
   repair round's report and the sign-off, which agree within 6 ps.
@@ -172,7 +189,7 @@ run r23, release 2.0 from run r25):
 | clock insertion, slow corner (mean at the registers) | 2.138 ns | 2.212 ns |
 | worst setup paths | outer loop's accumulator into the amplitude integrator (the ECO's clamp), configuration read mux | lane 0's run flag into the configuration read data, `bm_trigger` into the staged registers' clock gate enable, configuration read mux |
 
-Open items of this release: none (`signoff/pending` lists only release 3.0's).
+Open items of this release: none.
 
 Known weaknesses of release 2.0 that no check fails on:
 
@@ -293,7 +310,7 @@ views in `build/views/eco/`, committed in `views/`) and signs it off with
 committed in `views/axishold/`). `make eco-gds views` builds release 1.1
 alone.
 
-Open items of this release: none (`signoff/pending` lists only release 3.0's).
+Open items of this release: none.
 
 Known weaknesses that no check fails on:
 
@@ -355,7 +372,7 @@ same for release 1.2's patched tree (`make axishold-function`: its model
 tests, the outer-loop and control unit benches, and `signoff run
 signoff/bbf_axishold.toml --only design,bench,coverage,mutants`), then
 the design check and the bench of release 3.0 at 6.667 ns (`make
-fast-function`, whose integrator run is open in `signoff/pending`), then
+fast-function`), then
 release 3.0's synthesis and flow through placement, `signoff run --early` on
 its placed database and the floorplan check held to its targets. CI places
 release 3.0 only: releases 1.1, 1.2 and 2.0 are frozen layouts whose flow
@@ -369,7 +386,8 @@ the ECO (patched tree, synthesis of the patch, transplant, two repair rounds,
 GDS and views) with its own `signoff run` and own checks for release 1.2, and
 release 2.0 (synthesis of the patched tree, flow to GDS, repair round, views)
 with `signoff run signoff/bbf_compact.toml` and its own checks, and release
-3.0 (synthesis of the patched tree, flow to GDS, repair round, views) with
+3.0 (synthesis of the patched tree, flow to GDS, repair round, branch and
+scan-enable rounds, which `make fast-branches` runs alone, views) with
 `signoff run signoff/bbf_fast.toml` and its own checks.
 `make -j2 signoff` builds release 1.1 and release 2.0 side by side.
 `make views`, `make axishold-views`, `make compact-views` and `make fast-views` build each release's views alone (GDS,
