@@ -54,8 +54,15 @@ bench repair (BR1 onwards), and the integration notes give the timing at
   budget; a scan-enable round sized 60 of them (run r32). Both rounds are
   scripted stages on the routed database and fail on what they leave.
 
-**State at commit RELEASE_COMMIT (figures from runs r32 and r33).**
-RELEASE_STATE
+**State at commit 89687e1 (figures from run r32).** `make fast-signoff
+SIGNOFF_RUN_ARGS=--release` on release 3.0's database of run r32 passed 30
+checks and failed only `record`, because timing `scan_en` in shift raised
+the timed endpoints from 28,076 to 33,854; `runs/signoff.csv` now records
+them. The project's own checks passed. Release 3.0 is not yet signed off:
+that needs one release run of all four configurations from a clean clone
+with this bench and these stages, which is not recorded here yet.
+`.ci/run` (`make ci`) passed in a clean clone of 89687e1 with an empty HOME
+in 12m44s.
 
 | Target | Limit | Release 3.0 | Release 2.0 | Run | State |
 |---|---|---|---|---|---|
