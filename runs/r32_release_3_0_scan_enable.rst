@@ -1,14 +1,71 @@
-r32: release 3.0, scan-enable overload and shift timing of scan_en
-==================================================================
+r32: release 3.0, bench repair, scan-enable overload and shift timing
+=====================================================================
 
-Run r32 repairs two nets that release 3.0's repair round leaves over their
-limits, times ``scan_en`` in release 3.0's shift mode and repairs the tree that
-this exposed. It starts from run r31's routed database of release 3.0
+Run r32 repairs the integrator run of the bench, which failed at 6.667 ns,
+repairs two nets that release 3.0's repair round leaves over their limits,
+times ``scan_en`` in release 3.0's shift mode and repairs the tree that this
+exposed. It starts from run r31's routed database of release 3.0
 (variant ``fast``, the repair round's result) and adds two scripted stages on
 it. Releases 1.1, 1.2 and 2.0 are not touched.
 
-Cause
+Bench
 -----
+
+The integrator run of release 1.2.1's bench measured where a hold write lands
+at the three phases that ``fabric_clk`` takes against ``core_clk`` at 7.5 ns
+and expected every later write to meet one of them within 10 ps. At 6.667 ns
+the phase drifts by 4 ps a fabric cycle, and the run stopped with
+``MISMATCH hold write at phase 5628 ps, which the calibration did not see``
+(run r29). The repaired run bounds each write's landing edge at its own
+delay from the last core edge, from staged writes at delays on both sides of
+it (verification document, Hold write in the trigger's cycle).
+
+Only one hunk of the verification patch changed in content: the hunk of
+``tb/bbf_tb.sv`` that adds the hold code (``@@ -2054,11 +2065,327 @@`` became
+``@@ -2054,11 +2065,558 @@``), and within it only the code from the slot
+choice to the end of ``hold_write_landing``. ``wait_fabric_slot``, the
+three-phase table and ``landing_offset`` were replaced by ``landing_low``,
+``landing_high``, ``near_core_edge``, ``landing_at``, ``calibration_offset``,
+``calibration_fault``, ``circular_distance`` and ``wait_write_slot``, and
+``landing_calibration`` and ``hold_write_landing`` were rewritten. Two files
+were added, ``tests/faults/hold_bypass_to_trigger.patch`` and
+``tests/faults/hold_taken_late.patch``. The four later hunks of
+``tb/bbf_tb.sv`` have the same bodies with headers 231 lines lower, and the
+other 47 hunks are byte for byte as before. The model, the RTL, the cases and
+the interface specification did not change.
+
+===================================================== =====================================
+Run                                                   Result
+===================================================== =====================================
+whole bench, ``bbf_axishold`` (7.5 ns), ``bbf_fast``  every run passes; all 12 runs take
+(6.667 ns)                                            2.6 to 2.75 s, the integrator 0.6 s
+integrator, 7.5, 6.667 and 7.3 ns, seeds 1 to 11      33 passes, six writes at each place,
+                                                      3 writes moved at 6.667 ns
+integrator, 6.0, 6.5, 7.0, 8.0, 9.0 and 10.0 ns,      18 passes (the old bench failed at
+seeds 1, 5 and 10                                     8.0 ns)
+gate level at 6.667 ns, both netlists, four starts    24 of 24
+the 12 earlier hold faults and the 2 new ones, at     every one fails the bench
+7.5 and 6.667 ns
+===================================================== =====================================
+
+The two new faults fail their six placed writes and nothing else. At 7.5 ns::
+
+   hold_bypass_to_trigger
+   [716730000] MISMATCH case hold bunch -1: setpoint amplitude 1677 phase -2500, expected amplitude 2026 phase -2674
+   [717002000] MISMATCH hold write 1 landing in the trigger's cycle: ENABLE 00000909, holds 10 written over 01
+   hold_taken_late
+   [711518000] MISMATCH case hold bunch -1: setpoint amplitude 1651 phase -2650, expected amplitude 2026 phase -2650
+   [711762000] MISMATCH hold write 0 landing in the cycle before the trigger: ENABLE 00000105, holds 01 written over 00
+
+At 6.667 ns the same lines come at 661612000 and 661882000 ps for the first
+fault and at 656958000 and 657202000 ps for the second, and at 7.3 ns at
+705122000 and 700048000 ps. The mutant draws and coverage are in the
+verification document (Mutants, Other draws). A review of the repaired code
+found no way for a fault to pass and left four findings on the bench code
+open (design review, BR1 to BR7).
+
+Cause of the overload
+---------------------
 
 The repair round ends with antenna diodes, which nothing sizes again. In
 release 3.0 they landed on two nets that the repair had already sized, and
@@ -54,8 +111,8 @@ one compute period (6.667 ns, locked), which also holds these paths.
 ``scan_out[7]`` is ``scan_en`` AND the chain's last flop, sampled against
 ``fabric_clk``.
 
-Fix
----
+Fix of the overload
+-------------------
 
 ``constraints/bbf_fast_shift.sdc`` is release 3.0's shift mode. It keeps
 ``test_mode`` at 1, since it is static for a whole test, and times ``scan_en``
@@ -98,7 +155,8 @@ flow's final report of the new ``fast`` variant lists no violator::
    max cap violation count 0
 
 ``make fast-signoff SIGNOFF_RUN_ARGS=--release`` on the result, with the
-repaired bench of this release, passed 30 checks and failed ``record`` only,
+repaired bench (an earlier build of it, which differs from the committed one
+only in the wording of two printed lines), passed 30 checks and failed ``record`` only,
 because the new shift paths raised the timed endpoints from 28,076 to 33,854
 and the excepted ones from 4,550 to 4,813. ``runs/signoff.csv`` now holds
 the new figures. The own checks passed (XCHECK, SCAN, the chain trace, SRAM
