@@ -827,7 +827,7 @@ failed there (run r29). The configuration also plants the two timing faults of
 the hold at 6.667 ns, and release 1.2's plants them at 7.5 ns.
 
 ============ ===================== ======
-Check        Result (run r32)      Bar
+Check        Result (run r33)      Bar
 ============ ===================== ======
 Lines        99.83 % (1185/1187)   90 %
 Branches     99.51 % (406/408)     90 %
@@ -866,10 +866,13 @@ Fault                           Damage                                         E
                                                                                slow corner``
 =============================== ============================================== ===========================================
 
-The release run r31 rebuilt release 3.0 from a clean clone and repeated its
-sign-off and own checks: the same four checks failed on the same integrator
-run, the other 27 passed, all nine faults failed as planned, and the scan
-shift, chain trace, four-state reset, SRAM clock and floorplan checks passed.
+The release run r31 rebuilt release 3.0 from a clean clone with the bench of
+release 1.2.1, and the same four checks failed on the same integrator run.
+The release run r33, with the repaired bench and the two new rounds, gave
+SIGNOFF PASS for release 3.0 with 31 checks: the bench, coverage, mutants and
+gate-level runs passed at 6.667 ns, all eleven faults failed as planned, and
+the scan shift, chain trace, four-state reset, SRAM clock and floorplan
+checks passed.
 
 Not verified
 ------------

@@ -47,6 +47,7 @@ r29   global route     3       -0.152    -0.354    not measured 0        not run
 r30   sign-off, views  3       +0.247    0.00      +0.051       0        0         76%   1,716,034    not measured
 r31   release 3.0      3       +0.247    0.00      +0.051       0        0         76%   1,716,034    40,779
 r32   ECO, sign-off    3       +0.243    0.00      +0.051       0        0         76%   1,716,034    40,779
+r33   release 3.0      3       +0.243    0.00      +0.051       0        0         76%   1,716,034    40,779
 ===== ================ ======= ========= ========= ============ ======== ========= ===== ============ ================
 
 Utilization counts cells and macros over the core. r02's figures come from
@@ -114,3 +115,7 @@ round, which rebuilds the two nets that the repair round's diodes put over
 their limits, and the scan-enable round, which sizes the ``scan_en`` tree for
 the shift mode that now times it. Its row comes from ``signoff run
 signoff/bbf_fast.toml`` on the result (run record r32).
+r33 is the release run of all four configurations alone on a clean clone of
+89687e1, which signed off release 3.0. Its row gives release 3.0, whose
+figures equal r32's; releases 1.1, 1.2 and 2.0 gave SIGNOFF PASS with r28's
+layouts by their dateless digests and r31's figures (run record r33).

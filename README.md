@@ -54,15 +54,19 @@ bench repair (BR1 onwards), and the integration notes give the timing at
   budget; a scan-enable round sized 60 of them (run r32). Both rounds are
   scripted stages on the routed database and fail on what they leave.
 
-**State at commit 89687e1 (figures from run r32).** `make fast-signoff
-SIGNOFF_RUN_ARGS=--release` on release 3.0's database of run r32 passed 30
-checks and failed only `record`, because timing `scan_en` in shift raised
-the timed endpoints from 28,076 to 33,854; `runs/signoff.csv` now records
-them. The project's own checks passed. Release 3.0 is not yet signed off:
-that needs one release run of all four configurations from a clean clone
-with this bench and these stages, which is not recorded here yet.
-`.ci/run` (`make ci`) passed in a clean clone of 89687e1 with an empty HOME
-in 12m44s.
+**State at commit 89687e1 (figures from runs r32 and r33).** Release 3.0
+is **signed off** in the release run r33: one `make -j2 signoff
+SIGNOFF_RUN_ARGS=--release` from a clean clone of 89687e1 with an empty build
+folder and an empty HOME, with no other run on the machine, rebuilt all four
+configurations in 176 minutes, exited with status 0 and gave SIGNOFF PASS for
+`bbf` (31 checks), `bbf_axishold` (32), `bbf_compact` (31) and `bbf_fast`
+(31). The project's own checks passed on all four databases. The GDS files of
+releases 1.1, 1.2 and 2.0 equal run r28's by their dateless digests, and
+release 3.0's equals the layout of run r32, whose views are committed. The
+repaired bench (verification document, Hold write in the trigger's cycle)
+signs off releases 1.2 and 2.0 as well. `.ci/run` (`make ci`) passed in a
+clean clone of 89687e1 with an empty HOME in 12m44s; later commits change
+only documents and run records.
 
 | Target | Limit | Release 3.0 | Release 2.0 | Run | State |
 |---|---|---|---|---|---|
@@ -86,7 +90,7 @@ in 12m44s.
 | faults of the own checks and of the hold | all fail | 11 of 11 | 7 of 7 | r32 | met |
 | power on the workload | reported | 46.30 mW | 41.67 mW | r32 | reported |
 | timing models against the flat block | 5 ps more optimistic | within 0.5 ps | within 0.5 ps | r32, `make views-check` | met |
-| own checks | pass | pass | pass | r32 | met |
+| own checks | pass | pass | pass | r32, r33 | met |
 
 Open items: none. `signoff/pending` is empty.
 
