@@ -110,12 +110,14 @@ xcheck:
 function:
 	signoff run signoff/bbf.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/bbf.function
 
-# The pull-request gate: function checks of both RTL versions, the bench at release
-# 3.0's period, then release 3.0's flow through placement with the early sign-off and
-# the floorplan check. Releases 1.1, 1.2 and 2.0 are frozen layouts whose flow settings
-# release 3.0 shares, and placing them beside it would take CI past its 20 minutes;
-# make place early check-floorplan and the compact-* targets still place them.
-ci: model unit xcheck function axishold-function fast-function fast-place fast-early fast-check-floorplan
+# The pull-request gate: function checks of the three RTL versions, the benches at the
+# 150 MHz grades' period, release 3.1 against release 3.0 in lockstep, then release 3.1's
+# flow through placement with the early sign-off and the floorplan check. Releases 1.1 to
+# 3.0 are frozen layouts whose flow settings release 3.1 shares, and placing them beside
+# it would take CI past its 20 minutes; make place early check-floorplan and the
+# compact-* and fast-* targets still place them.
+ci: model unit xcheck function axishold-function fast-function low-power-function low-power-lockstep \
+	low-power-place low-power-early low-power-check-floorplan
 
 # repair round on the routed flow result, a scripted stage: the flow's own extraction at
 # the sign-off's corners, repair and reroute of the touched nets (scripts/eco.tcl), then
@@ -688,3 +690,188 @@ fast-signoff: axishold-tree
 fast-picture: $(FST_STAMPS)/ecogds-$(FST_BRANCH_KEY)
 	mkdir -p build/$(FST)
 	klayout -zz -rd layout=$(FST_ECO_RESULTS)/6_final.def -rd routed=1 -rd out=build/$(FST)/routed.png -rd width=900 -r scripts/layout_picture.py
+
+# Release 3.1, the 150 MHz grade at release 2.0's power: release 3.0's RTL (the patched
+# copy in build/axishold/tree) with the clock gates of eco/low_power/rtl.patch, in a copy
+# of its own (build/low_power/tree), implemented in release 3.0's outline, pins and period
+# with release 3.0's flow and a tree of its own (flow/low_power). Its flow variant is
+# low_power_base and the repair round's variant low_power, both in the copy's build
+# folder, so that its sign-off and own checks run from the copy's root as release 3.0's do.
+LPW = low_power
+LPW_BASE = low_power_base
+LPW_TREE = build/$(LPW)/tree
+LPW_WORK = $(LPW_TREE)/build/flow
+LPW_CONFIG = flow/low_power/config.mk
+LPW_RESULTS = $(LPW_WORK)/results/ihp-sg13g2/bbf/$(LPW_BASE)
+LPW_REPORTS = $(LPW_WORK)/reports/ihp-sg13g2/bbf/$(LPW_BASE)
+LPW_ECO_RESULTS = $(LPW_WORK)/results/ihp-sg13g2/bbf/$(LPW)
+LPW_ECO_REPORTS = $(LPW_WORK)/reports/ihp-sg13g2/bbf/$(LPW)
+LPW_ECO_LOGS = $(LPW_WORK)/logs/ihp-sg13g2/bbf/$(LPW)
+LPW_STAMPS = build/$(LPW)/stamps
+LPW_VIEWS = $(LPW_TREE)/build/views/$(LPW)
+LPW_VERILOG = $(addprefix $(LPW_TREE)/,$(VERILOG_FILES))
+LPW_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(LPW_CONFIG) \
+	WORK_HOME=$(LPW_WORK) NUM_CORES=$(NUM_CORES) VERILOG_FILES="$(LPW_VERILOG)" FLOW_VARIANT=$(LPW_BASE)
+LPW_SYNTH_KEY := $(shell echo $(AXH_SYNTH_KEY) $(call hash,eco/$(LPW)/rtl.patch $(CMP_CONFIG) $(FST_CONFIG) $(LPW_CONFIG)) | sha256sum | cut -c1-16)
+LPW_FLOW_KEY := $(shell echo $(LPW_SYNTH_KEY) $(call hash,$(wildcard flow/scripts/*.tcl) $(wildcard flow/compact/*.tcl) $(wildcard flow/fast/*.tcl) $(wildcard flow/low_power/*.tcl)) | sha256sum | cut -c1-16)
+LPW_ECO_KEY := $(shell echo $(LPW_FLOW_KEY) $(call hash,scripts/eco.tcl) | sha256sum | cut -c1-16)
+LPW_BRANCH_KEY := $(shell echo $(LPW_ECO_KEY) $(call hash,scripts/eco_branches.tcl scripts/eco_scan_enable.tcl constraints/bbf_fast_shift.sdc) | sha256sum | cut -c1-16)
+LPW_VIEWS_KEY := $(shell echo $(LPW_BRANCH_KEY) $(call hash,$(VIEWS_SCRIPTS)) | sha256sum | cut -c1-16)
+LPW_CHECK_FLOORPLAN = BBF_CONFIG=$(LPW_CONFIG) BBF_SIZING_REPORT=$(LPW_REPORTS)/floorplan_size.rpt \
+	openroad -no_init -exit -threads $(NUM_CORES) scripts/check_floorplan.tcl
+
+.PHONY: low-power-tree low-power-synth low-power-floorplan low-power-place low-power-early \
+	low-power-check-floorplan low-power-cts low-power-grt low-power-route low-power-gds low-power \
+	low-power-branches low-power-eco-gds low-power-views low-power-signoff low-power-picture \
+	low-power-function low-power-lockstep
+
+# The copy is renewed on every call from release 3.0's, and its build folder stays. It
+# holds release 3.0's RTL in reference/release-3.0 for the lockstep comparison.
+low-power-tree: axishold-tree
+	mkdir -p $(LPW_TREE)
+	rsync -a --delete --exclude /build $(AXH_TREE)/ $(LPW_TREE)/
+	patch -s -p1 -d $(LPW_TREE) < eco/$(LPW)/rtl.patch
+	mkdir -p $(LPW_TREE)/build
+	cp $(AXH_TREE)/build/design_fast.json $(LPW_TREE)/build/design_fast.json
+	mkdir -p $(LPW_TREE)/reference/release-3.0
+	cp -r $(AXH_TREE)/rtl $(LPW_TREE)/reference/release-3.0/
+
+low-power-synth: $(LPW_STAMPS)/synth-$(LPW_SYNTH_KEY)
+low-power-floorplan: $(LPW_STAMPS)/floorplan-$(LPW_FLOW_KEY)
+low-power-place: $(LPW_STAMPS)/place-$(LPW_FLOW_KEY)
+low-power-cts: $(LPW_STAMPS)/cts-$(LPW_FLOW_KEY)
+low-power-grt: $(LPW_STAMPS)/grt-$(LPW_FLOW_KEY)
+low-power-route: $(LPW_STAMPS)/route-$(LPW_FLOW_KEY)
+low-power-gds: $(LPW_STAMPS)/gds-$(LPW_FLOW_KEY)
+low-power: $(LPW_STAMPS)/eco-$(LPW_ECO_KEY)
+low-power-branches: $(LPW_STAMPS)/branches-$(LPW_BRANCH_KEY)
+low-power-eco-gds: $(LPW_STAMPS)/ecogds-$(LPW_BRANCH_KEY)
+low-power-views: $(LPW_STAMPS)/views-$(LPW_VIEWS_KEY)
+
+$(LPW_STAMPS)/synth-$(LPW_SYNTH_KEY): | low-power-tree
+	rm -f $(LPW_STAMPS)/synth-*
+	$(LPW_ORFS) clean_synth
+	$(LPW_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	mkdir -p $(LPW_STAMPS)
+	touch $@
+
+# each stage starts from the database that the one before it saved
+$(LPW_STAMPS)/floorplan-$(LPW_FLOW_KEY): $(LPW_STAMPS)/synth-$(LPW_SYNTH_KEY)
+	rm -f $(LPW_STAMPS)/floorplan-*
+	$(LPW_ORFS) clean_floorplan
+	$(LPW_ORFS) do-floorplan
+	touch $@
+
+$(LPW_STAMPS)/place-$(LPW_FLOW_KEY): $(LPW_STAMPS)/floorplan-$(LPW_FLOW_KEY)
+	rm -f $(LPW_STAMPS)/place-*
+	$(LPW_ORFS) clean_place
+	$(LPW_ORFS) do-place
+	touch $@
+
+$(LPW_STAMPS)/cts-$(LPW_FLOW_KEY): $(LPW_STAMPS)/place-$(LPW_FLOW_KEY)
+	rm -f $(LPW_STAMPS)/cts-*
+	$(LPW_ORFS) clean_cts
+	$(LPW_ORFS) do-cts
+	touch $@
+
+$(LPW_STAMPS)/grt-$(LPW_FLOW_KEY): $(LPW_STAMPS)/cts-$(LPW_FLOW_KEY)
+	rm -f $(LPW_STAMPS)/grt-* $(LPW_STAMPS)/route-*
+	$(LPW_ORFS) clean_route
+	$(LPW_ORFS) do-5_1_grt
+	touch $@
+
+$(LPW_STAMPS)/route-$(LPW_FLOW_KEY): $(LPW_STAMPS)/grt-$(LPW_FLOW_KEY)
+	rm -f $(LPW_STAMPS)/route-*
+	$(LPW_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+$(LPW_STAMPS)/gds-$(LPW_FLOW_KEY): $(LPW_STAMPS)/route-$(LPW_FLOW_KEY)
+	rm -f $(LPW_STAMPS)/gds-*
+	$(LPW_ORFS) clean_finish
+	$(LPW_ORFS) do-finish
+	touch $@
+
+# the repair round, the branch round and the scan-enable round, as for release 3.0
+$(LPW_STAMPS)/eco-$(LPW_ECO_KEY): $(LPW_STAMPS)/gds-$(LPW_FLOW_KEY)
+	rm -rf $(LPW_STAMPS)/eco-* $(LPW_STAMPS)/ecogds-* $(LPW_ECO_RESULTS) $(LPW_ECO_REPORTS) $(LPW_ECO_LOGS)
+	mkdir -p $(LPW_ECO_RESULTS) $(LPW_ECO_REPORTS) $(LPW_ECO_LOGS)
+	cp $(LPW_RESULTS)/1_2_yosys.v $(LPW_RESULTS)/6_1_fill.sdc $(LPW_ECO_RESULTS)/
+	cp $(LPW_REPORTS)/floorplan_size.rpt $(LPW_REPORTS)/scan_chains.txt $(LPW_ECO_REPORTS)/
+	BBF_CORE_PERIOD=$(FST_PERIOD) MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
+		BBF_ECO_IN=$(LPW_RESULTS)/6_1_fill.odb BBF_ECO_SPEF=$(LPW_RESULTS)/6_final.spef \
+		BBF_ECO_OUT=$(LPW_ECO_RESULTS)/6_1_repair.odb BBF_ECO_REPORTS=$(LPW_ECO_REPORTS) \
+		openroad -no_init -exit -threads $(NUM_CORES) scripts/eco.tcl \
+		2>&1 | tee $(LPW_ECO_LOGS)/6_0_eco.log; \
+		test $${PIPESTATUS[0]} -eq 0
+	touch $@
+
+$(LPW_STAMPS)/branches-$(LPW_BRANCH_KEY): $(LPW_STAMPS)/eco-$(LPW_ECO_KEY)
+	rm -f $(LPW_STAMPS)/branches-* $(LPW_STAMPS)/ecogds-*
+	rm -rf $(LPW_ECO_REPORTS)/branches
+	BBF_CORE_PERIOD=$(FST_PERIOD) MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
+		BBF_ECO_IN=$(LPW_ECO_RESULTS)/6_1_repair.odb BBF_ECO_SPEF=$(LPW_ECO_REPORTS)/eco_after.spef \
+		BBF_ECO_OUT=$(LPW_ECO_RESULTS)/6_1_branches.odb BBF_ECO_REPORTS=$(LPW_ECO_REPORTS)/branches \
+		openroad -no_init -exit -threads $(NUM_CORES) scripts/eco_branches.tcl \
+		2>&1 | tee $(LPW_ECO_LOGS)/6_0_branches.log; \
+		test $${PIPESTATUS[0]} -eq 0
+	BBF_CORE_PERIOD=$(FST_PERIOD) MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
+		BBF_ECO_IN=$(LPW_ECO_RESULTS)/6_1_branches.odb BBF_ECO_SPEF=$(LPW_ECO_REPORTS)/branches/branches_after.spef \
+		BBF_ECO_OUT=$(LPW_ECO_RESULTS)/6_1_fill.odb BBF_ECO_REPORTS=$(LPW_ECO_REPORTS)/branches \
+		openroad -no_init -exit -threads $(NUM_CORES) scripts/eco_scan_enable.tcl \
+		2>&1 | tee $(LPW_ECO_LOGS)/6_0_scan_enable.log; \
+		test $${PIPESTATUS[0]} -eq 0
+	touch $@
+
+$(LPW_STAMPS)/ecogds-$(LPW_BRANCH_KEY): $(LPW_STAMPS)/branches-$(LPW_BRANCH_KEY)
+	rm -f $(LPW_STAMPS)/ecogds-*
+	$(LPW_ORFS) FLOW_VARIANT=$(LPW) do-6_report do-gds
+	touch $@
+
+# the flow to global placement with the early sign-off and the floorplan check
+low-power-early: low-power-place
+	cd $(LPW_TREE) && signoff run signoff/bbf_$(LPW).toml --early build/flow/results/ihp-sg13g2/bbf/$(LPW_BASE)/3_place.odb \
+		--out build/signoff/bbf_$(LPW).early
+
+low-power-check-floorplan: low-power-place
+	BBF_ODB=$(LPW_RESULTS)/3_place.odb $(LPW_CHECK_FLOORPLAN)
+
+# the design description and the bench at the grade's period, from the copy
+low-power-function: low-power-tree
+	cd $(LPW_TREE) && signoff run signoff/bbf_$(LPW).toml --only design,bench --out build/signoff/bbf_$(LPW).function
+
+# release 3.1 against release 3.0 in lockstep under the bench, every output at every edge
+low-power-lockstep: low-power-tree
+	cd $(LPW_TREE) && bash tests/lockstep/run.sh
+
+$(LPW_STAMPS)/views-$(LPW_VIEWS_KEY): $(LPW_STAMPS)/ecogds-$(LPW_BRANCH_KEY)
+	rm -rf $(LPW_STAMPS)/views-* $(LPW_VIEWS)
+	mkdir -p $(LPW_VIEWS)
+	for corner in slow typ fast; do \
+		BBF_CORE_PERIOD=$(FST_PERIOD) BBF_CORNER=$$corner BBF_VIEWS_DIR=$(LPW_VIEWS) BBF_ODB=$(LPW_ECO_RESULTS)/6_final.odb BBF_SPEF=$(LPW_ECO_RESULTS)/6_final.spef \
+			openroad -no_init -exit -threads $(NUM_CORES) scripts/views.tcl || exit 1; \
+		BBF_CORE_PERIOD=$(FST_PERIOD) bash scripts/views_models.sh $$corner $(LPW_VIEWS) $(LPW_ECO_RESULTS)/6_final.odb $(LPW_ECO_RESULTS)/6_final.spef $(NUM_CORES) || exit 1; \
+	done
+	cp $(LPW_ECO_RESULTS)/6_final.gds $(LPW_VIEWS)/bbf.gds
+	touch $@
+
+# sign-off of release 3.1 and the project's own checks on its database, from the copy's root
+LPW_IN_TREE_RESULTS = build/flow/results/ihp-sg13g2/bbf/$(LPW)
+LPW_IN_TREE_REPORTS = build/flow/reports/ihp-sg13g2/bbf/$(LPW)
+low-power-signoff: low-power-tree
+	cd $(LPW_TREE) && status=0; export BBF_CORE_PERIOD=$(FST_PERIOD); \
+	signoff run signoff/bbf_$(LPW).toml $(SIGNOFF_RUN_ARGS) --out build/signoff/bbf_$(LPW) || status=1; \
+	bash tests/xcheck/run.sh || status=1; \
+	bash tests/scan/run.sh $(LPW_IN_TREE_RESULTS)/6_final.odb $(LPW_IN_TREE_REPORTS)/scan_chains.txt || status=1; \
+	BBF_ODB=$(LPW_IN_TREE_RESULTS)/6_final.odb BBF_CHAINS=$(LPW_IN_TREE_REPORTS)/scan_chains.txt \
+		openroad -no_init -exit -threads $(NUM_CORES) flow/scripts/scan_check.tcl || status=1; \
+	BBF_SRAM_CLOCK_NOT_LATE=1 BBF_ODB=$(LPW_IN_TREE_RESULTS)/6_final.odb \
+		openroad -no_init -exit -threads $(NUM_CORES) scripts/sram_clock.tcl || status=1; \
+	BBF_ODB=$(LPW_IN_TREE_RESULTS)/6_final.odb BBF_CONFIG=$(LPW_CONFIG) \
+		BBF_SIZING_REPORT=$(LPW_IN_TREE_REPORTS)/floorplan_size.rpt \
+		openroad -no_init -exit -threads $(NUM_CORES) scripts/check_floorplan.tcl || status=1; \
+	exit $$status
+
+# layout picture of release 3.1
+low-power-picture: $(LPW_STAMPS)/ecogds-$(LPW_BRANCH_KEY)
+	mkdir -p build/$(LPW)
+	klayout -zz -rd layout=$(LPW_ECO_RESULTS)/6_final.def -rd routed=1 -rd out=build/$(LPW)/routed.png -rd width=900 -r scripts/layout_picture.py

@@ -357,3 +357,64 @@ BR7   The check of at least 12 usable samples    low      Open in the bench. In 
       twelve samples at one phase would pass              and each place got each delay twice. Next bench
       with the other two unresolved                       change: count distinct delays too.
 ===== ========================================== ======== ================================================ ============================
+
+Review of release 3.1's power plan
+----------------------------------
+
+The plan of the specification (Release 3.1) was reviewed before any change,
+with only the requirements, the specification and the interface
+specification. The cases worked were each changed register and SRAM access at
+the reset of each domain, a stall, an abandoned pass, a configuration commit,
+the hold write in a trigger's cycle, AHB-Lite reads of gated registers, scan
+shift and capture through every new gate, the enable path into each new gate
+at 6.667 ns at the slow corner, and each estimated saving against the
+breakdown. The reset, stall, abandon, commit, hold-write, AHB-Lite and scan
+cases were found sound, provided each gate's enable is its registers' load
+condition. No newly gated register can be read by the host.
+
+===== ========================================== ======== ================================================ ============================
+Item  Failing case                               Severity Fix                                              Covered by
+===== ========================================== ======== ================================================ ============================
+RV1   A bank gate drives 18 to 36 registers      high     The tree builder balances each gate's clock pin  sign-off timing, func and
+      through a subtree of its own, so its                against its unit's leaves. After the tree of run shift, slow and fast; scan
+      registers could be clocked a gate and a             r35 the gates' clock pins arrive 0.4 to 0.5 ns   shift simulation
+      buffer after their unit's other registers,          ahead of the leaves, lane 0's file entries
+      costing setup on paths out of them and              within 0.02 ns of the lane's other registers and
+      hold on paths into them, in shift too               the field entries 0.16 ns after the front end's
+                                                          word registers. The paths are timed with that
+                                                          skew
+RV2   Hold repair for that skew and the gated    medium   The estimate is now taken on the attempt's       power estimate at global
+      subtrees' buffers are left out of the               database after global routing, with its hold     route (r35); power check;
+      power and area estimates                            buffers and subtrees (Attempts). The tree stage  floorplan check
+                                                          inserted 426 hold buffers against release 3.0's
+                                                          393
+RV3   A tree of 8x buffers is deeper and slower, medium   At 100 um between buffers the tree reached 2.95  sign-off timing by class;
+      so the derate on its delay, the gate-               ns and the accumulator loops lost 0.3 ns (r34).  integration notes
+      enable budgets and the port budgets' mean           At 200 um it reaches 2.72 ns against 2.32 ns,
+      arrival all move                                    and the loops are within 0.08 ns of release
+                                                          3.0's at global route (r35). The integration
+                                                          notes give the new insertion delay
+RV4   Each SRAM clock buffer is now 8x, and a    medium   The SRAM read class has +0.287 ns at global      sign-off timing (SRAM read);
+      slower A_CLK slew comes straight out of             route against release 3.0's +0.262 ns (r35). No  sram_clock.tcl at every
+      the 0.53 ns that the read keeps                     newly gated register launches into or captures   corner
+                                                          from a lane macro, so the SRAM clock check's
+                                                          means are those of release 3.0's registers
+RV5   The tree's -7.0 mW rests on an assumed     medium   Each attempt's power is estimated on its         power estimate at global
+      halving, without the slews of a real tree           database after global routing from the           route; power check
+      or the registers' clock pins                        workload's activity, by a method that gives the
+                                                          sign-off's clock and register figures on release
+                                                          3.0 (Attempts)
+RV6   The lane gates' base of 4.25 mW counted    low      The plan takes the 1,092 gated registers' 3.3 mW text only
+      the operand registers, which load in every          and saves 85% of it, and the operands leave the
+      lane cycle, and the reserve counted them            reserve
+      again
+RV7   Table and text gave different savings, the low      One set of figures is used, the fallbacks are    text only
+      share of the clock was 41% and the tree's           recomputed, the share is 42% and the trees have
+      cells 1,480                                         1,489 cells
+RV8   The plan did not say which clock each gate low      The plan names the clock of each set of gates    lockstep comparison on every
+      takes, and it claimed reset enables for             and states that each enable is its registers'    bench run; four-state reset
+      gates whose enables come from lane                  load condition. A lane's gates sit behind the    simulation
+      registers                                           lane gate, which is closed during a reset
+RV9   "From scan_en or test_mode" could be read  low      The plan states ``scan_en | test_mode``, as for  scan shift simulation;
+      as either input alone                               release 3.0's gates                              test=scan_gates
+===== ========================================== ======== ================================================ ============================

@@ -511,3 +511,16 @@ Power on the workload at the typical corner is 46.30 mW at 150 MHz, against
 chip grid's crossings as for release 2.0, was 0.107% on VDD and 0.128% on VSS
 (runs r30 and r32), so the arithmetic of the Release 2.0 section leaves the chip grid
 the same share, scaled by the 11% more current.
+
+Release 3.1
+-----------
+
+Release 3.1 is release 3.0 at release 2.0's power, with release 3.0's function,
+ports, outline, LEF footprint and pin places. It is not signed off yet, and
+its views in ``views/low_power/`` are those of run r36. On the workload at the
+typical corner it takes 29.15 mW, against 46.30 mW for release 3.0, and its
+static drop is 0.151% (run r36). Its clock tree of 8x buffers reaches the
+registers at a mean of 2.33 ns at the slow corner in run r36's sign-off,
+against 2.02 ns for release 3.0, so an input's budget counts from a later
+clock arrival and the timing models move with it. The final figures follow
+its sign-off.

@@ -1162,3 +1162,170 @@ unchanged unless a placed run shows a path that they cannot close.
   more than 1.1 ns of slack, and it eases hold at the SRAM inputs.
 - The flow's own reports are held against the sign-off's before their slack
   is relied on (run record of the first release 3.0 run).
+
+Release 3.1
+-----------
+
+Release 3.1 is release 3.0 at release 2.0's power. It has release 3.0's
+function, ports, outline, pin places and period, and its outputs are release
+3.0's in every cycle. The specification's limit for the workload's power
+(``test=workload`` at the typical corner) is 41.6 mW, where release 3.0 takes
+46.30 mW (run r33) and release 2.0 took 41.67 mW at 7.5 ns. Every other limit
+is release 3.0's.
+
+Power of release 3.0
+~~~~~~~~~~~~~~~~~~~~
+
+Release 3.0's signed-off database (run r33) takes 46.30 mW on the workload:
+36.57 mW internal, 9.72 mW switching and 0.01 mW leakage. The sign-off's power
+check divides it into clock network 19.60 mW, registers 16.37 mW, logic
+4.08 mW and SRAM macros 6.25 mW. Nearly all of it is dynamic, so it follows
+the clock.
+
+The table sums the power check's per-instance figures by unit
+(``scripts/power_breakdown.py``). A register, clock gate or SRAM belongs to
+its unit by name. A cell of a clock tree belongs to the tree, and any other
+cell to the unit of the nearest register or SRAM that it feeds. The lane
+figures are for lane 0, and the other lanes are within 0.4 mW of them.
+
+========================================== ===== ========== =====
+Unit                                       Cells Power (mW) Share
+========================================== ===== ========== =====
+``core_clk`` tree above the gates            329       9.18 19.8%
+``core_clk`` tree below the gates          1,107       9.92 21.4%
+``fabric_clk`` tree                           53       0.47  1.0%
+Front end field entries                    2,274       3.08  6.7%
+Front end, other                           1,550       1.07  2.3%
+Lane SRAM (each)                              14       2.01  4.3%
+Lane register files and operand registers  2,070       1.44  3.1%
+Lane multiplier                            2,188       1.21  2.6%
+Lane accumulator                           1,743       0.74  1.6%
+Lane pipeline and other registers            477       0.55  1.2%
+Reciprocal                                 4,920       1.16  2.5%
+Sequencer                                    605       0.72  1.6%
+History and its two SRAMs                    690       1.01  2.2%
+Configuration registers and AHB-Lite slave 8,281       1.17  2.5%
+Outer loop                                 7,813       0.16  0.4%
+Observer host port                           320       0.38  0.8%
+Scan-enable tree                           1,058       0.00  0.0%
+========================================== ===== ========== =====
+
+The clock network is 42% of the total. The ``core_clk`` and ``fabric_clk``
+trees have 1,489 cells, of which 1,239 are ``sg13g2_buf_16`` (19.2 mW), although
+under the library's fanout limit of eight a leaf buffer drives at most eight
+registers of about 3 fF each. A 16x buffer takes 0.073 pJ of internal energy
+for each transition at the typical corner and has 17.0 fF of input
+capacitance. An 8x buffer takes 0.037 pJ and has 8.6 fF.
+
+The workload's activity explains the register items. The shares below are of
+the ``core_clk`` cycles from the compute reset's release to the end of the run
+(44,570 cycles), counted on the RTL by ``tests/lockstep/run.sh --counts``. They
+equal the power check's annotation where both give them.
+
+- The lane clock gates pass 56.6% of the edges and the reciprocal's 55.1%.
+  The outer loop's gate passes 2.9% and the staged registers' 0.1%.
+- The 576 field-entry registers of the front end take every edge, at 5.3 uW
+  each, but each 36-bit entry loads in 0.22% of the cycles, once for each
+  bunch.
+- Each lane has 364 registers in its register files (16 entries of 18 bits)
+  and its field error, reciprocal and detuning registers. They take every edge
+  of the lane clock, but each loads in 1.3% to 16.7% of the cycles (3.5% on
+  average) while that clock runs.
+- Each lane SRAM's port A is enabled in 39.6% of the cycles (17,649 in lane 0,
+  126 of them host accesses) and port B in 5.6 to 6.7%. Of lane 0's 17,523
+  reads, 17,424 are loaded into a register file two lane cycles later. The
+  other 99, one for each pass, are the pass's last read, whose load takes
+  place at the next pass's first edge, so every read's data is used. The
+  history SRAMs are enabled in 3.6% of the cycles.
+
+Plan
+~~~~
+
+Three measures act on the causes above. Each estimate is taken against
+release 3.0's table, and where two measures act on the same buffers, the
+second is counted after the first.
+
+================================== ========================================= ==========
+Measure                            Cause                                     Estimate
+================================== ========================================= ==========
+Clock tree of 8x buffers           1,239 16x buffers, 12.7 mW internal       -7.0 mW
+Gates on the field entries         576 registers that take every edge        -3.5 mW
+Gates on the lane register files   1,092 registers at 56.6% that load rarely -3.0 mW
+Total                                                                        -13.5 mW
+================================== ========================================= ==========
+
+Clock tree of 8x buffers
+  The tree builder is given ``sg13g2_buf_8`` as its only buffer
+  (``CTS_BUF_LIST``). The 16x buffers switch at 0.47 transitions per
+  nanosecond on average, so halving their internal energy saves 6.3 mW, and
+  halving their input capacitance removes 10.4 pF from the tree's nets, about
+  1 mW. A tree of smaller buffers needs more of them and more levels, which
+  the estimate allows 0.3 mW for. The tree's slew must stay within the 150 ps
+  of release 3.0's sign-off.
+Gates on the field entries
+  Each of the 16 entries has its own clock gate (``bbf_clock_gate``) on
+  ``core_clk``, enabled by the cycle that loads it (``word_valid`` and its
+  ``word_cavity``). This saves the registers' 3.0 mW and about 0.55 mW of
+  their 72 leaf buffers at 8x, less about 0.05 mW for 16 gates that take
+  every edge.
+Gates on the lane register files
+  In each lane, every entry of both register files, the field error pair, the
+  lane's copy of the reciprocal (m and n) and the detuning get a clock gate on
+  the lane clock, 19 gates a lane. The 1,092 registers take 3.3 mW, of which
+  about 85% is saved (2.8 mW), with about 0.3 mW of their 137 leaf buffers at
+  8x, less about 0.1 mW for 57 gates at 56.6%. The operand registers of the
+  multipliers load in every lane cycle and are not gated.
+
+Each gate's enable is the load condition of its registers, and each gated
+register keeps that condition in front of it. A gate that ``test_mode`` or
+``scan_en`` opens (its ``SCE`` input is ``scan_en | test_mode``, as for the six
+gates of release 3.0) therefore loads nothing, and the function does not depend
+on whether a gate is open. The newly gated registers had no reset in release
+3.0 and have none now. The field gates' enables come from ``word_valid``,
+which is reset, and the lane gates' from the lane's control stages, which are
+reset and sit behind the lane gate, which is closed during a reset. A gate is
+placed beside its registers before the tree is built
+(``flow/low_power/gate_place.tcl``), and the tree builder balances its clock
+pin against the leaves of its unit, so that its registers are clocked with
+their neighbours (Attempts below). Its enable comes from registers on the same
+clock.
+
+The estimate is 32.8 mW, 8.8 mW under the limit. If the tree of 8x buffers
+fails, the two sets of gates at 16x leaves give about 39.5 mW, and if both
+sets of gates fail, the tree gives about 39.3 mW. Left in reserve are cells
+sized down off the critical paths after closure, from the logic's 4.1 mW. The
+SRAMs are left as they are, because their reads are used.
+
+Attempts
+~~~~~~~~
+
+An attempt is judged after global routing, on the workload's power and the
+setup slack by path class (``scripts/timing_classes.py``), before it is
+routed. The power there is estimated by ``scripts/power_estimate.sh``. The
+workload runs on the attempt's RTL to give each gate's clock edges, the ports
+and named registers take the sign-off's annotation of release 3.0's workload,
+and OpenSTA propagates the rest with placement parasitics. On release 3.0's
+signed-off database with its extraction, the method gives the sign-off's clock
+(19.61 against 19.60 mW), register (16.34 against 16.37 mW) and SRAM figures,
+but 10.99 mW of logic against 4.08 mW, because propagated activity overstates
+the logic's toggles. The logic figure is therefore scaled by 4.08 / 10.99, and
+the estimate is the sum of the four groups.
+
+=========================== ======== ======== ===== ======= ====== ===========
+Attempt (global route)      Clock mW Regs mW  Logic SRAM mW Total  Setup WNS,
+                                              mW                   TNS (ns)
+=========================== ======== ======== ===== ======= ====== ===========
+Release 3.0 (run r33)       19.73    16.35    4.13  6.25    46.46  -0.152,
+                                                                   -0.35
+8x tree, 100 um (r34)       9.12     10.06    4.14  6.25    29.57  -0.445,
+                                                                   -13.45
+8x tree, 200 um (r35)       8.61     10.06    4.10  6.25    29.01  -0.229,
+                                                                   -3.91
+=========================== ======== ======== ===== ======= ====== ===========
+
+The first tree, with release 3.0's 100 um between buffers, took twelve levels
+and 2.95 ns to its deepest register, where release 3.0's took 2.32 ns, and the
+derate on that delay cost the accumulator loops 0.3 ns (run r34). At 200 um
+the tree has 2.72 ns and the loops are within 0.08 ns of release 3.0's at the
+same stage (run r35), which release 3.0 closed by routing and the repair
+round.

@@ -874,6 +874,70 @@ gate-level runs passed at 6.667 ns, all eleven faults failed as planned, and
 the scan shift, chain trace, four-state reset, SRAM clock and floorplan
 checks passed.
 
+Release 3.1
+-----------
+
+Release 3.1 has release 3.0's RTL with the clock gates of
+``eco/low_power/rtl.patch``, which ``make low-power-tree`` applies to a copy
+of release 3.0's tree (``build/low_power/tree``), with release 3.0's RTL beside
+it in ``reference/release-3.0``. The locked bench, cases and workload are
+unchanged, and its sign-off configuration, ``signoff/bbf_low_power.toml``,
+runs them at 6.667 ns.
+
+The lockstep comparison (``make low-power-lockstep``, ``tests/lockstep/run.sh``,
+also in CI) builds the locked bench once with a top that holds both releases,
+with their modules renamed, drives both from the bench and returns release
+3.1's outputs to it. Every output port is compared with ``!==`` at every
+rising edge of both clocks from the first edge, and the run stops at the first
+difference. All 12 runs of the bench pass, 44,591 core edges in the workload.
+Release 3.0 against itself passes too. The fault
+``lockstep_missed_load``, a field entry that skips its first load after the
+compute reset, fails it::
+
+   bash tests/lockstep/run.sh
+   LOCKSTEP MISS run=+test=framing +seed=5 time=59668.598 core_cycle=8949 port=est_detuning release_3_1=00000 release_3_0=3fff8
+
+That fault fails the bench on its own as well.
+
+Each gated register keeps its load condition, so a mutant of that condition
+shows only while ``test_mode`` opens its gate. The extra bench
+``tests/gates/bbf_gates_tb.sv`` (``[[extra_bench]]``, runs ``test=lane_access``
+and ``test=commit,seed=4``) runs the locked bench with ``test_mode`` raised for
+one core cycle at times when it is transparent by the specification: in a
+checked pass after all 16 words are in and before the 16th estimate, with no
+reset asserted and no trigger pending. A pulse during a stall is not
+transparent (Stall). Every run passed with the pulses on the RTL of releases
+3.0 and 3.1. An extra bench does not count at a release.
+
+==== ======= ===== ================= ==============================
+Seed Set     Drawn Release 3.1       Release 3.1 with the extra
+                   (caught, equiv.,  bench (caught, equiv.,
+                   set aside, surv.) set aside, surv.)
+==== ======= ===== ================= ==============================
+none all     30    30, 4, 2, 0       30, 4, 2, 0
+none control 20    20, 1, 0, 0       20, 1, 0, 0
+2    all     30    26, 1, 0, 4       28, 1, 0, 2
+2    control 20    17, 1, 0, 3       19, 1, 0, 1
+3    all     30    26, 5, 0, 4       26, 5, 0, 4
+3    control 20    20, 1, 0, 0       20, 1, 0, 0
+==== ======= ===== ================= ==============================
+
+Coverage is 99.83% of lines (1181 of 1183) and 99.51% of branches (406 of
+408) in every draw. The extra bench catches seed 2's mutants 1, 22, 96 and
+108, all in the gated lane and field registers' hold paths and load
+conditions. Seed 2's 6, 20 and 110 are release 3.0's survivors. Of seed 3's,
+4 and 15 are release 3.0's (4 was numbered 5 there). Mutant 1 (``word_valid``
+stuck at 1 in field entry 15's load) reloads the value already held, except
+for a word taken at a trigger edge, which the next bunch overwrites before use.
+Mutant 23 (cavity 6's saturation to the wrong sign) needs an error below
+-2^17, which no case gives; it is new in release 3.1 because each entry now has
+its own copy of the saturation, and it stays a survivor.
+
+Run r36's sign-off passed the bench, coverage, mutants, the gate-level runs
+(24 of 24) and the twelve faults, the lockstep fault among them. The own scan,
+chain and four-state reset checks have not yet been run on release 3.1's
+database.
+
 Not verified
 ------------
 

@@ -48,6 +48,9 @@ r30   sign-off, views  3       +0.247    0.00      +0.051       0        0      
 r31   release 3.0      3       +0.247    0.00      +0.051       0        0         76%   1,716,034    40,779
 r32   ECO, sign-off    3       +0.243    0.00      +0.051       0        0         76%   1,716,034    40,779
 r33   release 3.0      3       +0.243    0.00      +0.051       0        0         76%   1,716,034    40,779
+r34   global route     3       -0.445    -13.45    not measured 0        not run   --    1,716,034    not measured
+r35   global route     3       -0.229    -3.91     not measured 0        not run   --    1,716,034    not measured
+r36   GDS, sign-off    3       -0.132    -0.60     +0.039       0        1         75%   1,716,034    41,144
 ===== ================ ======= ========= ========= ============ ======== ========= ===== ============ ================
 
 Utilization counts cells and macros over the core. r02's figures come from
@@ -119,3 +122,9 @@ r33 is the release run of all four configurations alone on a clean clone of
 89687e1, which signed off release 3.0. Its row gives release 3.0, whose
 figures equal r32's; releases 1.1, 1.2 and 2.0 gave SIGNOFF PASS with r28's
 layouts by their dateless digests and r31's figures (run record r33).
+r34 and r35 are release 3.1's first two attempts, judged at global route with
+the power estimate of the specification (Release 3.1, Attempts): an 8x clock
+tree with 100 um and then 200 um between buffers (run records r34 and r35).
+r36 is release 3.1 routed with r35's tree and release 3.0's three rounds. Its
+row comes from ``signoff run signoff/bbf_low_power.toml``: 29.15 mW on the
+workload, and setup, one clock pin's slew and one DRC open (run record r36).

@@ -71,3 +71,21 @@ bbf_fast,setup_slack_ns,0.242932
 bbf_fast,synth_cells,87525
 bbf_fast,timed_endpoints,33854
 bbf_fast,wire_length_um,2.36355e+06
+bbf_low_power,bench_cycles,44590
+bbf_low_power,bench_outer_latency_cycles,14
+bbf_low_power,bench_pass_cycles,245
+bbf_low_power,bench_workload_end_ns,280499
+bbf_low_power,bench_workload_start_ns,58722
+bbf_low_power,cell_area_um2,826321
+bbf_low_power,core_area_um2,1.61874e+06
+bbf_low_power,die_area_um2,1.71603e+06
+bbf_low_power,excepted_endpoints,4813
+bbf_low_power,exceptions,11
+bbf_low_power,hold_slack_ns,0.039118
+bbf_low_power,max_delays_ns,6.667
+bbf_low_power,period_ns,6.667
+bbf_low_power,power_mw,29.1532
+bbf_low_power,setup_slack_ns,-0.132319
+bbf_low_power,synth_cells,88255
+bbf_low_power,timed_endpoints,34000
+bbf_low_power,wire_length_um,2.40628e+06

@@ -11,6 +11,53 @@ asynchronous clock. The block is hardened flat on IHP SG13G2 as the level
 
 ![Release 3.0, routed layout, signal metals (run r32)](runs/r32_routed.png)
 
+## Release 3.1 (in progress)
+
+Release 3.1 is release 3.0 at release 2.0's power: release 3.0's function,
+ports, outline, pin places and 6.667 ns period, with the workload's power at
+most 41.6 mW (`signoff/bbf_low_power.limits.toml`, `signoff/bbf_low_power.toml`,
+`eco/low_power/rtl.patch` on release 3.0's RTL, `flow/low_power/`, variants
+`low_power_base` and `low_power`, built by `make low-power-eco-gds` in
+`build/low_power/tree`). The specification (Release 3.1) gives release 3.0's
+power by unit, the plan and the attempts; the design review gives the plan's
+review (RV1 to RV9).
+
+- Release 3.0's 46.30 mW is 42% clock network, whose tree has 1,239
+  `sg13g2_buf_16`, and 35% registers. The 576 field-entry registers of the
+  front end take every edge and load once for each bunch, and the lanes'
+  register files take every lane-clock edge and load in 3.5% of them.
+- Release 3.1 adds 73 clock gates through `bbf_clock_gate`: one for each field
+  entry and, in each lane, one for each register-file entry, the field error,
+  the reciprocal copy and the detuning. Every gated register keeps its load
+  condition, so `test_mode` opening a gate loads nothing. The gates are placed
+  beside their registers, and the clock tree is built of `sg13g2_buf_8`
+  200 um apart (runs r34 and r35).
+- `make low-power-lockstep` runs releases 3.1 and 3.0 side by side on every
+  run of the locked bench and stops at the first output that differs. All 12
+  runs pass, and a planted field entry that misses one load fails it.
+
+**State at this commit (figures from run r36).** Release 3.1 is **not signed
+off**. The power check gives **29.15 mW** on the workload (limit 41.6 mW), and
+the bench, coverage, mutants, gate-level runs, equivalence, crossings, power,
+IR drop (0.151%), LVS and 26 checks in all pass. Open, in signoff/pending: setup
+-0.132 ns at 16 endpoints outside the gated banks, one clock pin at 173 ps
+slew (limit 150 ps) and one Metal2 spacing. A closing round on the routed
+database is the next step, then the release run of all five configurations,
+which has not been run. Releases 1.1 to 3.0 are unchanged and signed off by
+run r33.
+
+| Figure | Limit | Release 3.1 (r36) | Release 3.0 (r33) |
+|---|---|---|---|
+| workload power, typical corner | 41.6 mW | 29.15 mW | 46.30 mW |
+| clock network / registers / logic / SRAMs | | 8.52 / 10.07 / 4.31 / 6.25 mW | 19.60 / 16.37 / 4.08 / 6.25 mW |
+| `core_clk` setup, slow corner | 0 ns at 6.667 ns | -0.132 ns (open) | +0.243 ns |
+| hold | 0 ns | +0.039 ns | +0.051 ns |
+| clock slew | 150 ps | 173 ps at one pin (open) | 139 ps |
+| DRC | 0 | 1 (open) | 0 |
+| IR drop | 3% | 0.151% | 0.128% |
+| latency, pass | 17, 332 cycles | 14, 245 cycles | 14, 245 cycles |
+| die area | 1,717,267 um2 | 1,716,034 um2 | 1,716,034 um2 |
+
 ## Release 3.0
 
 Release 3.0 is the 150 MHz grade of release 2.0: release 1.2's RTL,
