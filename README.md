@@ -44,7 +44,8 @@ IR drop (0.151%), LVS and 26 checks in all pass. Open, in signoff/pending: setup
 slew (limit 150 ps) and one Metal2 spacing. A closing round on the routed
 database is the next step, then the release run of all five configurations,
 which has not been run. Releases 1.1 to 3.0 are unchanged and signed off by
-run r33.
+run r33. `.ci/run` (`make ci`, which now places release 3.1) passed in a clean
+clone of 591e996 with an empty HOME in 16m06s.
 
 | Figure | Limit | Release 3.1 (r36) | Release 3.0 (r33) |
 |---|---|---|---|
