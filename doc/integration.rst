@@ -359,14 +359,16 @@ Resets
 Its release passes a two-stage synchronizer on ``core_clk``, and a second one
 on ``fabric_clk`` tells the AHB slave. From the assertion until the first
 trigger after the release, ``fe_ready``, ``sp_valid`` and ``est_valid`` are
-low, and a trigger during the reset is ignored. The compute side comes back
-with both loops disabled, the integrators cleared, bank select 0 and STATUS bit
-0 set. The lane and history memories keep their contents, so the host reloads
-the observer's state before enabling it. The AHB slave keeps working. While it
-sees the compute domain in reset (LINK bit 0 low), compute-side accesses end
-with ERROR. An access in flight at the assertion ends with ERROR, or with OKAY
-when the compute side answered first, and a write in it may or may not have
-taken effect.
+low, and a trigger during the reset is ignored. A trigger sampled at the first
+two ``core_clk`` edges after ``core_rst_n`` rises is ignored, and one at the
+third may be when the release meets an edge. The compute side comes back with
+both loops disabled, the integrators cleared, bank select 0 and STATUS bit 0
+set. The lane and history memories keep their contents, so the host reloads the
+observer's state before enabling it. The AHB slave keeps working. While it sees
+the compute domain in reset (LINK bit 0 low), compute-side accesses end with
+ERROR. An access in flight at the assertion ends with ERROR, or with OKAY when
+the compute side answered first, and a write in it may or may not have taken
+effect.
 
 ``fabric_rst_n`` alone resets the AHB slave and the fabric-side registers.
 During the reset ``hreadyout`` is high, ``hresp`` low and ``hrdata`` 0. A

@@ -60,7 +60,9 @@ Bunch trigger and monitor words
 ``bm_trigger`` is high for one cycle per bunch. Every edge that samples it
 high is a trigger, and ``bm_arrival`` and ``bm_compress`` are captured at that
 edge. Triggers are at least 333 cycles apart in normal operation. A trigger
-during a compute reset is ignored.
+during a compute reset is ignored. A trigger sampled at the first two
+``core_clk`` edges after ``core_rst_n`` rises is ignored, and one at the third
+may be when the release meets an edge.
 
 Field-error link
 ----------------
@@ -81,10 +83,12 @@ dropped. Words offered beyond the sixteenth are never taken.
 
 The sender sees the same bunch trigger. It must withdraw, by edge 2 after the
 trigger, any word of the previous bunch that has not been taken. The guard
-cycles make sure that no leftover word is counted as cavity 0 of the new
-bunch. With fewer than 16 words the pass stalls at the first missing cavity
-and is abandoned at the next trigger. No more than 16 words are taken per
-bunch.
+cycles make sure that no leftover word is counted as cavity 0 of the new bunch.
+The pass does not stall for cavity c if its word is taken by edge 13 + 36 (c
+div LANES) + (c mod LANES), moved on by every frozen cycle before it. Each edge
+later freezes the pass one cycle more. With fewer than 16 words the pass stalls
+at the first missing cavity and is abandoned at the next trigger. No more than
+16 words are taken per bunch.
 
 Setpoint link
 -------------
@@ -112,12 +116,13 @@ Estimate link
 While the observer is active, each trigger starts a pass that gives, for every
 cavity, one cycle of ``est_valid`` with ``est_cavity``, ``est_detuning`` (d')
 and ``est_beamload`` (b'). Cavities come in the order in which their updates
-finish. The order is free (the built schedule sends them in cavity order). ``est_valid`` is low in every frozen cycle
-and in every cycle without a new estimate. The estimates of a bunch are all
-sent by edge 332 after its trigger when the field words arrive in time
-(measured figure ``pass_cycles``). The link has no ready signal.
-``est_cavity``, ``est_detuning`` and ``est_beamload`` have no reset value and
-are defined only while ``est_valid`` is high.
+finish. The order is free (the built schedule sends them in cavity order).
+``est_valid`` is low in every frozen cycle and in every cycle without a new
+estimate. The estimates of a bunch are all first sampled by edge 332 after its
+trigger when the field words arrive in time (measured figure ``pass_cycles``).
+The link has no ready signal. ``est_cavity``, ``est_detuning`` and
+``est_beamload`` have no reset value and are defined only while ``est_valid``
+is high.
 
 AHB-Lite slave
 --------------
@@ -130,15 +135,19 @@ cycles with ``hresp`` high, ``hreadyout`` low in the first and high in the
 second. ``hreadyout`` is high and ``hresp`` low during reset, and ``hrdata``
 resets to 0.
 
-Fabric-side registers end at edge E+2 for an address phase taken at edge E.
-An ERROR response decided on the fabric side has ``hresp`` high from E+1 and
-ends at E+3. Compute-side registers end after five to seven wait states,
-depending on the phase of the two clocks. An access that follows another compute-side access
-first waits for the previous handshake to end, which gives about nine fabric
-cycles per access. Lane and history accesses add the observer's latency. An
-access in the first cycle after a fabric reset takes three wait states
-(fabric side) or exactly eight (compute side). Every register ignores
-``hwdata`` during a read data phase.
+Fabric-side registers end at edge E+2 for an address phase taken at edge E. An
+ERROR response decided on the fabric side has ``hresp`` high from E+1 and ends
+at E+3. The fabric side decides a wrong size or alignment, an unmapped address
+and a compute domain in reset. A refused lane-memory access or staged write is
+decided on the compute side, and it ends one fabric cycle after a compute-side
+access with OKAY would. Compute-side registers end after five to seven wait
+states, depending on the phase of the two clocks. An access that follows
+another compute-side access first waits for the previous handshake to end,
+which gives about nine fabric cycles per access. Lane and history accesses add
+the observer's latency. An access in the first cycle after a fabric reset takes
+three wait states (fabric side) or exactly eight (compute side), and a
+fabric-side access in the second cycle one wait state more than given above.
+Every register ignores ``hwdata`` during a read data phase.
 
 A transfer ends with ERROR, and changes nothing, when:
 
@@ -241,22 +250,27 @@ a trigger:
 - at each trigger the active freeze takes the freeze request, and a pass that
   starts with freeze active writes no history.
 
+Without triggers none of these changes, so an active observer keeps the lane
+memories refused, and a pending commit the staged registers, until a trigger or
+a compute reset.
+
 A register write that reaches the compute side in the same cycle as a trigger
 is applied after it, that is at the next trigger. A commit write in the same
-cycle as a trigger leaves the commit pending for the next trigger. A staged
-write in the same cycle as the trigger that applies a pending commit ends with
-ERROR. An overrun in the same cycle as a write of 1 to STATUS bit 1 leaves the
-bit set. While a commit is pending,
-writes to staged registers end with ERROR and leave the staging copy
-unchanged, so one bunch never mixes two sets. A commit request while one is
-pending changes nothing.
+cycle as a trigger leaves a commit pending for the next trigger, also when that
+trigger applies an earlier one. A staged write in the same cycle as the trigger
+that applies a pending commit ends with ERROR. An overrun in the same cycle as
+a write of 1 to STATUS bit 1 leaves the bit set. While a commit is pending,
+writes to staged registers end with ERROR and leave the staging copy unchanged,
+so one bunch never mixes two sets. A commit request while one is pending
+changes nothing.
 
 While a loop is inactive its valid output stays low. An inactive outer loop
 holds both integrators at zero.
 
 The newest bunch number is that of the last pass that completed with history
-writes on. A pass takes its bunch number when it starts. The number counts
-every pass started since the compute reset, abandoned passes included.
+writes on. Bit 15 is set from the first such pass until a compute reset. A pass
+takes its bunch number when it starts. The number counts every pass started
+since the compute reset, abandoned passes included.
 
 ``limit(x, L)`` gives -L on the negative side, so with L = 131071 the output
 never reaches -131072.

@@ -208,12 +208,15 @@ the history memories and the estimate link see at most one request per cycle.
 The control word reaches each lane through the lane's own delay registers.
 
 A pass starts at edge 1 after a trigger when the observer is active. Lane k
-acts on step t of slot s in cycle 3 + 36 s + t + k. A field word does not
-stall the pass if ``field_valid`` of cavity c is set by cycle
-14 + 36 (c div LANES) + (c mod LANES), because the stall is decided one cycle
-ahead. The pass ends when the last cavity's state is written, and the bank
-select then flips. With words offered from edge 3 the last estimate is sent at
-edge 29 + 36 x slots + (15 mod LANES), which is 245 at three lanes.
+acts on step t of slot s in cycle 3 + 36 s + t + k. The stall is decided one
+cycle ahead, and the interface specification (Field-error link) gives the last
+edge at which each cavity's field word can be taken without a stall. The pass
+ends when the last cavity's state is written, and the bank select then flips. A
+trigger sampled four or more edges after the last estimate is loaded finds the
+pass complete (edge 248 at three lanes without a stall), and an earlier one
+abandons it. With words offered from edge 3 the last estimate is first sampled
+at edge 29 + 36 x slots + (15 mod LANES) (loaded one edge earlier), which is
+245 at three lanes.
 
 A lane with no cavity in the last slot still runs the computation there, but
 writes no state, requests no reciprocal, sends no estimate and never stalls for

@@ -191,8 +191,9 @@ Figure                   Value  Limit   Meaning
 ======================== ====== ======= =========================================
 ``outer_latency_cycles`` 14     17      trigger edge to the first edge that
                                         samples ``sp_valid`` high, worst bunch
-``pass_cycles``          245    332     trigger edge to the last estimate of a
-                                        pass, worst complete pass
+``pass_cycles``          245    332     trigger edge to the edge that first
+                                        samples the last estimate of a pass,
+                                        worst complete pass
 ``bench_cycles``         43518  none    core cycles of the workload run
 ======================== ====== ======= =========================================
 
