@@ -111,13 +111,13 @@ function:
 	signoff run signoff/bbf.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/bbf.function
 
 # The pull-request gate: function checks of the three RTL versions, the benches at the
-# 150 MHz grades' period, release 3.1 against release 3.0 in lockstep, then release 3.1's
-# flow through placement with the early sign-off and the floorplan check. Releases 1.1 to
+# 150 MHz grades' period, release 3.1 against release 3.0 in lockstep and its SRAM
+# control inputs, then release 3.1's flow through placement with the early sign-off and the floorplan check. Releases 1.1 to
 # 3.0 are frozen layouts whose flow settings release 3.1 shares, and placing them beside
 # it would take CI past its 20 minutes; make place early check-floorplan and the
 # compact-* and fast-* targets still place them.
 ci: model unit xcheck function axishold-function fast-function low-power-function low-power-lockstep \
-	low-power-place low-power-early low-power-check-floorplan
+	low-power-sram-controls low-power-place low-power-early low-power-check-floorplan
 
 # repair round on the routed flow result, a scripted stage: the flow's own extraction at
 # the sign-off's corners, repair and reroute of the touched nets (scripts/eco.tcl), then
@@ -178,7 +178,7 @@ signoff: eco-gds views axishold-gds axishold-views compact-eco-gds compact-views
 # each corner, netlist, SDC of each mode; views-check reads them as the chip would
 VIEWS = build/views/$(ECO_VARIANT)
 
-VIEWS_SCRIPTS = scripts/views.tcl scripts/lef_antenna.tcl flow/scripts/bbf_rc.tcl \
+VIEWS_SCRIPTS = scripts/views.tcl scripts/signoff_sdc.py scripts/lef_antenna.tcl flow/scripts/bbf_rc.tcl \
 	scripts/views_timing.tcl scripts/views_calibrate.tcl scripts/views_calibrate.py scripts/views_models.sh
 VIEWS_KEY := $(shell echo $(ECO_KEY) $(call hash,$(VIEWS_SCRIPTS)) | sha256sum | cut -c1-16)
 
@@ -189,7 +189,7 @@ $(ECO_STAMPS)/views-$(VIEWS_KEY): $(ECO_STAMPS)/gds-$(ECO_KEY)
 	rm -rf $(ECO_STAMPS)/views-* $(VIEWS)
 	mkdir -p $(VIEWS)
 	for corner in slow typ fast; do \
-		BBF_CORNER=$$corner BBF_VIEWS_DIR=$(VIEWS) BBF_ODB=$(ECO_RESULTS)/6_final.odb BBF_SPEF=$(ECO_RESULTS)/6_final.spef \
+		BBF_SIGNOFF_CONFIG=signoff/bbf.toml BBF_CORNER=$$corner BBF_VIEWS_DIR=$(VIEWS) BBF_ODB=$(ECO_RESULTS)/6_final.odb BBF_SPEF=$(ECO_RESULTS)/6_final.spef \
 			openroad -no_init -exit -threads $(NUM_CORES) scripts/views.tcl || exit 1; \
 		bash scripts/views_models.sh $$corner $(VIEWS) $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.spef $(NUM_CORES) || exit 1; \
 	done
@@ -333,7 +333,7 @@ $(AXH_STAMPS)/views-$(AXH_VIEWS_KEY): $(AXH_STAMPS)/gds-$(AXH_KEY)
 	rm -rf $(AXH_STAMPS)/views-* $(AXH_VIEWS)
 	mkdir -p $(AXH_VIEWS)
 	for corner in slow typ fast; do \
-		BBF_CORNER=$$corner BBF_VIEWS_DIR=$(AXH_VIEWS) BBF_ODB=$(AXH_RESULTS)/6_final.odb BBF_SPEF=$(AXH_RESULTS)/6_final.spef \
+		BBF_SIGNOFF_CONFIG=signoff/bbf_axishold.toml BBF_CORNER=$$corner BBF_VIEWS_DIR=$(AXH_VIEWS) BBF_ODB=$(AXH_RESULTS)/6_final.odb BBF_SPEF=$(AXH_RESULTS)/6_final.spef \
 			openroad -no_init -exit -threads $(NUM_CORES) scripts/views.tcl || exit 1; \
 		bash scripts/views_models.sh $$corner $(AXH_VIEWS) $(AXH_RESULTS)/6_final.odb $(AXH_RESULTS)/6_final.spef $(NUM_CORES) || exit 1; \
 	done
@@ -476,7 +476,7 @@ $(CMP_STAMPS)/views-$(CMP_VIEWS_KEY): $(CMP_STAMPS)/ecogds-$(CMP_ECO_KEY)
 	rm -rf $(CMP_STAMPS)/views-* $(CMP_VIEWS)
 	mkdir -p $(CMP_VIEWS)
 	for corner in slow typ fast; do \
-		BBF_CORNER=$$corner BBF_VIEWS_DIR=$(CMP_VIEWS) BBF_ODB=$(CMP_ECO_RESULTS)/6_final.odb BBF_SPEF=$(CMP_ECO_RESULTS)/6_final.spef \
+		BBF_SIGNOFF_CONFIG=signoff/bbf_compact.toml BBF_CORNER=$$corner BBF_VIEWS_DIR=$(CMP_VIEWS) BBF_ODB=$(CMP_ECO_RESULTS)/6_final.odb BBF_SPEF=$(CMP_ECO_RESULTS)/6_final.spef \
 			openroad -no_init -exit -threads $(NUM_CORES) scripts/views.tcl || exit 1; \
 		bash scripts/views_models.sh $$corner $(CMP_VIEWS) $(CMP_ECO_RESULTS)/6_final.odb $(CMP_ECO_RESULTS)/6_final.spef $(NUM_CORES) || exit 1; \
 	done
@@ -662,7 +662,7 @@ $(FST_STAMPS)/views-$(FST_VIEWS_KEY): $(FST_STAMPS)/ecogds-$(FST_BRANCH_KEY)
 	rm -rf $(FST_STAMPS)/views-* $(FST_VIEWS)
 	mkdir -p $(FST_VIEWS)
 	for corner in slow typ fast; do \
-		BBF_CORE_PERIOD=$(FST_PERIOD) BBF_CORNER=$$corner BBF_VIEWS_DIR=$(FST_VIEWS) BBF_ODB=$(FST_ECO_RESULTS)/6_final.odb BBF_SPEF=$(FST_ECO_RESULTS)/6_final.spef \
+		BBF_CORE_PERIOD=$(FST_PERIOD) BBF_SIGNOFF_CONFIG=signoff/bbf_fast.toml BBF_CORNER=$$corner BBF_VIEWS_DIR=$(FST_VIEWS) BBF_ODB=$(FST_ECO_RESULTS)/6_final.odb BBF_SPEF=$(FST_ECO_RESULTS)/6_final.spef \
 			openroad -no_init -exit -threads $(NUM_CORES) scripts/views.tcl || exit 1; \
 		BBF_CORE_PERIOD=$(FST_PERIOD) bash scripts/views_models.sh $$corner $(FST_VIEWS) $(FST_ECO_RESULTS)/6_final.odb $(FST_ECO_RESULTS)/6_final.spef $(NUM_CORES) || exit 1; \
 	done
@@ -716,14 +716,18 @@ LPW_SYNTH_KEY := $(shell echo $(AXH_SYNTH_KEY) $(call hash,eco/$(LPW)/rtl.patch 
 LPW_FLOW_KEY := $(shell echo $(LPW_SYNTH_KEY) $(call hash,$(wildcard flow/scripts/*.tcl) $(wildcard flow/compact/*.tcl) $(wildcard flow/fast/*.tcl) $(wildcard flow/low_power/*.tcl)) | sha256sum | cut -c1-16)
 LPW_ECO_KEY := $(shell echo $(LPW_FLOW_KEY) $(call hash,scripts/eco.tcl) | sha256sum | cut -c1-16)
 LPW_BRANCH_KEY := $(shell echo $(LPW_ECO_KEY) $(call hash,scripts/eco_branches.tcl scripts/eco_scan_enable.tcl constraints/bbf_fast_shift.sdc) | sha256sum | cut -c1-16)
-LPW_VIEWS_KEY := $(shell echo $(LPW_BRANCH_KEY) $(call hash,$(VIEWS_SCRIPTS)) | sha256sum | cut -c1-16)
+# DRC points ("x y" in um) from the sign-off of the routed database, whose nets the
+# closing round reroutes
+LPW_CLOSE_DRC =
+LPW_CLOSE_KEY := $(shell echo $(LPW_BRANCH_KEY) $(call hash,scripts/eco_close.tcl) "$(LPW_CLOSE_DRC)" | sha256sum | cut -c1-16)
+LPW_VIEWS_KEY := $(shell echo $(LPW_CLOSE_KEY) $(call hash,$(VIEWS_SCRIPTS)) | sha256sum | cut -c1-16)
 LPW_CHECK_FLOORPLAN = BBF_CONFIG=$(LPW_CONFIG) BBF_SIZING_REPORT=$(LPW_REPORTS)/floorplan_size.rpt \
 	openroad -no_init -exit -threads $(NUM_CORES) scripts/check_floorplan.tcl
 
 .PHONY: low-power-tree low-power-synth low-power-floorplan low-power-place low-power-early \
 	low-power-check-floorplan low-power-cts low-power-grt low-power-route low-power-gds low-power \
-	low-power-branches low-power-eco-gds low-power-views low-power-signoff low-power-picture \
-	low-power-function low-power-lockstep
+	low-power-branches low-power-close low-power-eco-gds low-power-views low-power-signoff low-power-picture \
+	low-power-function low-power-lockstep low-power-sram-controls
 
 # The copy is renewed on every call from release 3.0's, and its build folder stays. It
 # holds release 3.0's RTL in reference/release-3.0 for the lockstep comparison.
@@ -745,7 +749,8 @@ low-power-route: $(LPW_STAMPS)/route-$(LPW_FLOW_KEY)
 low-power-gds: $(LPW_STAMPS)/gds-$(LPW_FLOW_KEY)
 low-power: $(LPW_STAMPS)/eco-$(LPW_ECO_KEY)
 low-power-branches: $(LPW_STAMPS)/branches-$(LPW_BRANCH_KEY)
-low-power-eco-gds: $(LPW_STAMPS)/ecogds-$(LPW_BRANCH_KEY)
+low-power-close: $(LPW_STAMPS)/close-$(LPW_CLOSE_KEY)
+low-power-eco-gds: $(LPW_STAMPS)/ecogds-$(LPW_CLOSE_KEY)
 low-power-views: $(LPW_STAMPS)/views-$(LPW_VIEWS_KEY)
 
 $(LPW_STAMPS)/synth-$(LPW_SYNTH_KEY): | low-power-tree
@@ -816,13 +821,26 @@ $(LPW_STAMPS)/branches-$(LPW_BRANCH_KEY): $(LPW_STAMPS)/eco-$(LPW_ECO_KEY)
 		test $${PIPESTATUS[0]} -eq 0
 	BBF_CORE_PERIOD=$(FST_PERIOD) MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
 		BBF_ECO_IN=$(LPW_ECO_RESULTS)/6_1_branches.odb BBF_ECO_SPEF=$(LPW_ECO_REPORTS)/branches/branches_after.spef \
-		BBF_ECO_OUT=$(LPW_ECO_RESULTS)/6_1_fill.odb BBF_ECO_REPORTS=$(LPW_ECO_REPORTS)/branches \
+		BBF_ECO_OUT=$(LPW_ECO_RESULTS)/6_1_scan_enable.odb BBF_ECO_REPORTS=$(LPW_ECO_REPORTS)/branches \
 		openroad -no_init -exit -threads $(NUM_CORES) scripts/eco_scan_enable.tcl \
 		2>&1 | tee $(LPW_ECO_LOGS)/6_0_scan_enable.log; \
 		test $${PIPESTATUS[0]} -eq 0
 	touch $@
 
-$(LPW_STAMPS)/ecogds-$(LPW_BRANCH_KEY): $(LPW_STAMPS)/branches-$(LPW_BRANCH_KEY)
+# the closing round: slow drivers and clock drivers sized up, repair, and the nets at
+# the DRC points rerouted
+$(LPW_STAMPS)/close-$(LPW_CLOSE_KEY): $(LPW_STAMPS)/branches-$(LPW_BRANCH_KEY)
+	rm -f $(LPW_STAMPS)/close-* $(LPW_STAMPS)/ecogds-*
+	rm -rf $(LPW_ECO_REPORTS)/close
+	BBF_CORE_PERIOD=$(FST_PERIOD) MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 BBF_CLOSE_DRC="$(LPW_CLOSE_DRC)" \
+		BBF_ECO_IN=$(LPW_ECO_RESULTS)/6_1_scan_enable.odb BBF_ECO_SPEF=$(LPW_ECO_REPORTS)/branches/shift_after.spef \
+		BBF_ECO_OUT=$(LPW_ECO_RESULTS)/6_1_fill.odb BBF_ECO_REPORTS=$(LPW_ECO_REPORTS)/close \
+		openroad -no_init -exit -threads $(NUM_CORES) scripts/eco_close.tcl \
+		2>&1 | tee $(LPW_ECO_LOGS)/6_0_close.log; \
+		test $${PIPESTATUS[0]} -eq 0
+	touch $@
+
+$(LPW_STAMPS)/ecogds-$(LPW_CLOSE_KEY): $(LPW_STAMPS)/close-$(LPW_CLOSE_KEY)
 	rm -f $(LPW_STAMPS)/ecogds-*
 	$(LPW_ORFS) FLOW_VARIANT=$(LPW) do-6_report do-gds
 	touch $@
@@ -835,19 +853,25 @@ low-power-early: low-power-place
 low-power-check-floorplan: low-power-place
 	BBF_ODB=$(LPW_RESULTS)/3_place.odb $(LPW_CHECK_FLOORPLAN)
 
-# the design description and the bench at the grade's period, from the copy
+# the design description, the bench and the extra benches with their coverage at the
+# grade's period, from the copy
 low-power-function: low-power-tree
-	cd $(LPW_TREE) && signoff run signoff/bbf_$(LPW).toml --only design,bench --out build/signoff/bbf_$(LPW).function
+	cd $(LPW_TREE) && signoff run signoff/bbf_$(LPW).toml --only design,bench,coverage --out build/signoff/bbf_$(LPW).function
 
 # release 3.1 against release 3.0 in lockstep under the bench, every output at every edge
 low-power-lockstep: low-power-tree
 	cd $(LPW_TREE) && bash tests/lockstep/run.sh
 
-$(LPW_STAMPS)/views-$(LPW_VIEWS_KEY): $(LPW_STAMPS)/ecogds-$(LPW_BRANCH_KEY)
+# release 3.1's SRAM control and address inputs, reached only from registers that a
+# reset changes at a clock edge
+low-power-sram-controls: low-power-tree
+	cd $(LPW_TREE) && bash tests/sram_controls/run.sh
+
+$(LPW_STAMPS)/views-$(LPW_VIEWS_KEY): $(LPW_STAMPS)/ecogds-$(LPW_CLOSE_KEY)
 	rm -rf $(LPW_STAMPS)/views-* $(LPW_VIEWS)
 	mkdir -p $(LPW_VIEWS)
 	for corner in slow typ fast; do \
-		BBF_CORE_PERIOD=$(FST_PERIOD) BBF_CORNER=$$corner BBF_VIEWS_DIR=$(LPW_VIEWS) BBF_ODB=$(LPW_ECO_RESULTS)/6_final.odb BBF_SPEF=$(LPW_ECO_RESULTS)/6_final.spef \
+		BBF_CORE_PERIOD=$(FST_PERIOD) BBF_SIGNOFF_CONFIG=signoff/bbf_low_power.toml BBF_CORNER=$$corner BBF_VIEWS_DIR=$(LPW_VIEWS) BBF_ODB=$(LPW_ECO_RESULTS)/6_final.odb BBF_SPEF=$(LPW_ECO_RESULTS)/6_final.spef \
 			openroad -no_init -exit -threads $(NUM_CORES) scripts/views.tcl || exit 1; \
 		BBF_CORE_PERIOD=$(FST_PERIOD) bash scripts/views_models.sh $$corner $(LPW_VIEWS) $(LPW_ECO_RESULTS)/6_final.odb $(LPW_ECO_RESULTS)/6_final.spef $(NUM_CORES) || exit 1; \
 	done
@@ -861,6 +885,8 @@ low-power-signoff: low-power-tree
 	cd $(LPW_TREE) && status=0; export BBF_CORE_PERIOD=$(FST_PERIOD); \
 	signoff run signoff/bbf_$(LPW).toml $(SIGNOFF_RUN_ARGS) --out build/signoff/bbf_$(LPW) || status=1; \
 	bash tests/xcheck/run.sh || status=1; \
+	bash tests/sram_controls/run.sh || status=1; \
+	bash tests/sram_controls/run.sh --netlist $(LPW_IN_TREE_RESULTS)/6_final.v || status=1; \
 	bash tests/scan/run.sh $(LPW_IN_TREE_RESULTS)/6_final.odb $(LPW_IN_TREE_REPORTS)/scan_chains.txt || status=1; \
 	BBF_ODB=$(LPW_IN_TREE_RESULTS)/6_final.odb BBF_CHAINS=$(LPW_IN_TREE_REPORTS)/scan_chains.txt \
 		openroad -no_init -exit -threads $(NUM_CORES) flow/scripts/scan_check.tcl || status=1; \
@@ -872,6 +898,6 @@ low-power-signoff: low-power-tree
 	exit $$status
 
 # layout picture of release 3.1
-low-power-picture: $(LPW_STAMPS)/ecogds-$(LPW_BRANCH_KEY)
+low-power-picture: $(LPW_STAMPS)/ecogds-$(LPW_CLOSE_KEY)
 	mkdir -p build/$(LPW)
 	klayout -zz -rd layout=$(LPW_ECO_RESULTS)/6_final.def -rd routed=1 -rd out=build/$(LPW)/routed.png -rd width=900 -r scripts/layout_picture.py

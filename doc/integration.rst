@@ -32,8 +32,8 @@ File                   Contents
 ``bbf.v``              netlist without fill cells
 ``bbf_slow.spef``      parasitics at maximum RC (extracted capacitance x 1.12)
 ``bbf_fast.spef``      parasitics at minimum RC (extracted capacitance x 0.88)
-``bbf_func.sdc``       the function-mode constraints as read
-``bbf_shift.sdc``      the shift-mode constraints as read
+``bbf_func.sdc``       the function-mode constraints that the release's sign-off reads
+``bbf_shift.sdc``      the shift-mode constraints that the release's sign-off reads
 ====================== ==============================================================
 
 Each timing model is written in a session with only its corner loaded, because
@@ -488,25 +488,26 @@ crossing and reset paths are held within 6.667 ns. The timing models in
 ``views/fast/`` are written at 6.667 ns, and ``make views-check`` found every
 group within 0.5 ps of the flat block at each corner (runs r30 and r32).
 
-``scan_en`` is timed in release 3.0's shift mode. The tester must drive it
-within 1 ns of the mean ``core_clk`` arrival at the registers, 3.02 ns after
-the ``core_clk`` edge at the block's pin at the slow corner, and hold it for
-0 ns after that arrival. Its paths into the ``fabric_clk`` registers of the
+``scan_en`` is timed in release 3.0's shift mode, and the view
+``bbf_shift.sdc`` of releases 3.0 and 3.1 gives it that budget. The tester must
+drive it within 1 ns of the mean ``core_clk`` arrival at the registers, 3.02 ns
+after the ``core_clk`` edge at the block's pin at the slow corner, and hold it
+for 0 ns after that arrival. Its paths into the ``fabric_clk`` registers of the
 slave and chain 7 are held by the crossing bound of 6.667 ns, which leaves
 0.716 ns at the slow corner (run r32), so the two shift clocks need no fixed
-phase. ``scan_out[7]`` is gated by ``scan_en`` and read against
-``fabric_clk``, so it must be sampled only with ``scan_en`` steady, as a
-tester does in shift. ``test_mode`` is taken as static for the whole test.
-To reach this, two scripted stages follow the repair round on the routed
-database (run record r32). The branch round splits the scan-enable branch to
-the six clock gates, which the repair round's antenna diodes had left at
-0.34 pF on a 0.300 pF buffer, between two buffers of three gates each, and a
-fanout-12 net between two of four loads. The scan-enable round sizes 60
-buffers of the ``scan_en`` tree from ``sg13g2_buf_1`` to ``sg13g2_buf_4``.
-Neither changes a pin, the outline or the function. The timing models moved
-by up to 26 ps, at ``hwdata[0]``'s setup arc at the slow corner (0.359 to
-0.385 ns), and every port budget is still met. Releases 1.1 to 2.0 keep ``scan_en``
-untimed, with the budget of the Test section.
+phase. ``scan_out[7]`` is gated by ``scan_en`` and read against ``fabric_clk``,
+so it must be sampled only with ``scan_en`` steady, as a tester does in shift.
+``test_mode`` is taken as static for the whole test. To reach this, two
+scripted stages follow the repair round on the routed database (run record
+r32). The branch round splits the scan-enable branch to the six clock gates,
+which the repair round's antenna diodes had left at 0.34 pF on a 0.300 pF
+buffer, between two buffers of three gates each, and a fanout-12 net between
+two of four loads. The scan-enable round sizes 60 buffers of the ``scan_en``
+tree from ``sg13g2_buf_1`` to ``sg13g2_buf_4``. Neither changes a pin, the
+outline or the function. The timing models moved by up to 26 ps, at
+``hwdata[0]``'s setup arc at the slow corner (0.359 to 0.385 ns), and every
+port budget is still met. Releases 1.1 to 2.0 keep ``scan_en`` untimed, with
+the budget of the Test section.
 
 Power on the workload at the typical corner is 46.30 mW at 150 MHz, against
 41.67 mW for release 2.0 at 133 MHz. The block's own static drop, fed at the

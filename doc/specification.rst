@@ -1171,10 +1171,45 @@ Release 3.1
 
 Release 3.1 is release 3.0 at release 2.0's power. It has release 3.0's
 function, ports, outline, pin places and period, and its outputs are release
-3.0's in every cycle. The specification's limit for the workload's power
-(``test=workload`` at the typical corner) is 41.6 mW, where release 3.0 takes
-46.30 mW (run r33) and release 2.0 took 41.67 mW at 7.5 ns. Every other limit
-is release 3.0's.
+3.0's in every cycle except in the three cases below, in which release 3.0
+breaks a rule of this specification. The specification's limit for the
+workload's power (``test=workload`` at the typical corner) is 41.6 mW, where
+release 3.0 takes 46.30 mW (run r33) and release 2.0 took 41.67 mW at 7.5 ns.
+Every other limit is release 3.0's.
+
+Differences from release 3.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Bad-variance count
+  Release 3.1 counts a bad variance (below 2) at the edge at which the
+  reciprocal takes the request, in a cycle in which the pass runs and is not
+  frozen. Release 3.0 counts it at the reciprocal's output, eight stages
+  later. Those stages hold while the pass is frozen, and their clock stops when
+  no pass runs, so release 3.0's RECIP_COUNT lacks the requests of slot j-1
+  while a pass stalls in slot j, and counts them when a pass next advances,
+  also after a clear written while the observer was off (Stall).
+Newest bunch of a pass that completes at the trigger edge
+  Release 3.1 registers the bunch number and history flag of the pass that
+  finishes together with its completion. Release 3.0 takes them one edge after
+  the finish, so when the pass completes at the trigger edge, HISTORY bits
+  29:16 and bit 15 follow the new pass's number and freeze instead.
+Memory accesses at a compute reset
+  Every enable, write enable and address input of the five SRAMs comes from
+  registers that a reset changes only at a ``core_clk`` edge (``host_pending``
+  and the observer's ``run``, each lane's ``stall``, ``run``, ``flush`` and
+  control stages, and the history's write copy ``est_write``, ``read_pending``,
+  the pass's bunch number and history flag). A reset asserted between two
+  edges therefore lets the access of the next edge complete, and no other word
+  changes. In release 3.0 these inputs change as the reset is asserted, and an
+  assertion inside a macro's setup time can write a word other than the one in
+  flight. The lanes' ``flush`` copies are set during a reset, which opens the
+  lane clocks so that the control stages clear. These registers take the reset
+  at the first ``core_clk`` edge after the assertion, and the compute side
+  leaves the reset only two edges after ``core_rst_n`` rises, so they are clear
+  by then even if ``core_clk`` stops during the reset.
+
+The lockstep comparison (verification plan, Release 3.1) stops at any other
+difference.
 
 Power of release 3.0
 ~~~~~~~~~~~~~~~~~~~~

@@ -939,6 +939,53 @@ Run r36's sign-off passed the bench, coverage, mutants, the gate-level runs
 chain and four-state reset checks have not yet been run on release 3.1's
 database.
 
+Release 3.1 differs from release 3.0 in the three cases of the specification
+(Release 3.1, Differences from release 3.0), each with a test of its own that
+release 3.0 fails.
+
+The extra bench ``tests/defects/bbf_defects_tb.sv`` (``[[extra_bench]]``,
+top ``bbf_defects_tb``) drives the block directly. Its run ``test=recip_count``
+loads every cavity's model with r = -131072 and h1 = h2 = 0, so that every
+innovation variance is below 2, clears RECIP_COUNT at edge 10 and lets the
+pass stall after 3, 5 or 15 field words. It reads the count at edge 250 of the
+stalled pass and again after the next trigger, either with the observer on
+(the pass is abandoned and a new one starts) or with ENABLE = 0 written before
+it (no new pass), then two triggers later and 200 cycles into a pass that
+requests nothing. Every read must give the requests of the completed slots (3,
+3 and 15). Its run ``test=history_edge`` takes word 15 at edge 278, so that
+the last estimate is loaded at edge 329 and the pass completes at trigger
+N+1's edge 333, with the freeze off throughout, requested before trigger N+1,
+or on for pass N and released before trigger N+1. STATUS must show the pass
+complete, and HISTORY bits 29:16 must give N, N and N-1, with a control case
+whose last estimate is loaded five edges before the trigger. On release 3.0's
+RTL the two runs fail with 12 and 3 mismatches::
+
+   MISMATCH case 3 words, observer off at trigger N+1: RECIP_COUNT read 10 cycles after trigger N+1, which starts no pass: expected 3, got 0
+   MISMATCH case 15 words, observer on at trigger N+1: RECIP_COUNT read at edge 250 of bunch N, stalled at cavity 15: expected 15, got 12
+   MISMATCH case freeze off throughout: HISTORY newest bunch (bits 29:16) with N = 5: expected 5, got 6
+   MISMATCH case pass N frozen, request cleared before trigger N+1: HISTORY newest bunch (bits 29:16) with N = 11: expected 10, got 12
+
+``make low-power-sram-controls`` (``tests/sram_controls/run.sh``, also in CI)
+elaborates the RTL with Yosys and traces every enable, write enable, read
+enable, address and mask input of each SRAM back through the logic to the
+registers that drive it. It fails on any register with an asynchronous clear
+or preset, and on a path from a reset port. With ``--netlist`` it reads a
+gate-level netlist instead, taking each cell's clear and preset pins from the
+kit's Liberty, and ``make low-power-signoff`` runs it on the final netlist. On
+release 3.0's RTL (``tests/sram_controls/run.sh reference/release-3.0``) it
+finds 68 paths and on release 3.0's synthesized netlist 73, for example::
+
+   MISS  u_observer.lanes[0].observer_lane.memory.macro/A_MEN <- async u_observer.host_pending
+   MISS  u_observer.history.detuning_memory.macro/A_MEN <- async u_observer.history.read_pending
+   SRAM CONTROLS FAIL: 68 paths
+
+and the fault ``sram_control_async_reset``, which gives ``host_pending`` its
+asynchronous clear back, fails it in the sign-off. Two-state simulation does
+not show the defect, and no timing simulation of a reset inside the macros'
+setup window was run. The lockstep comparison passes on all 12 runs of the
+bench with the mended RTL, so no run of the locked bench reaches the three
+cases.
+
 Not verified
 ------------
 
@@ -947,7 +994,12 @@ Not verified
 * Metastability is not modelled. The synchronizers resolve at the clock edge in
   simulation, and the phase of the two clocks is varied by the seed only.
 * LANES of 4 and 6 are run only in the observer unit bench. The top-level
-  testbench runs the built value of 3.
+  testbench runs the built value of 3, and the tests of release 3.1's mends run
+  only there.
+* The ``pass_cycles`` limit of 332 does not protect a pass's state update. With
+  triggers 333 cycles apart, a pass whose last estimate is first sampled at
+  edge 331 or 332 has sent every estimate, yet the next trigger abandons it
+  (specification, Lanes and schedule). The bench's passes end at edge 245.
 * The double-precision comparison covers the ``variance`` and ``workload``
   cases, and it does not bound the gains of cavities with S of 2 or 3.
 * Power, IR drop and timing are judged by the flow and its own checks, not here.

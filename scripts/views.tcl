@@ -23,9 +23,13 @@ file rename -force $views/bbf.$corner.spef $spef
 
 # function-mode constraints without the ports' driving cell
 # write_timing_model would count the clock port's driving cell into every arc.
+# Each mode's constraints are the ones that the release's sign-off configuration reads.
 set ::env(BBF_VIEWS) 1
 set ::clock_tree_built 1
-read_sdc constraints/bbf_func.sdc
+set config $::env(BBF_SIGNOFF_CONFIG)
+foreach sdc [exec python3 scripts/signoff_sdc.py $config func] {
+  read_sdc $sdc
+}
 set_propagated_clock [all_clocks]
 
 # abstract, netlist and function-mode constraints, once
@@ -75,6 +79,8 @@ if {$corner ne "slow"} {
 sta::clear_sta
 set ::clock_arrival::referenced {}
 read_spef $spef
-read_sdc constraints/bbf_shift.sdc
+foreach sdc [exec python3 scripts/signoff_sdc.py $config shift] {
+  read_sdc $sdc
+}
 set_propagated_clock [all_clocks]
 write_sdc -no_timestamp $views/bbf_shift.sdc

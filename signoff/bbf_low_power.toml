@@ -39,6 +39,14 @@ files = ["tb/bbf_tb.sv", "tests/gates/bbf_gates_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=lane_access", "+test=commit +seed=4"]
 
+# RECIP_COUNT during a stall and HISTORY for a pass that completes at the trigger edge,
+# where release 3.0 breaks the specification
+[[extra_bench]]
+top = "bbf_defects_tb"
+files = ["tests/defects/bbf_defects_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=recip_count", "+test=history_edge"]
+
 # faults for the project's own checks, on the database that variant names
 [[fault]]
 name = "crossed_scan_chains"
@@ -115,6 +123,12 @@ fails = "bench"
 patch = "tests/faults/lockstep_missed_load.patch"
 command = "bash tests/lockstep/run.sh"
 says = "LOCKSTEP MISS"
+
+# a lane-memory enable register cleared as the reset is asserted, between clock edges
+[[fault]]
+patch = "tests/faults/sram_control_async_reset.patch"
+command = "bash tests/sram_controls/run.sh"
+says = 'MISS  u_observer.lanes\[0\].observer_lane.memory.macro/A_MEN <- async u_observer.host_pending'
 
 # committed hand-off views of release 3.1, held to its layout
 [[rebuilt]]

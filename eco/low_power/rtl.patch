@@ -1,7 +1,7 @@
-diff -ruN a/rtl/bbf.v b/rtl/bbf.v
---- a/rtl/bbf.v	2026-12-24 09:07:29.538568189 +0000
-+++ b/rtl/bbf.v	2026-12-24 09:07:49.187731809 +0000
-@@ -77,6 +77,7 @@
+diff --git a/rtl/bbf.v b/rtl/bbf.v
+--- a/rtl/bbf.v
++++ b/rtl/bbf.v
+@@ -77,6 +77,7 @@ module bbf #(
    bbf_frontend u_frontend (
      .core_clk     (core_clk),
      .core_reset_n (core_reset_n),
@@ -9,9 +9,9 @@ diff -ruN a/rtl/bbf.v b/rtl/bbf.v
      .bm_trigger   (bm_trigger),
      .bm_arrival   (bm_arrival),
      .bm_compress  (bm_compress),
-diff -ruN a/rtl/bbf_frontend.v b/rtl/bbf_frontend.v
---- a/rtl/bbf_frontend.v	2026-12-24 09:07:29.539903874 +0000
-+++ b/rtl/bbf_frontend.v	2026-12-24 09:14:26.569429899 +0000
+diff --git a/rtl/bbf_frontend.v b/rtl/bbf_frontend.v
+--- a/rtl/bbf_frontend.v
++++ b/rtl/bbf_frontend.v
 @@ -1,6 +1,7 @@
  module bbf_frontend (
    input                   core_clk,
@@ -20,7 +20,7 @@ diff -ruN a/rtl/bbf_frontend.v b/rtl/bbf_frontend.v
  
    input                   bm_trigger,
    input      [17:0]       bm_arrival,
-@@ -17,8 +18,8 @@
+@@ -17,8 +18,8 @@ module bbf_frontend (
    output reg [17:0]       arrival,
    output reg [17:0]       compress,
    output reg [15:0]       field_valid,
@@ -31,7 +31,7 @@ diff -ruN a/rtl/bbf_frontend.v b/rtl/bbf_frontend.v
  );
  
    function [17:0] saturate;
-@@ -149,16 +150,35 @@
+@@ -149,16 +150,35 @@ module bbf_frontend (
        field_valid <= field_valid | (16'd1 << word_cavity);
    end
  
@@ -76,10 +76,122 @@ diff -ruN a/rtl/bbf_frontend.v b/rtl/bbf_frontend.v
 +  endgenerate
  
  endmodule
-diff -ruN a/rtl/bbf_lane.v b/rtl/bbf_lane.v
---- a/rtl/bbf_lane.v	2026-12-24 09:07:29.540266674 +0000
-+++ b/rtl/bbf_lane.v	2026-12-24 09:17:06.927266367 +0000
-@@ -190,33 +190,95 @@
+diff --git a/rtl/bbf_history.v b/rtl/bbf_history.v
+--- a/rtl/bbf_history.v
++++ b/rtl/bbf_history.v
+@@ -8,6 +8,8 @@ module bbf_history (
+   input      [13:0] pass_bunch,
+   input             history_on,
+   input             pass_done,
++  input      [13:0] done_bunch,
++  input             done_history,
+ 
+   input             send,
+   input      [3:0]  send_cavity,
+@@ -56,35 +58,52 @@ module bbf_history (
+     end
+   end
+ 
++  // est_valid drops as a reset is asserted. Its copy est_write enables the history
++  // memories, so a reset clears it at a clock edge, never between edges.
++  reg est_write;
++
++  always @(posedge clk) begin
++    if (!rst_n || trigger)
++      est_write <= 1'b0;
++    else
++      est_write <= (stall ? pending : send) && !stall_next;
++  end
++
+   always @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+       newest_valid <= 1'b0;
+       newest_bunch <= 14'd0;
+-    end else if (pass_done && history_on) begin
++    end else if (pass_done && done_history) begin
+       newest_valid <= 1'b1;
+-      newest_bunch <= pass_bunch;
++      newest_bunch <= done_bunch;
+     end
+   end
+ 
+   // host reads wait for a cycle without a history write
++  // read_pending enables the history memories, so a reset clears it at a clock
++  // edge, never between edges.
+   reg       read_pending;
+   reg       read_select;
+   reg [7:0] read_word;
+   reg       read_issued;
+ 
+-  wire write_now = est_valid && history_on;
++  wire write_now = est_write && history_on;
+   wire read_now = read_pending && !write_now;
+ 
++  always @(posedge clk) begin
++    if (!rst_n)
++      read_pending <= 1'b0;
++    else if (hist_req)
++      read_pending <= 1'b1;
++    else if (read_now)
++      read_pending <= 1'b0;
++  end
++
+   always @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+-      read_pending <= 1'b0;
+       read_issued <= 1'b0;
+       hist_ack <= 1'b0;
+     end else begin
+-      if (hist_req)
+-        read_pending <= 1'b1;
+-      else if (read_now)
+-        read_pending <= 1'b0;
+       read_issued <= read_now;
+       hist_ack <= read_issued;
+     end
+diff --git a/rtl/bbf_lane.v b/rtl/bbf_lane.v
+--- a/rtl/bbf_lane.v
++++ b/rtl/bbf_lane.v
+@@ -66,16 +66,19 @@ module bbf_lane #(
+   localparam B_ENTRIES = 13;
+ 
+   // local copies of the sequencer's stall, run and flush, one set beside each
+-  // lane: keep stops synthesis merging the lanes' equal copies into one flop
++  // lane: keep stops synthesis merging the lanes' equal copies into one flop.
++  // They enable the lane memory, so a reset acts on them at a clock edge, never
++  // between edges. A reset flushes the lane as a trigger does, which opens the
++  // lane clock to clear the control stages.
+   (* keep *) reg stall;
+   (* keep *) reg run;
+   (* keep *) reg flush;
+ 
+-  always @(posedge core_clk or negedge rst_n) begin
++  always @(posedge core_clk) begin
+     if (!rst_n) begin
+       stall <= 1'b0;
+       run <= 1'b0;
+-      flush <= 1'b0;
++      flush <= 1'b1;
+     end else begin
+       stall <= stall_next;
+       run <= run_next;
+@@ -109,11 +112,10 @@ module bbf_lane #(
+   integer           stage;
+   integer           data_index;
+ 
+-  always @(posedge lane_clk or negedge rst_n) begin
+-    if (!rst_n) begin
+-      for (stage = 0; stage <= LANE; stage = stage + 1)
+-        action_stage[stage] <= {ACTIONS{1'b0}};
+-    end else if (flush) begin
++  // The action bits enable the lane memory, so a reset clears them at a clock
++  // edge, never between edges.
++  always @(posedge lane_clk) begin
++    if (!rst_n || flush) begin
+       for (stage = 0; stage <= LANE; stage = stage + 1)
+         action_stage[stage] <= {ACTIONS{1'b0}};
+     end else if (advance) begin
+@@ -190,33 +192,95 @@ module bbf_lane #(
    always @(posedge lane_clk)
      memory_q <= memory_rdata;
  
@@ -199,7 +311,7 @@ diff -ruN a/rtl/bbf_lane.v b/rtl/bbf_lane.v
  
    // register file b read ports
    function [17:0] file_b_entry(input [3:0] index);
-@@ -259,17 +321,26 @@
+@@ -259,17 +323,26 @@ module bbf_lane #(
      end
    end
  
@@ -230,3 +342,214 @@ diff -ruN a/rtl/bbf_lane.v b/rtl/bbf_lane.v
      if (advance)
        addend <= word_addend_enable ? addend_entry : 18'd0;
    end
+diff --git a/rtl/bbf_observer.v b/rtl/bbf_observer.v
+--- a/rtl/bbf_observer.v
++++ b/rtl/bbf_observer.v
+@@ -45,6 +45,8 @@ module bbf_observer #(
+   wire        stall_next;
+   wire        busy_next;
+   wire        pass_done;
++  wire [13:0] done_bunch;
++  wire        done_history;
+   wire [13:0] pass_bunch;
+   wire        history_on;
+   wire        read_enable;
+@@ -88,6 +90,8 @@ module bbf_observer #(
+     .busy             (pass_busy),
+     .bank             (bank),
+     .pass_done        (pass_done),
++    .done_bunch       (done_bunch),
++    .done_history     (done_history),
+     .overrun_event    (overrun_event),
+     .next_bunch       (next_bunch),
+     .pass_bunch       (pass_bunch),
+@@ -120,21 +124,29 @@ module bbf_observer #(
+     .tail_slot        (tail_slot)
+   );
+ 
+-  // central copies of stall and run for the reciprocal and the history
++  // central copies of stall and run for the reciprocal, the history and the
++  // host's lane-memory access. run enables the lane memories' port A, so a reset
++  // clears it at a clock edge, never between edges.
+   reg stall;
+   reg run;
+ 
+   always @(posedge core_clk or negedge core_reset_n) begin
+-    if (!core_reset_n) begin
++    if (!core_reset_n)
+       stall <= 1'b0;
+-      run <= 1'b0;
+-    end else begin
++    else
+       stall <= stall_next;
++  end
++
++  always @(posedge core_clk) begin
++    if (!core_reset_n)
++      run <= 1'b0;
++    else
+       run <= busy_next;
+-    end
+   end
+ 
+   // host access to the lane memories, served while no pass runs
++  // host_pending enables, writes and addresses the lane memories, so a reset
++  // clears it at a clock edge, never between edges.
+   reg        host_pending;
+   reg        host_write;
+   reg [2:0]  host_index;
+@@ -143,14 +155,19 @@ module bbf_observer #(
+   reg        host_wait;
+   reg        host_capture;
+ 
++  always @(posedge core_clk) begin
++    if (!core_reset_n)
++      host_pending <= 1'b0;
++    else
++      host_pending <= lane_req;
++  end
++
+   always @(posedge core_clk or negedge core_reset_n) begin
+     if (!core_reset_n) begin
+-      host_pending <= 1'b0;
+       host_wait <= 1'b0;
+       host_capture <= 1'b0;
+       lane_ack <= 1'b0;
+     end else begin
+-      host_pending <= lane_req;
+       host_wait <= host_pending;
+       host_capture <= host_wait;
+       lane_ack <= host_capture;
+@@ -227,7 +244,7 @@ module bbf_observer #(
+         .estimate_cavity   (estimate_cavity[lane*4 +: 4]),
+         .estimate_detuning (estimate_detuning[lane*18 +: 18]),
+         .estimate_beamload (estimate_beamload[lane*18 +: 18]),
+-        .host_enable       (host_pending && !pass_busy && host_index == 3'(lane)),
++        .host_enable       (host_pending && !run && host_index == 3'(lane)),
+         .host_active       (host_pending || host_wait),
+         .host_write        (host_write),
+         .host_word         (host_word),
+@@ -274,8 +291,6 @@ module bbf_observer #(
+ 
+   // reciprocal
+   wire recip_clk;
+-  wire recip_valid;
+-  wire recip_bad;
+ 
+   bbf_clock_gate recip_gate (
+     .clk         (core_clk),
+@@ -284,24 +299,30 @@ module bbf_observer #(
+     .gated_clk   (recip_clk)
+   );
+ 
++  /* verilator lint_off PINCONNECTEMPTY */
+   bbf_recip recip (
+     .clk          (recip_clk),
+     .rst_n        (core_reset_n),
+     .enable       (!stall),
+     .in_valid     (any_request),
+     .in_variance  (variance),
+-    .out_valid    (recip_valid),
++    .out_valid    (),
+     .out_mantissa (recip_mantissa),
+     .out_exponent (recip_exponent),
+-    .out_bad      (recip_bad)
++    .out_bad      ()
+   );
++  /* verilator lint_on PINCONNECTEMPTY */
++
++  // A request is counted where the reciprocal takes it: a variance below 2, in a
++  // cycle in which the pass runs and advances. Requests of a pass that stalls or
++  // is abandoned are thus counted once, at the edge that made them.
++  wire request_bad = variance[17] || (variance[16:1] == 16'd0);
+ 
+-  // out_valid holds through frozen cycles, so count only where the unit advances
+   always @(posedge core_clk or negedge core_reset_n) begin
+     if (!core_reset_n)
+       recip_bad_event <= 1'b0;
+     else
+-      recip_bad_event <= recip_valid && recip_bad && run && !stall;
++      recip_bad_event <= any_request && request_bad && run && !stall;
+   end
+ 
+   // history and estimate link
+@@ -314,6 +335,8 @@ module bbf_observer #(
+     .pass_bunch    (pass_bunch),
+     .history_on    (history_on),
+     .pass_done     (pass_done),
++    .done_bunch    (done_bunch),
++    .done_history  (done_history),
+     .send          (send),
+     .send_cavity   (send_cavity),
+     .send_detuning (send_detuning),
+diff --git a/rtl/bbf_sequencer.v b/rtl/bbf_sequencer.v
+--- a/rtl/bbf_sequencer.v
++++ b/rtl/bbf_sequencer.v
+@@ -14,6 +14,8 @@ module bbf_sequencer #(
+   output reg        busy,
+   output reg        bank,
+   output reg        pass_done,
++  output reg [13:0] done_bunch,
++  output reg        done_history,
+   output reg        overrun_event,
+   output reg [13:0] next_bunch,
+   output reg [13:0] pass_bunch,
+@@ -123,6 +125,8 @@ module bbf_sequencer #(
+ 
+   assign busy_next = trigger ? observer_active : busy && !finish;
+ 
++  // pass_done comes with the bunch number and history flag of the pass that
++  // finished, which a start at the same edge has already replaced.
+   always @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+       busy <= 1'b0;
+@@ -130,24 +134,25 @@ module bbf_sequencer #(
+       slot <= 3'd0;
+       bank <= 1'b0;
+       pass_done <= 1'b0;
++      done_bunch <= 14'd0;
++      done_history <= 1'b0;
+       overrun_event <= 1'b0;
+       next_bunch <= 14'd0;
+-      pass_bunch <= 14'd0;
+-      history_on <= 1'b0;
+     end else begin
+       busy <= busy_next;
+       pass_done <= finish;
+       overrun_event <= trigger && busy && !finish;
+ 
+-      if (finish)
++      if (finish) begin
+         bank <= !bank;
++        done_bunch <= pass_bunch;
++        done_history <= history_on;
++      end
+ 
+       if (start) begin
+         step <= 6'd0;
+         slot <= 3'd0;
+         next_bunch <= next_bunch + 14'd1;
+-        pass_bunch <= next_bunch;
+-        history_on <= !freeze_active;
+       end else if (advance) begin
+         if (!in_drain && step == 6'd35) begin
+           step <= 6'd0;
+@@ -159,6 +164,18 @@ module bbf_sequencer #(
+     end
+   end
+ 
++  // The history memories' write enable and address come from these, so a
++  // reset clears them at a clock edge, never between edges.
++  always @(posedge clk) begin
++    if (!rst_n) begin
++      pass_bunch <= 14'd0;
++      history_on <= 1'b0;
++    end else if (start) begin
++      pass_bunch <= next_bunch;
++      history_on <= !freeze_active;
++    end
++  end
++
+   // control word
+   // Action bits clear at every trigger and while idle, so a flushed lane
+   // chain only ever fills with empty words.

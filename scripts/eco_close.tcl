@@ -1,0 +1,260 @@
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set reports $::env(BBF_ECO_REPORTS)
+file mkdir $reports
+
+define_corners slow fast
+read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+foreach macro {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} {
+  read_liberty -corner slow $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
+  read_liberty -corner fast $kit/sg13g2_sram/lib/${macro}_fast_1p32V_m55C.lib
+}
+read_db $::env(BBF_ECO_IN)
+
+set ::clock_tree_built 1
+read_sdc constraints/bbf_func.sdc
+source constraints/bbf_scan.tcl
+set_propagated_clock [all_clocks]
+source flow/scripts/bbf_rc.tcl
+::bbf_rc::set_corners
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+::bbf_rc::read_corners $::env(BBF_ECO_SPEF) $reports/close_before
+tee -file $reports/close_before.rpt {::bbf_rc::report_corners "before the closing round"}
+
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+# every change below is made inside the incremental global route, so that the nets it
+# touches get new guides
+remove_fillers
+source flow/scripts/fastroute.tcl
+global_route -start_incremental
+
+# next drive strength of a cell, or nothing
+proc close_upsize {inst} {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(.*)_(\d+)$} $master -> family drive]} {
+    return ""
+  }
+  foreach next {2 4 8 16} {
+    if {$next <= $drive} continue
+    if {[[ord::get_db] findMaster ${family}_$next] ne "NULL"} {
+      return ${family}_$next
+    }
+  }
+  return ""
+}
+
+# timing pin of a database pin, whose instance name the database keeps escaped
+proc close_pin {iterm} {
+  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+# clock arrival of a pin at the slow corner
+proc close_arrival {pin} {
+  get_property $pin arrival_max_rise
+  set arrival ""
+  foreach vertex [$pin vertices] {
+    set iterator [$vertex path_iterator rise max]
+    while {[$iterator has_next]} {
+      set path [$iterator next]
+      if {[lindex [$path tag] 1] ne "slow"} continue
+      set value [expr {[$path arrival] * 1e9}]
+      if {$arrival eq "" || $value > $arrival} {
+        set arrival $value
+      }
+    }
+    $iterator finish
+  }
+  return $arrival
+}
+
+# SRAM read ports clocked after the registers that capture their data
+# The tree builder balances a lane's gated registers on their own subtree, which can
+# end earlier than the register tree level that clocks the lane's SRAM (run r37: lane 1's
+# A_CLK 0.21 ns after the earliest of its memory_q registers, which missed setup by
+# 0.094 ns). The SRAM's clock buffer is moved up the tree to the nearest ancestor net
+# that clocks it at least 0.1 ns before the earliest of those registers, at most three
+# levels. Setup into the lane SRAMs had 2.1 ns to spare there.
+set lifted {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set name [$inst getName]
+  foreach port {A B} {
+    set iterm [$inst findITerm ${port}_CLK]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set outputs [get_pins -quiet $name/${port}_DOUT*]
+    if {[llength $outputs] == 0} continue
+    set captures {}
+    foreach cell [get_fanout -flat -from $outputs -endpoints_only -only_cells] {
+      foreach pin [get_pins -of_objects $cell -filter "is_register_clock == 1"] {
+        lappend captures [close_arrival $pin]
+      }
+    }
+    if {[llength $captures] == 0} continue
+    set earliest [tcl::mathfunc::min {*}$captures]
+    set clock [close_arrival [get_pins $name/${port}_CLK]]
+    set late [expr {$clock - $earliest + 0.1}]
+    if {$late <= 0} continue
+
+    set buffer [[[$iterm getNet] getFirstOutput] getInst]
+    if {![string match clkbuf_sram_* [$buffer getName]]} {
+      error "close: $name/${port}_CLK is not driven by its own SRAM clock buffer"
+    }
+    set input [$buffer findITerm A]
+    set net [$input getNet]
+    set start [close_arrival [close_pin [$net getFirstOutput]]]
+    set target $net
+    for {set level 1} {$level <= 3} {incr level} {
+      set driver [[$target getFirstOutput] getInst]
+      if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} break
+      set parent [[$driver findITerm A] getNet]
+      set parent_driver [$parent getFirstOutput]
+      if {$parent_driver eq "NULL" || ![string match sg13g2_buf_* [[[$parent_driver getInst] getMaster] getName]]} break
+      set target $parent
+      if {$start - [close_arrival [close_pin $parent_driver]] >= $late} break
+    }
+    if {$target eq $net} {
+      error "close: no tree net above [$net getName] for $name/${port}_CLK"
+    }
+    puts [format "close: %s/%s_CLK at %.3f ns, earliest capture register at %.3f ns; %s moved from %s to %s" \
+      $name $port $clock $earliest [$buffer getName] [$net getName] [$target getName]]
+    $input disconnect
+    $input connect $target
+    lappend lifted $net $target
+  }
+}
+puts "close: [expr {[llength $lifted] / 2}] SRAM clock buffers moved up the tree"
+
+# Drivers along the worst paths that switch slowly
+# The repair round sizes logic but leaves a register or a one-drive gate with a slow
+# output where its load grew in routing (run r36: a reciprocal register at 1.06 ns slew
+# into 0.17 pF). Every cell on a path under the margin whose output slew at the slow
+# corner exceeds 0.4 ns takes the next drive strength.
+set resized 0
+foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 200 -endpoint_path_count 1 -slack_max 0.05] {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output"} continue
+    set slew [get_property $pin slew_max]
+    if {$slew < 1e-6} {
+      set slew [expr {$slew * 1e9}]
+    }
+    if {$slew < 0.4} continue
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    set bigger [close_upsize $inst]
+    if {$bigger eq ""} continue
+    puts "close: [$inst getName] [[$inst getMaster] getName] to $bigger ([get_full_name $pin] at $slew ns)"
+    $inst swapMaster [[ord::get_db] findMaster $bigger]
+    incr resized
+  }
+}
+puts "close: $resized drivers sized up"
+
+# Register clock pins over the sign-off's clock slew (150 ps at the typical corner,
+# about 0.2 ns at the slow one): their net's driver takes the next size.
+set clock_resized 0
+set clock_drivers [dict create]
+foreach pin [get_pins -quiet -hierarchical */CLK] {
+  set slew [get_property $pin slew_max]
+  if {$slew < 1e-6} {
+    set slew [expr {$slew * 1e9}]
+  }
+  if {$slew < 0.2} continue
+  foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    dict set clock_drivers [get_full_name $driver] [list $driver [get_full_name $pin] $slew]
+  }
+}
+dict for {name entry} $clock_drivers {
+  lassign $entry driver sink slew
+  set inst [[sta::sta_to_db_pin $driver] getInst]
+  set bigger [close_upsize $inst]
+  if {$bigger eq ""} continue
+  puts "close: clock driver [$inst getName] to $bigger ($sink at $slew ns)"
+  $inst swapMaster [[ord::get_db] findMaster $bigger]
+  incr clock_resized
+}
+puts "close: $clock_resized clock drivers sized up"
+
+repair_timing -setup -setup_margin 0.05 -verbose
+repair_timing -hold -hold_margin 0.05 -verbose
+detailed_placement
+check_placement -verbose
+
+# nets on new, resized or moved cells lose their wires, and so do the nets of the
+# cells within 2 um of the points that BBF_CLOSE_DRC lists ("x y" in um, from the
+# sign-off's DRC), so that the router draws them again
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    dict set touched [$net getName] $net
+  }
+}
+foreach net $lifted {
+  dict set touched [$net getName] $net
+}
+set dbu [$block getDbUnitsPerMicron]
+if {[info exists ::env(BBF_CLOSE_DRC)]} {
+  set reach [expr {round(2.0 * $dbu)}]
+  foreach {x y} $::env(BBF_CLOSE_DRC) {
+    set px [expr {round($x * $dbu)}]
+    set py [expr {round($y * $dbu)}]
+    set found 0
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      if {[$box xMin] > $px + $reach || [$box xMax] < $px - $reach ||
+          [$box yMin] > $py + $reach || [$box yMax] < $py - $reach} continue
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        puts "close: [$net getName] rerouted at the DRC point ($x, $y)"
+        dict set touched [$net getName] $net
+        incr found
+      }
+    }
+    if {$found == 0} {
+      error "close: no signal net near the DRC point ($x, $y)"
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "nets rerouted: [dict size $touched]"
+
+global_route -end_incremental
+detailed_route -verbose 1 -output_drc $reports/close_route_drc.rpt
+
+set antenna_rounds 0
+while {[check_antennas] > 0} {
+  if {$antenna_rounds == 5} {
+    error "close: antenna violations remain after $antenna_rounds rounds of diodes and reroute"
+  }
+  repair_antennas
+  detailed_route -verbose 1 -output_drc $reports/close_route_drc.rpt
+  incr antenna_rounds
+}
+puts "close: antenna rounds after the reroute: $antenna_rounds"
+
+filler_placement {sg13g2_fill_1 sg13g2_fill_2}
+global_connect
+write_db $::env(BBF_ECO_OUT)
+
+::bbf_rc::extract_corners $reports/close_after
+tee -file $reports/close_after.rpt {::bbf_rc::report_corners "after the closing round"}
+if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
+  error "close: the closing round leaves setup or hold slack under 0"
+}
