@@ -519,11 +519,21 @@ Release 3.1
 -----------
 
 Release 3.1 is release 3.0 at release 2.0's power, with release 3.0's function,
-ports, outline, LEF footprint and pin places. It is not signed off yet, and
-its views in ``views/low_power/`` are those of run r36. On the workload at the
-typical corner it takes 29.15 mW, against 46.30 mW for release 3.0, and its
-static drop is 0.151% (run r36). Its clock tree of 8x buffers reaches the
-registers at a mean of 2.33 ns at the slow corner in run r36's sign-off,
-against 2.02 ns for release 3.0, so an input's budget counts from a later
-clock arrival and the timing models move with it. The final figures follow
-its sign-off.
+ports, outline, LEF footprint and pin places, and the three mends of the
+specification (Release 3.1, Differences from release 3.0). It is not signed
+off yet, and its views in ``views/low_power/`` are those of run r37. On the
+workload at the typical corner it takes 30.23 mW, against 46.30 mW for release
+3.0, and its static drop is 0.133% (run r37). Its clock tree of 8x buffers
+reaches the registers at a mean of 2.43 ns at the slow corner in run r37's
+sign-off, against 2.02 ns for release 3.0, so an input's budget counts from a
+later clock arrival and the timing models move with it. Its ``bbf_shift.sdc``
+times ``scan_en`` with the 1 ns budget of release 3.0.
+
+In release 3.1 a compute reset acts on the SRAMs' enable, write and address
+inputs only at ``core_clk`` edges. The access of the first edge after an
+assertion completes, possibly with changed write data, and no other word
+changes. Releases 1.1 to 3.0 can write another word of a lane or history
+memory, a model coefficient among them, when ``core_rst_n`` falls inside the
+macro's setup time during an access. With those releases the host should reload
+a whole lane memory, not only the observer's state, after a compute reset that
+may have met an access.

@@ -912,32 +912,47 @@ transparent (Stall). Every run passed with the pulses on the RTL of releases
 
 ==== ======= ===== ================= ==============================
 Seed Set     Drawn Release 3.1       Release 3.1 with the extra
-                   (caught, equiv.,  bench (caught, equiv.,
+                   (caught, equiv.,  benches (caught, equiv.,
                    set aside, surv.) set aside, surv.)
 ==== ======= ===== ================= ==============================
 none all     30    30, 4, 2, 0       30, 4, 2, 0
-none control 20    20, 1, 0, 0       20, 1, 0, 0
+none control 20    19, 1, 0, 1       19, 1, 0, 1
 2    all     30    26, 1, 0, 4       28, 1, 0, 2
-2    control 20    17, 1, 0, 3       19, 1, 0, 1
+2    control 20    18, 1, 0, 2       20, 1, 0, 0
 3    all     30    26, 5, 0, 4       26, 5, 0, 4
 3    control 20    20, 1, 0, 0       20, 1, 0, 0
 ==== ======= ===== ================= ==============================
 
-Coverage is 99.83% of lines (1181 of 1183) and 99.51% of branches (406 of
-408) in every draw. The extra bench catches seed 2's mutants 1, 22, 96 and
-108, all in the gated lane and field registers' hold paths and load
-conditions. Seed 2's 6, 20 and 110 are release 3.0's survivors. Of seed 3's,
-4 and 15 are release 3.0's (4 was numbered 5 there). Mutant 1 (``word_valid``
-stuck at 1 in field entry 15's load) reloads the value already held, except
-for a word taken at a trigger edge, which the next bunch overwrites before use.
-Mutant 23 (cavity 6's saturation to the wrong sign) needs an error below
--2^17, which no case gives; it is new in release 3.1 because each entry now has
-its own copy of the saturation, and it stays a survivor.
+All rows are those of the mended RTL, the default draw's from run r37's
+sign-off and seeds 2 and 3 from ``signoff run signoff/bbf_low_power.toml --only
+mutants --seed N``. The gates bench catches seed 2's mutants in the gated lane
+and field registers' hold paths and load conditions (1, 22, 96 and 108 in the
+draw before the mends). Seed 2's survivors 5 (a schedule decode at a step that
+loads nothing) and 20 (a read enable that no output uses) are release 3.0's. Of
+seed 3's, 4 and 15 are release 3.0's (15 is bit 10 of the newest bunch number,
+which needs 1,024 passes). Mutant 1 (``word_valid`` stuck at 1 in field entry
+15's load) reloads the value already held, except for a word taken at a trigger
+edge, which the next bunch overwrites before use. Mutant 23 (cavity 6's
+saturation to the wrong sign) needs an error below -2^17, which no case gives;
+it is new in release 3.1 because each entry now has its own copy of the
+saturation, and it stays a survivor.
 
-Run r36's sign-off passed the bench, coverage, mutants, the gate-level runs
-(24 of 24) and the twelve faults, the lockstep fault among them. The own scan,
-chain and four-state reset checks have not yet been run on release 3.1's
-database.
+Run r37's sign-off, on the mended RTL, passed the bench, coverage (99.83% of
+lines, 1194 of 1196, and 99.52% of branches, 415 of 417), mutants (default draw
+30 of 30 with 4 equivalent and 2 set aside, 19 of 20 in control logic with 1
+equivalent) and the gate-level runs (24 of 24). Control mutant 95, the lanes'
+``flush`` copy cleared instead of set during a reset, survives. It differs only
+in a lane whose clock a stall has stopped when the reset is asserted: its
+control stages then keep their actions through the reset. Every one of those
+actions that reaches an output or an SRAM is masked by ``run``, which the reset
+clears, and the next trigger's flush clears the stages before a pass uses them,
+so no output differs. The four-state reset simulation, the scan shift through
+every chain, the chain trace and the SRAM control check on the final netlist
+passed on its database. Of its 13 faults, 11 failed their checks as planned.
+The SRAM control fault was given the database's escaped names as its expected
+text, and passes with the text corrected (12 of 13 in ``signoff run --only
+faults``). The fault ``sram_clock_late`` cannot run while the own SRAM clock
+check fails on the database (run record r37).
 
 Release 3.1 differs from release 3.0 in the three cases of the specification
 (Release 3.1, Differences from release 3.0), each with a test of its own that

@@ -51,6 +51,7 @@ r33   release 3.0      3       +0.243    0.00      +0.051       0        0      
 r34   global route     3       -0.445    -13.45    not measured 0        not run   --    1,716,034    not measured
 r35   global route     3       -0.229    -3.91     not measured 0        not run   --    1,716,034    not measured
 r36   GDS, sign-off    3       -0.132    -0.60     +0.039       0        1         75%   1,716,034    41,144
+r37   GDS, sign-off    3       +0.075    0.00      +0.035       0        0         76%   1,716,034    41,358
 ===== ================ ======= ========= ========= ============ ======== ========= ===== ============ ================
 
 Utilization counts cells and macros over the core. r02's figures come from
@@ -128,3 +129,8 @@ tree with 100 um and then 200 um between buffers (run records r34 and r35).
 r36 is release 3.1 routed with r35's tree and release 3.0's three rounds. Its
 row comes from ``signoff run signoff/bbf_low_power.toml``: 29.15 mW on the
 workload, and setup, one clock pin's slew and one DRC open (run record r36).
+r37 is release 3.1 with the three mends of the specification (Release 3.1),
+from synthesis, with r35's tree, release 3.0's three rounds and the closing
+round. Its row comes from ``signoff run signoff/bbf_low_power.toml``: 30.23 mW
+on the workload, every timing, layout and function check met, and the own
+SRAM clock check open on one write-port clock (run record r37).

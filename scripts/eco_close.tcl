@@ -156,16 +156,51 @@ foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 2
 }
 puts "close: $resized drivers sized up"
 
-# Register clock pins over the sign-off's clock slew (150 ps at the typical corner,
-# about 0.2 ns at the slow one): their net's driver takes the next size.
+# Register clock pins near the sign-off's clock slew (150 ps at the typical corner,
+# taken as 0.18 ns at the slow one, where run r37's two misses read 0.26 and 0.29 ns)
+# The tree builder can leave a register on a branch net among leaf buffers, at the end
+# of a long wire (run r37: two reciprocal registers up to 300 um from their branch
+# buffer, 194 ps at the typical corner after that buffer was sized up). Such a register
+# moves to the leaf net of that branch that passes nearest, where its neighbours are
+# clocked. A register already on a leaf net gets the next size of its driver.
+set clock_moved 0
 set clock_resized 0
 set clock_drivers [dict create]
-foreach pin [get_pins -quiet -hierarchical */CLK] {
+foreach pin [get_pins -quiet -hierarchical */CLK -filter "is_register_clock == 1"] {
   set slew [get_property $pin slew_max]
   if {$slew < 1e-6} {
     set slew [expr {$slew * 1e9}]
   }
-  if {$slew < 0.2} continue
+  if {$slew < 0.18} continue
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  lassign [[$iterm getInst] getLocation] x y
+  set leaf ""
+  set distance 0
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} continue
+    set buffer [$load getInst]
+    if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} continue
+    set output [[$buffer findITerm X] getNet]
+    if {$output eq "NULL"} continue
+    foreach other [$output getITerms] {
+      lassign [[$other getInst] getLocation] ox oy
+      set d [expr {abs($ox - $x) + abs($oy - $y)}]
+      if {$leaf eq "" || $d < $distance} {
+        set leaf $output
+        set distance $d
+      }
+    }
+  }
+  if {$leaf ne ""} {
+    puts [format "close: %s at %.3f ns moved from %s to %s, %.1f um from its nearest pin" [get_full_name $pin] $slew \
+      [$net getName] [$leaf getName] [expr {$distance / double([$block getDbUnitsPerMicron])}]]
+    $iterm disconnect
+    $iterm connect $leaf
+    lappend lifted $net $leaf
+    incr clock_moved
+    continue
+  }
   foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
     dict set clock_drivers [get_full_name $driver] [list $driver [get_full_name $pin] $slew]
   }
@@ -179,7 +214,7 @@ dict for {name entry} $clock_drivers {
   $inst swapMaster [[ord::get_db] findMaster $bigger]
   incr clock_resized
 }
-puts "close: $clock_resized clock drivers sized up"
+puts "close: $clock_moved registers moved to a leaf net, $clock_resized clock drivers sized up"
 
 repair_timing -setup -setup_margin 0.05 -verbose
 repair_timing -hold -hold_margin 0.05 -verbose

@@ -128,7 +128,7 @@ says = "LOCKSTEP MISS"
 [[fault]]
 patch = "tests/faults/sram_control_async_reset.patch"
 command = "bash tests/sram_controls/run.sh"
-says = 'MISS  u_observer.lanes\[0\].observer_lane.memory.macro/A_MEN <- async u_observer.host_pending'
+says = "MISS  u_observer.lanes[0].observer_lane.memory.macro/A_MEN <- async u_observer.host_pending"
 
 # committed hand-off views of release 3.1, held to its layout
 [[rebuilt]]

@@ -19,8 +19,9 @@ most 41.6 mW (`signoff/bbf_low_power.limits.toml`, `signoff/bbf_low_power.toml`,
 `eco/low_power/rtl.patch` on release 3.0's RTL, `flow/low_power/`, variants
 `low_power_base` and `low_power`, built by `make low-power-eco-gds` in
 `build/low_power/tree`). The specification (Release 3.1) gives release 3.0's
-power by unit, the plan and the attempts; the design review gives the plan's
-review (RV1 to RV9).
+power by unit, the plan, the attempts and the three cases in which release 3.1's
+outputs differ from release 3.0's; the design review gives the plan's review
+(RV1 to RV9).
 
 - Release 3.0's 46.30 mW is 42% clock network, whose tree has 1,239
   `sg13g2_buf_16`, and 35% registers. The 576 field-entry registers of the
@@ -32,32 +33,84 @@ review (RV1 to RV9).
   condition, so `test_mode` opening a gate loads nothing. The gates are placed
   beside their registers, and the clock tree is built of `sg13g2_buf_8`
   200 um apart (runs r34 and r35).
+- Release 3.1 mends three defects that releases 1.1 to 3.0 carry in the same
+  RTL lines, and those releases stay as they are. RECIP_COUNT lacks the bad
+  variances of a stalled pass's last slot and counts them when a pass next
+  advances, also after a clear written while the observer is off. HISTORY
+  gives the new pass's bunch number and freeze for a pass that completes at
+  the trigger edge. A compute reset asserted inside an SRAM's setup time can
+  change its enable, write or address inputs and write a word other than the
+  one in flight. Release 3.1 counts each bad variance where the reciprocal
+  takes the request, registers the finishing pass's number and history flag
+  with its completion, and drives every SRAM enable, write and address input
+  from registers that a reset changes only at a clock edge. The extra bench
+  `tests/defects` (runs `test=recip_count` and `test=history_edge`) and `make
+  low-power-sram-controls` fail on release 3.0's RTL and pass on release
+  3.1's (verification document, Release 3.1).
 - `make low-power-lockstep` runs releases 3.1 and 3.0 side by side on every
   run of the locked bench and stops at the first output that differs. All 12
-  runs pass, and a planted field entry that misses one load fails it.
+  runs pass with the mends, and a planted field entry that misses one load
+  fails it.
+- The hand-off `bbf_shift.sdc` of every release is now the shift-mode SDC that
+  its sign-off configuration reads (`scripts/signoff_sdc.py`). For releases
+  3.0 and 3.1 that is `constraints/bbf_fast_shift.sdc`, which times `scan_en`
+  from its port with its 1 ns budget, where the view held it at 1 before.
+  Release 3.0 was rebuilt for its views: its GDS equals run r33's by dateless
+  digest (7eb783ed...), and its LEF and six timing models are unchanged.
 
-**State at this commit (figures from run r36).** Release 3.1 is **not signed
-off**. The power check gives **29.15 mW** on the workload (limit 41.6 mW), and
-the bench, coverage, mutants, gate-level runs, equivalence, crossings, power,
-IR drop (0.151%), LVS and 26 checks in all pass. Open, in signoff/pending: setup
--0.132 ns at 16 endpoints outside the gated banks, one clock pin at 173 ps
-slew (limit 150 ps) and one Metal2 spacing. A closing round on the routed
-database is the next step, then the release run of all five configurations,
-which has not been run. Releases 1.1 to 3.0 are unchanged and signed off by
-run r33. `.ci/run` (`make ci`, which now places release 3.1) passed in a clean
-clone of 591e996 with an empty HOME in 16m06s.
+**State at this commit (figures from run r37).** Release 3.1 is **not signed
+off**. `make low-power-signoff` on the routed database of the mended RTL gave
+SIGNOFF FAIL: 29 checks passed, and `faults` failed on two of its 13 items. The
+new SRAM control fault expected a wrong text, and `signoff run --only faults`
+with the text corrected passes it (12 of 13). The fault `sram_clock_late`
+cannot run, because the own SRAM clock check fails on the database: lane 1's
+write-port clock is 0.018 ns after the mean of its launching registers at the
+slow corner. The fault and the check stand in signoff/pending. The power check
+gives **30.23 mW** on the workload (limit 41.6 mW). Setup is met at +0.075 ns
+(shift mode, slow corner) and +0.089 ns (function mode) and hold at +0.035 ns,
+and the clock slew, DRC, LVS, antennas, IR drop (0.133%), equivalence,
+crossings, the bench, coverage, mutants and the gate-level runs pass. The
+closing round (`scripts/eco_close.tcl`) closed run r36's setup, clock-slew and
+Metal2 items. The other own checks pass: XCHECK, SRAM CONTROLS on the RTL and
+on the final netlist, SCAN, the chain trace and the floorplan check (57
+checked, 0 missed). The release run of all five configurations has not been
+run. Releases 1.1 to 3.0 are unchanged, carry the three defects above and are
+signed off by run r33. `make ci` now also runs the SRAM control check and the
+extra benches with their coverage.
 
-| Figure | Limit | Release 3.1 (r36) | Release 3.0 (r33) |
-|---|---|---|---|
-| workload power, typical corner | 41.6 mW | 29.15 mW | 46.30 mW |
-| clock network / registers / logic / SRAMs | | 8.52 / 10.07 / 4.31 / 6.25 mW | 19.60 / 16.37 / 4.08 / 6.25 mW |
-| `core_clk` setup, slow corner | 0 ns at 6.667 ns | -0.132 ns (open) | +0.243 ns |
-| hold | 0 ns | +0.039 ns | +0.051 ns |
-| clock slew | 150 ps | 173 ps at one pin (open) | 139 ps |
-| DRC | 0 | 1 (open) | 0 |
-| IR drop | 3% | 0.151% | 0.128% |
-| latency, pass | 17, 332 cycles | 14, 245 cycles | 14, 245 cycles |
-| die area | 1,717,267 um2 | 1,716,034 um2 | 1,716,034 um2 |
+| Figure | Limit | Release 3.1 (r37) | Release 3.1 before the mends (r36) | Release 3.0 (r33) |
+|---|---|---|---|---|
+| workload power, typical corner | 41.6 mW | 30.23 mW | 29.15 mW | 46.30 mW |
+| clock network / registers / logic / SRAMs | | 9.40 / 10.17 / 4.40 / 6.25 mW | 8.52 / 10.07 / 4.31 / 6.25 mW | 19.60 / 16.37 / 4.08 / 6.25 mW |
+| `core_clk` setup, slow corner, func / shift | 0 ns at 6.667 ns | +0.089 / +0.075 ns | -0.132 ns | +0.243 ns |
+| hold | 0 ns | +0.035 ns | +0.039 ns | +0.051 ns |
+| clock slew, typical corner | 150 ps | met | 173 ps at one pin | 139 ps |
+| DRC, LVS | clean | clean | 1 Metal2 spacing | clean |
+| IR drop | 3% | 0.133% | 0.151% | 0.128% |
+| mutants, default draw; coverage | 85%, 70% control; 90% | 30 of 30, 19 of 20; 99.83% lines, 99.52% branches | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
+| gate-level runs | pass | 24 of 24 | 24 of 24 | 24 of 24 |
+| own SRAM clock check | 0 ns late | lane 1's B_CLK +0.018 ns (open) | pass | pass |
+| logic cells | 64,000 | 41,358 | 41,144 | 40,779 |
+| latency, pass | 17, 332 cycles | 14, 245 cycles | 14, 245 cycles | 14, 245 cycles |
+| die area | 1,717,267 um2 | 1,716,034 um2 | 1,716,034 um2 | 1,716,034 um2 |
+
+Open items: the own SRAM clock check on lane 1's write port and the fault
+`sram_clock_late` that it blocks (signoff/pending). Next is the closing round's
+lift for write ports, then the release run of all five configurations.
+
+Known weaknesses of release 3.1 that no check fails on:
+
+- The registers that now drive the SRAM controls take a reset at the next
+  `core_clk` edge, and their inputs change as the reset is asserted, so one
+  of them can go metastable at that edge. It has the rest of the cycle to
+  resolve before the SRAM samples it, and no figure for that was worked out.
+- Control mutant 95 of the default draw (the lanes' `flush` copy cleared
+  instead of set during a reset) survives. It changes only a lane that a stall
+  has stopped at the assertion, whose stale actions `run` masks until the next
+  trigger clears them (verification document, Release 3.1).
+- The workload's power rose by 1.08 mW against run r36, 0.88 mW of it in the
+  clock network, and was not broken down by unit.
+- The mends are tested at three lanes only, which is the built value.
 
 ## Release 3.0
 
