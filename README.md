@@ -76,7 +76,8 @@ on the final netlist, SCAN, the chain trace and the floorplan check (57
 checked, 0 missed). The release run of all five configurations has not been
 run. Releases 1.1 to 3.0 are unchanged, carry the three defects above and are
 signed off by run r33. `make ci` now also runs the SRAM control check and the
-extra benches with their coverage.
+extra benches with their coverage. `.ci/run` passed in a clean clone of f7e1f68
+with an empty HOME in 25m02s, over its 20-minute aim (16m06s at 591e996).
 
 | Figure | Limit | Release 3.1 (r37) | Release 3.1 before the mends (r36) | Release 3.0 (r33) |
 |---|---|---|---|---|
