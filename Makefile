@@ -827,8 +827,8 @@ $(LPW_STAMPS)/branches-$(LPW_BRANCH_KEY): $(LPW_STAMPS)/eco-$(LPW_ECO_KEY)
 		test $${PIPESTATUS[0]} -eq 0
 	touch $@
 
-# the closing round: slow drivers and clock drivers sized up, repair, and the nets at
-# the DRC points rerouted
+# the closing round: late SRAM clock pins' buffers moved up the tree, slow drivers and
+# clock drivers sized up, repair, and the nets at the DRC points rerouted
 $(LPW_STAMPS)/close-$(LPW_CLOSE_KEY): $(LPW_STAMPS)/branches-$(LPW_BRANCH_KEY)
 	rm -f $(LPW_STAMPS)/close-* $(LPW_STAMPS)/ecogds-*
 	rm -rf $(LPW_ECO_REPORTS)/close

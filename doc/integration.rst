@@ -520,11 +520,11 @@ Release 3.1
 
 Release 3.1 is release 3.0 at release 2.0's power, with release 3.0's function,
 ports, outline, LEF footprint and pin places, and the three mends of the
-specification (Release 3.1, Differences from release 3.0). It is not signed
-off yet, and its views in ``views/low_power/`` are those of run r37. On the
+specification (Release 3.1, Differences from release 3.0). It is signed off
+by run r38, and its views in ``views/low_power/`` are those of run r38. On the
 workload at the typical corner it takes 30.23 mW, against 46.30 mW for release
-3.0, and its static drop is 0.133% (run r37). Its clock tree of 8x buffers
-reaches the registers at a mean of 2.43 ns at the slow corner in run r37's
+3.0, and its static drop is 0.133% (run r38). Its clock tree of 8x buffers
+reaches the registers at a mean of 2.43 ns at the slow corner in run r38's
 sign-off, against 2.02 ns for release 3.0, so an input's budget counts from a
 later clock arrival and the timing models move with it. Its ``bbf_shift.sdc``
 times ``scan_en`` with the 1 ns budget of release 3.0.

@@ -923,7 +923,7 @@ none control 20    19, 1, 0, 1       19, 1, 0, 1
 3    control 20    20, 1, 0, 0       20, 1, 0, 0
 ==== ======= ===== ================= ==============================
 
-All rows are those of the mended RTL, the default draw's from run r37's
+All rows are those of the mended RTL, the default draw's from run r38's
 sign-off and seeds 2 and 3 from ``signoff run signoff/bbf_low_power.toml --only
 mutants --seed N``. The gates bench catches seed 2's mutants in the gated lane
 and field registers' hold paths and load conditions (1, 22, 96 and 108 in the
@@ -937,22 +937,20 @@ saturation to the wrong sign) needs an error below -2^17, which no case gives;
 it is new in release 3.1 because each entry now has its own copy of the
 saturation, and it stays a survivor.
 
-Run r37's sign-off, on the mended RTL, passed the bench, coverage (99.83% of
-lines, 1194 of 1196, and 99.52% of branches, 415 of 417), mutants (default draw
-30 of 30 with 4 equivalent and 2 set aside, 19 of 20 in control logic with 1
-equivalent) and the gate-level runs (24 of 24). Control mutant 95, the lanes'
-``flush`` copy cleared instead of set during a reset, survives. It differs only
-in a lane whose clock a stall has stopped when the reset is asserted: its
-control stages then keep their actions through the reset. Every one of those
-actions that reaches an output or an SRAM is masked by ``run``, which the reset
-clears, and the next trigger's flush clears the stages before a pass uses them,
-so no output differs. The four-state reset simulation, the scan shift through
-every chain, the chain trace and the SRAM control check on the final netlist
-passed on its database. Of its 13 faults, 11 failed their checks as planned.
-The SRAM control fault was given the database's escaped names as its expected
-text, and passes with the text corrected (12 of 13 in ``signoff run --only
-faults``). The fault ``sram_clock_late`` cannot run while the own SRAM clock
-check fails on the database (run record r37).
+Run r38's sign-off, on the mended RTL, gave SIGNOFF PASS. It passed the bench,
+coverage (99.83% of lines, 1194 of 1196, and 99.52% of branches, 415 of 417),
+mutants (default draw 30 of 30 with 4 equivalent and 2 set aside, 19 of 20 in
+control logic with 1 equivalent) and the gate-level runs (24 of 24). Control
+mutant 95, the lanes' ``flush`` copy cleared instead of set during a reset,
+survives. It differs only in a lane whose clock a stall has stopped when the
+reset is asserted: its control stages then keep their actions through the
+reset. Every one of those actions that reaches an output or an SRAM is masked
+by ``run``, which the reset clears, and the next trigger's flush clears the
+stages before a pass uses them, so no output differs. The four-state reset
+simulation, the scan shift through every chain, the chain trace, the SRAM
+control check on the RTL and on the final netlist, the SRAM clock check and
+the floorplan check passed on its database, and all 13 faults failed their
+checks as planned (run record r38).
 
 Release 3.1 differs from release 3.0 in the three cases of the specification
 (Release 3.1, Differences from release 3.0), each with a test of its own that

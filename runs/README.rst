@@ -52,6 +52,7 @@ r34   global route     3       -0.445    -13.45    not measured 0        not run
 r35   global route     3       -0.229    -3.91     not measured 0        not run   --    1,716,034    not measured
 r36   GDS, sign-off    3       -0.132    -0.60     +0.039       0        1         75%   1,716,034    41,144
 r37   GDS, sign-off    3       +0.075    0.00      +0.035       0        0         76%   1,716,034    41,358
+r38   SIGNOFF PASS     3       +0.074    0.00      +0.032       0        0         76%   1,716,034    41,358
 ===== ================ ======= ========= ========= ============ ======== ========= ===== ============ ================
 
 Utilization counts cells and macros over the core. r02's figures come from
@@ -134,3 +135,7 @@ from synthesis, with r35's tree, release 3.0's three rounds and the closing
 round. Its row comes from ``signoff run signoff/bbf_low_power.toml``: 30.23 mW
 on the workload, every timing, layout and function check met, and the own
 SRAM clock check open on one write-port clock (run record r37).
+r38 is r37's closing round again, on r37's scan-enable round's database, with
+the SRAM clock move taken to every SRAM clock pin. Its row comes from
+``signoff run signoff/bbf_low_power.toml``, which gave SIGNOFF PASS, and every
+own check passed; it signs off release 3.1 (run record r38).

@@ -76,16 +76,16 @@ bbf_low_power,bench_outer_latency_cycles,14
 bbf_low_power,bench_pass_cycles,245
 bbf_low_power,bench_workload_end_ns,280499
 bbf_low_power,bench_workload_start_ns,58722
-bbf_low_power,cell_area_um2,836335
+bbf_low_power,cell_area_um2,836319
 bbf_low_power,core_area_um2,1.61874e+06
 bbf_low_power,die_area_um2,1.71603e+06
 bbf_low_power,excepted_endpoints,4849
 bbf_low_power,exceptions,11
-bbf_low_power,hold_slack_ns,0.034522
+bbf_low_power,hold_slack_ns,0.031861
 bbf_low_power,max_delays_ns,6.667
 bbf_low_power,period_ns,6.667
-bbf_low_power,power_mw,30.2271
-bbf_low_power,setup_slack_ns,0.075361
+bbf_low_power,power_mw,30.2272
+bbf_low_power,setup_slack_ns,0.073699
 bbf_low_power,synth_cells,88700
 bbf_low_power,timed_endpoints,33941
-bbf_low_power,wire_length_um,2.42964e+06
+bbf_low_power,wire_length_um,2.42963e+06

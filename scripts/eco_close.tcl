@@ -55,15 +55,15 @@ proc close_pin {iterm} {
   return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
 
-# clock arrival of a pin at the slow corner
-proc close_arrival {pin} {
+# clock arrival of a pin at one corner
+proc close_arrival {pin {corner slow}} {
   get_property $pin arrival_max_rise
   set arrival ""
   foreach vertex [$pin vertices] {
     set iterator [$vertex path_iterator rise max]
     while {[$iterator has_next]} {
       set path [$iterator next]
-      if {[lindex [$path tag] 1] ne "slow"} continue
+      if {[lindex [$path tag] 1] ne $corner} continue
       set value [expr {[$path arrival] * 1e9}]
       if {$arrival eq "" || $value > $arrival} {
         set arrival $value
@@ -74,33 +74,79 @@ proc close_arrival {pin} {
   return $arrival
 }
 
-# SRAM read ports clocked after the registers that capture their data
-# The tree builder balances a lane's gated registers on their own subtree, which can
-# end earlier than the register tree level that clocks the lane's SRAM (run r37: lane 1's
-# A_CLK 0.21 ns after the earliest of its memory_q registers, which missed setup by
-# 0.094 ns). The SRAM's clock buffer is moved up the tree to the nearest ancestor net
-# that clocks it at least 0.1 ns before the earliest of those registers, at most three
-# levels. Setup into the lane SRAMs had 2.1 ns to spare there.
+# register clock pins of a list of cells, SRAMs left out
+proc close_register_clocks {cells} {
+  set pins {}
+  foreach cell $cells {
+    if {[get_property $cell is_memory]} continue
+    foreach pin [get_pins -of_objects $cell -filter "is_register_clock == 1"] {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# SRAM clock pins clocked too late
+# Every SRAM clock pin, read and write ports alike, must arrive no later than the mean
+# of the registers that launch into its port's pins or capture from them, at each
+# corner (specification, Release 3.0), measured as sram_clock.tcl measures it: A_ pins
+# belong to A_CLK and B_ pins to B_CLK, the BIST and delay pins left out. A port with
+# outputs must also clock its SRAM at least 0.1 ns ahead of the earliest register that
+# captures its data at the slow corner, where setup binds, since the tree builder can balance a lane's gated registers on a
+# subtree that ends earlier than the register tree level that clocks the SRAM; setup
+# into the SRAMs has over 2 ns to spare. The mean is kept with 0.05 ns of margin, since
+# the check times the placement's estimate and this round the extracted parasitics.
+# A late pin's own clock buffer moves up the tree to the nearest ancestor net that
+# meets both at both corners, at most three levels.
 set lifted {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set name [$inst getName]
+  set cell [get_cells $name]
   foreach port {A B} {
     set iterm [$inst findITerm ${port}_CLK]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-    set outputs [get_pins -quiet $name/${port}_DOUT*]
-    if {[llength $outputs] == 0} continue
-    set captures {}
-    foreach cell [get_fanout -flat -from $outputs -endpoints_only -only_cells] {
-      foreach pin [get_pins -of_objects $cell -filter "is_register_clock == 1"] {
-        lappend captures [close_arrival $pin]
+    set inputs {}
+    set outputs {}
+    foreach pin [get_pins -of_objects $cell] {
+      set pin_name [get_property $pin lib_pin_name]
+      if {![string match ${port}_* $pin_name] || [regexp {_(CLK|DLY)$|_BIST_} $pin_name]} continue
+      if {[get_property $pin direction] eq "input"} {
+        lappend inputs $pin
+      } else {
+        lappend outputs $pin
       }
     }
-    if {[llength $captures] == 0} continue
-    set earliest [tcl::mathfunc::min {*}$captures]
-    set clock [close_arrival [get_pins $name/${port}_CLK]]
-    set late [expr {$clock - $earliest + 0.1}]
-    if {$late <= 0} continue
+    set captures {}
+    if {[llength $outputs] > 0} {
+      set captures [close_register_clocks [get_fanout -flat -from $outputs -endpoints_only -only_cells]]
+    }
+    set registers [lsort -unique [concat \
+      [close_register_clocks [get_fanin -flat -to $inputs -startpoints_only -only_cells]] $captures]]
+    if {[llength $registers] == 0} {
+      error "close: no registers found at the $port pins of $name"
+    }
+    set clock_pin [get_pins $name/${port}_CLK]
+    set late [dict create]
+    set notes {}
+    foreach corner {slow fast} {
+      set clock [close_arrival $clock_pin $corner]
+      set sum 0.0
+      foreach pin $registers {
+        set sum [expr {$sum + [close_arrival $pin $corner]}]
+      }
+      set mean [expr {$sum / [llength $registers]}]
+      set need [expr {$clock - $mean + 0.05}]
+      set note [format "%s %.3f ns, register mean %.3f" $corner $clock $mean]
+      if {$corner eq "slow" && [llength $captures] > 0} {
+        set earliest [tcl::mathfunc::min {*}[lmap pin $captures {close_arrival $pin $corner}]]
+        set need [expr {max($need, $clock - $earliest + 0.1)}]
+        append note [format ", earliest capture %.3f" $earliest]
+      }
+      dict set late $corner $need
+      lappend notes $note
+    }
+    if {[dict get $late slow] <= 0 && [dict get $late fast] <= 0} continue
 
     set buffer [[[$iterm getNet] getFirstOutput] getInst]
     if {![string match clkbuf_sram_* [$buffer getName]]} {
@@ -108,8 +154,9 @@ foreach inst [$block getInsts] {
     }
     set input [$buffer findITerm A]
     set net [$input getNet]
-    set start [close_arrival [close_pin [$net getFirstOutput]]]
+    set start_pin [close_pin [$net getFirstOutput]]
     set target $net
+    set met 0
     for {set level 1} {$level <= 3} {incr level} {
       set driver [[$target getFirstOutput] getInst]
       if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} break
@@ -117,13 +164,22 @@ foreach inst [$block getInsts] {
       set parent_driver [$parent getFirstOutput]
       if {$parent_driver eq "NULL" || ![string match sg13g2_buf_* [[[$parent_driver getInst] getMaster] getName]]} break
       set target $parent
-      if {$start - [close_arrival [close_pin $parent_driver]] >= $late} break
+      set met 1
+      foreach corner {slow fast} {
+        set gain [expr {[close_arrival $start_pin $corner] - [close_arrival [close_pin $parent_driver] $corner]}]
+        if {$gain < [dict get $late $corner]} {
+          set met 0
+        }
+      }
+      if {$met} break
     }
     if {$target eq $net} {
       error "close: no tree net above [$net getName] for $name/${port}_CLK"
     }
-    puts [format "close: %s/%s_CLK at %.3f ns, earliest capture register at %.3f ns; %s moved from %s to %s" \
-      $name $port $clock $earliest [$buffer getName] [$net getName] [$target getName]]
+    if {!$met} {
+      error "close: three levels up the tree do not bring $name/${port}_CLK ahead of its registers"
+    }
+    puts "close: $name/${port}_CLK at [join $notes {; }]; [$buffer getName] moved from [$net getName] to [$target getName]"
     $input disconnect
     $input connect $target
     lappend lifted $net $target

@@ -11,7 +11,7 @@ asynchronous clock. The block is hardened flat on IHP SG13G2 as the level
 
 ![Release 3.0, routed layout, signal metals (run r32)](runs/r32_routed.png)
 
-## Release 3.1 (in progress)
+## Release 3.1
 
 Release 3.1 is release 3.0 at release 2.0's power: release 3.0's function,
 ports, outline, pin places and 6.667 ns period, with the workload's power at
@@ -58,46 +58,49 @@ outputs differ from release 3.0's; the design review gives the plan's review
   Release 3.0 was rebuilt for its views: its GDS equals run r33's by dateless
   digest (7eb783ed...), and its LEF and six timing models are unchanged.
 
-**State at this commit (figures from run r37).** Release 3.1 is **not signed
-off**. `make low-power-signoff` on the routed database of the mended RTL gave
-SIGNOFF FAIL: 29 checks passed, and `faults` failed on two of its 13 items. The
-new SRAM control fault expected a wrong text, and `signoff run --only faults`
-with the text corrected passes it (12 of 13). The fault `sram_clock_late`
-cannot run, because the own SRAM clock check fails on the database: lane 1's
-write-port clock is 0.018 ns after the mean of its launching registers at the
-slow corner. The fault and the check stand in signoff/pending. The power check
-gives **30.23 mW** on the workload (limit 41.6 mW). Setup is met at +0.075 ns
-(shift mode, slow corner) and +0.089 ns (function mode) and hold at +0.035 ns,
-and the clock slew, DRC, LVS, antennas, IR drop (0.133%), equivalence,
-crossings, the bench, coverage, mutants and the gate-level runs pass. The
-closing round (`scripts/eco_close.tcl`) closed run r36's setup, clock-slew and
-Metal2 items. The other own checks pass: XCHECK, SRAM CONTROLS on the RTL and
-on the final netlist, SCAN, the chain trace and the floorplan check (57
-checked, 0 missed). The release run of all five configurations has not been
-run. Releases 1.1 to 3.0 are unchanged, carry the three defects above and are
-signed off by run r33. `make ci` now also runs the SRAM control check and the
-extra benches with their coverage. `.ci/run` passed in a clean clone of f7e1f68
-with an empty HOME in 25m02s, over its 20-minute aim (16m06s at 591e996).
+- The closing round (`scripts/eco_close.tcl`, `make low-power-close`) moves
+  the clock buffer of every SRAM clock pin, read and write ports alike, up the
+  tree, at most three levels, until the pin arrives at least 0.05 ns before
+  the mean of its registers at both corners and, for a read port, 0.1 ns
+  before its earliest capture register at the slow corner, in the round's
+  extracted timing; it stops with an error where no level does. It also sizes up slow drivers on paths
+  under 0.05 ns, moves registers with a slow clock pin from a branch net onto
+  the nearest leaf net, repairs, and reroutes the touched nets.
 
-| Figure | Limit | Release 3.1 (r37) | Release 3.1 before the mends (r36) | Release 3.0 (r33) |
+**State at this commit (figures from run r38).** Release 3.1 is **signed
+off**: `make low-power-signoff` on run r38's routed database gave SIGNOFF PASS
+(30 checks passed; lock, frozen, levels and record not applicable), and the
+project's own checks pass: XCHECK, SRAM CONTROLS on the RTL and on the final
+netlist, SCAN, the chain trace, SRAM CLOCK and the floorplan check (57
+checked, 0 missed). All 13 faults fail their checks as planned. The power
+check gives **30.23 mW** on the workload (limit 41.6 mW). Setup is met at
++0.074 ns (shift mode, slow corner) and +0.084 ns (function mode) and hold at
++0.032 ns, and the clock slew (111 ps), DRC, LVS, antennas, IR drop (0.133%),
+equivalence, crossings, the bench, coverage, mutants and the gate-level runs
+pass. Every SRAM clock pin arrives 0.067 ns or more before its registers' mean
+at either corner. signoff/pending is empty. The release run of all five
+configurations from a clean clone has not been run. Releases 1.1 to 3.0 are
+unchanged, carry the three defects above and are signed off by run r33. `.ci/run`
+passed in a clean clone of f7e1f68 with an empty HOME in 25m02s, over its
+20-minute aim (16m06s at 591e996).
+
+| Figure | Limit | Release 3.1 (r38) | Release 3.1 before the mends (r36) | Release 3.0 (r33) |
 |---|---|---|---|---|
 | workload power, typical corner | 41.6 mW | 30.23 mW | 29.15 mW | 46.30 mW |
 | clock network / registers / logic / SRAMs | | 9.40 / 10.17 / 4.40 / 6.25 mW | 8.52 / 10.07 / 4.31 / 6.25 mW | 19.60 / 16.37 / 4.08 / 6.25 mW |
-| `core_clk` setup, slow corner, func / shift | 0 ns at 6.667 ns | +0.089 / +0.075 ns | -0.132 ns | +0.243 ns |
-| hold | 0 ns | +0.035 ns | +0.039 ns | +0.051 ns |
-| clock slew, typical corner | 150 ps | met | 173 ps at one pin | 139 ps |
+| `core_clk` setup, slow corner, func / shift | 0 ns at 6.667 ns | +0.084 / +0.074 ns | -0.132 ns | +0.243 ns |
+| hold | 0 ns | +0.032 ns | +0.039 ns | +0.051 ns |
+| clock slew, typical corner | 150 ps | 111 ps | 173 ps at one pin | 139 ps |
 | DRC, LVS | clean | clean | 1 Metal2 spacing | clean |
 | IR drop | 3% | 0.133% | 0.151% | 0.128% |
 | mutants, default draw; coverage | 85%, 70% control; 90% | 30 of 30, 19 of 20; 99.83% lines, 99.52% branches | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
 | gate-level runs | pass | 24 of 24 | 24 of 24 | 24 of 24 |
-| own SRAM clock check | 0 ns late | lane 1's B_CLK +0.018 ns (open) | pass | pass |
+| own SRAM clock check, worst pin | 0 ns late | -0.067 ns | pass | pass |
 | logic cells | 64,000 | 41,358 | 41,144 | 40,779 |
 | latency, pass | 17, 332 cycles | 14, 245 cycles | 14, 245 cycles | 14, 245 cycles |
 | die area | 1,717,267 um2 | 1,716,034 um2 | 1,716,034 um2 | 1,716,034 um2 |
 
-Open items: the own SRAM clock check on lane 1's write port and the fault
-`sram_clock_late` that it blocks (signoff/pending). Next is the closing round's
-lift for write ports, then the release run of all five configurations.
+Open items: the release run of all five configurations from a clean clone.
 
 Known weaknesses of release 3.1 that no check fails on:
 
