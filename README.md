@@ -81,8 +81,8 @@ pass. Every SRAM clock pin arrives 0.067 ns or more before its registers' mean
 at either corner. signoff/pending is empty. The release run of all five
 configurations from a clean clone has not been run. Releases 1.1 to 3.0 are
 unchanged, carry the three defects above and are signed off by run r33. `.ci/run`
-passed in a clean clone of f7e1f68 with an empty HOME in 25m02s, over its
-20-minute aim (16m06s at 591e996).
+passed in a clean clone of fd73b7c with an empty HOME in 20m25s, over its
+20-minute aim (25m02s at f7e1f68).
 
 | Figure | Limit | Release 3.1 (r38) | Release 3.1 before the mends (r36) | Release 3.0 (r33) |
 |---|---|---|---|---|
